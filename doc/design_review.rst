@@ -1,0 +1,197 @@
+=============
+Design review
+=============
+
+The plan was reviewed against the requirements before design work began, by
+working concrete cases through it. Each row below gives the failing case, its
+severity, the fix now in the specification (or why there is none) and what
+covers it. Rows R1 to R15 come from that review. Rows R16 to R21 are further
+cases that hold for the plan and were fixed in the same way. Bench runs are
+named by their plusarg (``test=...``) and read cases from ``tests/cases``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Most segments hold one known symbol. Its fit y/x leaves a zero residual,
+       so a per-segment pass-1 variance is zero, its inverse saturates and
+       the pass-1 LLRs clip.
+     - high
+     - Pass-1 gain of a segment fitted over that segment and its two
+       neighbours. One variance pooled over all known symbols against the
+       interpolated gains. Per-segment variance from pass 2 on.
+     - front-end unit bench, noisy K = 3,072 burst, pass-1 segment words
+       against the model, ``test=workload``
+   * - R2
+     - With Lsys = -16 and Le1 = +20 (stored as +15), the SISO decides 1 and
+       the CRC passes, while the sweep sends 0. After pass 4 nothing checked
+       the sent bits, yet TUSER reported a CRC.
+     - high
+     - The CRC takes the sign of the stored sum, which is what the sweep
+       sends. The sweep computes the CRC again over the sent bits, and TUSER
+       reports that.
+     - ``saturated`` case in ``test=stream``. Each run checks the CRC over
+       each received packet against TUSER bit 0.
+   * - R3
+     - ``u_ext2`` still holds the previous burst's extrinsics. The next
+       burst's first half-iteration reads them, and an early stop there sends
+       them out.
+     - medium
+     - The first half-iteration of a burst takes zero a priori values, and
+       neither it nor the sweep reads ``u_ext2`` before the burst writes it.
+     - ``back_to_back`` case in ``test=stream``, the second burst stopping in
+       its first half-iteration
+   * - R4
+     - With the equalizer 32 symbols behind the estimator,
+       (a - 32) mod 4 = a mod 4, so both read one sample-buffer macro every
+       cycle. Serialized, passes 2 to 4 take about 3,460 cycles each and the
+       margin falls to 3%.
+     - medium
+     - The equalizer runs 50 symbols behind (2 modulo 4), which also leaves
+       time for the next segment's reciprocal.
+     - RTL assertion on the port-1 macro, ``FIGURE burst_cycles`` of
+       ``test=workload`` against 72,000
+   * - R5
+     - After ``core_rst_n`` alone the core's synchronizer reloads the pclk
+       command toggle (1) while its edge flop is 0, so the last command runs
+       again. ``presetn`` alone clears the toggle, and the core sees an edge.
+     - high
+     - While either reset is asserted and for 4 cycles after, each edge
+       detector loads its synchronizer's output. An interrupted status
+       transfer is sent again.
+     - ``test=core_reset`` and ``test=apb_reset`` with a command and a
+       snapshot in flight, control unit bench
+   * - R6
+     - A registered TREADY shows a beat accepted at edge 2 in cycle 2 again,
+       so it is taken twice, or TVALID falls without a handshake.
+     - medium
+     - TREADY reaches only the load enables of the output and skid registers,
+       through one gate level, timed against the payload budget.
+     - ``test=stream +seed=1`` (random TREADY), payload port budget in sign-off timing
+   * - R7
+     - A core reset in mid-packet drops TVALID without TLAST, and the next
+       burst's beats join the cut packet.
+     - medium
+     - ``core_rst_n`` is the stream's ARESETn. The stream's receiver is reset
+       with it, and a cut packet is not completed.
+     - ``test=core_reset``, the bench's receiver reset with the core
+   * - R8
+     - The macro pin sides were misstated. dout1 is on the north edge and
+       addr1[8:7] on the south, so the planned orientations did not turn the
+       read ports to their logic.
+     - medium
+     - Pin sides taken from the LEF. Sample column R0, MX, R0, MX, and the
+       decoder read ports facing the SISO, with the addr1[8:7] detour
+       budgeted.
+     - CI floorplan check (orientations, pin sides), half-period read paths
+       in the placement timing report
+   * - R9
+     - 46% over the core less the keep-out reads as 43.4% over the core
+       rectangle, which is what the floorplan and sign-off report.
+     - medium
+     - Utilization counted over the whole core rectangle, keep-out included.
+       The die becomes about 2,980 by 2,128 um.
+     - CI floorplan check of the starting utilization (46% +- 1)
+   * - R10
+     - ``u_seg`` above ``u_sb3`` does not fit the west column. Five macros
+       take 2,064 um of the 2,128 um height before any channel.
+     - low
+     - ``u_seg`` stands at the north end of the front-end band, beside
+       ``u_sb3``.
+     - floorplan script, CI floorplan check, placed picture
+   * - R11
+     - Known symbols had no defined positions or values, and on passes 2 to
+       4 the estimator read soft fields at known positions that nothing
+       wrote. A 32-symbol sync word would leave six segments with no known
+       symbol.
+     - medium
+     - A fixed table of known positions and values. Ingest writes the known
+       value into the soft field.
+     - model self-test that each segment holds a known symbol, front-end
+       unit bench comparing soft fields with the model
+   * - R12
+     - At K = 2,048 (341 1/3 words) the streams that write a word every six
+       values do not write the last partial word, so the next half-iteration
+       reads stale values.
+     - medium
+     - Each six-to-a-word stream writes its last partial word.
+     - ``test=small_k`` (K = 40, 2,048), decoder and front-end unit benches
+   * - R13
+     - A late reciprocal lets the equalizer read the other bank's old
+       estimate, and the soft mapper's write-back can meet an ingest write on
+       one macro's port 0.
+     - low
+     - The equalizer waits on a segment-written flag. The soft mapper's
+       write-back is held a cycle when ingest writes that macro.
+     - RTL assertion on the flag, ``test=workload``, where samples arrive
+       during remaps
+   * - R14
+     - "13/15" read as a fraction swaps feedback and feedforward, and the CRC
+       and axis mapping were unstated, so a separate testbench could disagree
+       with the RTL.
+     - low
+     - Feedback 13 and feedforward 15 (octal) as in 3GPP TS 36.212, CRC24A in
+       the last 24 bits, and the axis mapping stated.
+     - model self-tests (encoder against a direct state machine, CRC two
+       ways), ``clean`` case in ``test=stream`` decoded bit for bit
+   * - R15
+     - The ``u_ext2`` forwarding path does not run at K = 3,072, because no
+       two writes within three steps share a word. It runs only at small K.
+     - low
+     - None needed, the forwarding is correct. The cases that exercise it
+       are added to the tests.
+     - decoder unit bench at K = 48 (consecutive writes to one word) and
+       K = 40 (read and write of one row in one cycle), ``test=small_k``
+   * - R16
+     - ENABLE cleared, FORMAT rewritten and ENABLE set again while a burst
+       decodes. The core copies the new K at the rise, and the burst in
+       progress or a queued one decodes with it.
+     - high
+     - The receiver counts as disabled only once the core reports idle and
+       not enabled (CONFIG_OPEN). FORMAT, QPP and ENABLE 0 to 1 are refused
+       until then, also after ``presetn`` alone.
+     - ``test=config``, control unit bench
+   * - R17
+     - Pass-1 equalization needs the pooled noise variance, which exists only
+       after all known symbols of the burst have been read. Overlapped as
+       planned, the equalizer reads a variance not yet written.
+     - high
+     - Pass 1 writes all gains and the pooled variance before it equalizes,
+       about 1,850 cycles more. The budget keeps a margin of about 9%.
+     - front-end unit bench, ``FIGURE burst_cycles`` of ``test=workload``
+   * - R18
+     - An equalizer stall of two cycles turns the 50-symbol lag into 52
+       (0 modulo 4), so both sample-buffer readers hit one macro.
+     - medium
+     - The equalizer stalls only in whole multiples of four cycles, with no
+       read issued.
+     - RTL assertion on the port-1 macro, front-end unit bench
+   * - R19
+     - The pilots of segments 0 and 1 fell inside the sync word, so a
+       1,664-symbol burst held 126 known symbols and 1,538 data positions
+       for 1,536 data symbols.
+     - medium
+     - The pilots of segments 0 and 1 follow the sync word at positions 24
+       and 25, which gives 128 known symbols.
+     - model self-test (128 known and 1,536 data at K = 3,072, L(40) = 47)
+   * - R20
+     - A burst of zero samples gives zero LLRs and all-zero decisions, whose
+       CRC passes, so it stops early and is delivered as a good block.
+     - high
+     - Zero-input flag from the equalizer. No early stop without a non-zero
+       systematic LLR, and TUSER reports the flag and a CRC fail.
+     - ``test=zero``
+   * - R21
+     - A command written just after ``presetn`` alone toggles while the
+       core's edge detector still reloads, so it is accepted and never
+       performed.
+     - medium
+     - COMMAND writes are refused until the core reports armed again in a
+       fresh snapshot.
+     - ``test=apb_reset``, control unit bench

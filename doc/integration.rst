@@ -1,0 +1,208 @@
+=========================
+Powellite-RX integration
+=========================
+
+The chip holds two instances of the hard block ``prx``, one for each receive
+antenna. Each instance takes the sample stream of its antenna's timing
+recovery and sends its payload to the link-layer block. Both sit on the
+chip's APB bus, each with its own select, and they may share clocks, resets
+and test controls. The block is hardened with ``WINDOW_LENGTH`` = 20, so the
+top instantiates it with no parameter override. The Powellite-RX interface manual defines the ports,
+registers and protocols.
+
+Connections
+===========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 26 40
+
+   * - Ports
+     - Edge (base revision)
+     - Connected to
+   * - ``smp_*``
+     - west
+     - timing recovery of the antenna, on core_clk
+   * - ``m_axis_*`` (51 pins)
+     - north
+     - link-layer block, on core_clk
+   * - ``apb_*``, ``irq``
+     - south
+     - APB bus and interrupt controller, on pclk
+   * - ``core_clk``, ``pclk``, ``core_rst_n``, ``presetn``
+     - south
+     - chip clock and reset generation
+   * - ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
+     - south
+     - chip test controller
+
+Clocks
+======
+
+Both clocks come from the chip's clock generation. The block makes no clock
+of its own, and its only clock cells are the clock gates of its units.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Function
+     - Shift
+     - Relation
+   * - ``core_clk``
+     - 80 MHz (12.5 ns)
+     - 25 MHz (40 ns)
+     - asynchronous to pclk
+   * - ``pclk``
+     - 50 MHz (20 ns)
+     - 25 MHz (40 ns)
+     - asynchronous to core_clk
+
+The block's tree starts at the ``core_clk`` pin near the middle of the south
+edge. Its insertion delay is planned at most 3.5 ns and its skew at most
+0.6 ns to every register and macro clock pin, and the top's port budgets
+assume both. The insertion figure is an estimate (2.5 to 3.6 ns at the slow
+corner) until the first clock tree has been built.
+
+Port budgets
+============
+
+Each budget is the delay outside the block at ss_100C_1v60, counted from the
+mean clock arrival at the block's registers. The top should balance its
+tree so that its launching and capturing registers are clocked at the block's
+mean register arrival. The top then has the budget below from its clock edge
+to the block's pin, or from the block's pin to its capture edge less setup.
+The block's budgets hold with a ``sky130_fd_sc_hd__buf_2`` driving each input
+and 10 fF on each output.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Base revision
+     - East-pin revision
+   * - ``smp_*`` inputs
+     - 5.0 ns
+     - 6.25 ns
+   * - ``m_axis_*`` outputs and ``m_axis_tready``
+     - 5.0 ns, north edge
+     - 6.8 ns, east edge
+   * - ``apb_*`` inputs and outputs, ``irq``
+     - 9.0 ns
+     - 9.0 ns
+   * - all ports in shift mode
+     - 16 ns
+     - 16 ns
+
+``m_axis_tready`` drives the block's output and skid register enables through
+one gate level, so the link-layer block must drive it from a register or with
+little logic. ``irq`` is a level from a pclk register, and the interrupt
+controller must synchronize it if it runs on another clock.
+
+Resets
+======
+
+``core_rst_n`` and ``presetn`` are active low, asserted asynchronously and
+released inside the block through a synchronizer in their domain. They
+may be asserted alone, in any order. ``core_rst_n`` is the ARESETn of the
+payload stream, so the link-layer block's stream input must be reset with it.
+A packet cut by the reset is not completed. After ``core_rst_n`` alone the
+block is not enabled, and software clears CTRL.ENABLE and sets it again.
+
+Test
+====
+
+``test_mode`` is 0 in function and 1 in scan, and is held static in each. In
+scan it enables all clock gates and takes each reset straight from its port.
+``scan_en`` selects shift. There are eight chains, ``scan_in[6:0]`` to
+``scan_out[6:0]`` on core_clk and ``scan_in[7]`` to ``scan_out[7]`` on pclk,
+so the chip's test controller shifts chain 7 with pclk. No lockup latch is
+needed inside the block.
+
+Keep-out
+========
+
+The north-east corner of the block is a square keep-out of a fifth of the
+block's width (about 596 um) for the chip's process monitor. The block puts no
+cells and no routing on met1 to met4 there. Its met5 power straps cross the
+area, so the monitor and its wiring must stay on met1 to met4.
+
+Power
+=====
+
+The block's supply pins (``VDD`` and ``VSS``) are on met5. The block's
+grid is met1 rails, met4 straps and met5 straps, and is sized for a static
+drop of at most 2.5% of the supply on each rail from those pins, counting
+6 mW for each of the nine macros (54 mW) and the logic at the workload's
+activity. The drop in the chip's grid up to the block's pins adds to that, so
+the top budgets its share of the chip's IR limit separately.
+
+Revisions and hand-off
+======================
+
+Two revisions ship until the link-layer block's owner approves the east
+placement. Both have the same function, proved equivalent to the frozen RTL,
+and the same ports, clock tree, macros, keep-out and pins, except the 51
+payload pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - Name
+     - Payload pins
+     - Budgets
+   * - base
+     - ``prx``
+     - north edge, between the sample column and the keep-out
+     - 5.0 ns sample input, 5.0 ns payload
+   * - east-pin
+     - ``prx_eco``
+     - east edge, south of the keep-out, in the pin order of the
+       specification
+     - 6.25 ns sample input, 6.8 ns payload
+
+The build produces these views for each revision: GDS, LEF abstract, Liberty
+timing models, gate netlist, SPEF and SDC. The east-pin revision also comes
+with its pin order and the count of standard cells that its change added,
+resized or moved, which may not exceed 3% of the cells. No view has been
+released yet.
+
+Planned figures
+===============
+
+The figures below are planning estimates. Each is replaced by the figure of
+the run named beside it, and the run records hold the measured values.
+Timing that involves the SRAMs rests on their typical-only view with a 10%
+derate, so it remains an estimate after measurement.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Planned
+     - Measured by
+   * - standard cells
+     - about 38,000
+     - synthesis
+   * - die
+     - about 2,980 x 2,128 um, fixed at RTL freeze
+     - floorplan
+   * - utilization over the core rectangle
+     - 46%
+     - floorplan check
+   * - clock insertion, skew
+     - at most 3.5 ns, 0.6 ns
+     - first clock tree
+   * - worst burst
+     - 65,635 cycles, limit 72,000
+     - testbench workload run (``FIGURE burst_cycles``)
+   * - static IR drop
+     - at most 2.5% per rail
+     - sign-off
+   * - power
+     - 54 mW for the macros, logic from the workload's activity
+     - sign-off
+   * - cells changed by the east-pin revision
+     - at most 3% (about 1,140)
+     - east-pin revision run

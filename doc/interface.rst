@@ -1,0 +1,571 @@
+=========================
+Powellite-RX interface
+=========================
+
+The block ``prx`` has three functional ports: a sample stream in the
+core_clk domain, a payload stream in the same domain, and an APB4 register
+port with an interrupt in the pclk domain. The two clocks are asynchronous.
+This manual states what is seen at the ports and what a testbench checks.
+The burst format, the code and the meaning of the payload bits are given in
+the Powellite-RX specification.
+
+Ports
+=====
+
+Budgets are the outside delays at the slow corner, counted from the mean
+clock arrival at the block's registers. Where the east-pin revision differs,
+its budget follows the slash. In shift mode all ports have 16 ns of 40 ns.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 8 8 12 46
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Budget and notes
+   * - ``core_clk``
+     - in
+     - 1
+     -
+     - 12.5 ns (80 MHz)
+   * - ``core_rst_n``
+     - in
+     - 1
+     - async
+     - core reset, active low, also ARESETn of the payload stream
+   * - ``pclk``
+     - in
+     - 1
+     -
+     - 20 ns (50 MHz), asynchronous to core_clk
+   * - ``presetn``
+     - in
+     - 1
+     - async
+     - APB reset, active low
+   * - ``smp_valid``
+     - in
+     - 1
+     - core_clk
+     - 5.0 / 6.25 ns
+   * - ``smp_sob``, ``smp_eob``
+     - in
+     - 1 each
+     - core_clk
+     - 5.0 / 6.25 ns
+   * - ``smp_i``, ``smp_q``
+     - in
+     - 10 each
+     - core_clk
+     - 5.0 / 6.25 ns, signed two's complement
+   * - ``m_axis_tdata``
+     - out
+     - 32
+     - core_clk
+     - 5.0 / 6.8 ns
+   * - ``m_axis_tuser``
+     - out
+     - 16
+     - core_clk
+     - 5.0 / 6.8 ns
+   * - ``m_axis_tlast``, ``m_axis_tvalid``
+     - out
+     - 1 each
+     - core_clk
+     - 5.0 / 6.8 ns
+   * - ``m_axis_tready``
+     - in
+     - 1
+     - core_clk
+     - 5.0 / 6.8 ns
+   * - ``apb_paddr``
+     - in
+     - 12
+     - pclk
+     - 9.0 ns, byte address
+   * - ``apb_psel``, ``apb_penable``, ``apb_pwrite``
+     - in
+     - 1 each
+     - pclk
+     - 9.0 ns
+   * - ``apb_pwdata``
+     - in
+     - 32
+     - pclk
+     - 9.0 ns
+   * - ``apb_pstrb``
+     - in
+     - 4
+     - pclk
+     - 9.0 ns
+   * - ``apb_pprot``
+     - in
+     - 3
+     - pclk
+     - 9.0 ns, no effect
+   * - ``apb_prdata``
+     - out
+     - 32
+     - pclk
+     - 9.0 ns
+   * - ``apb_pready``, ``apb_pslverr``
+     - out
+     - 1 each
+     - pclk
+     - 9.0 ns
+   * - ``irq``
+     - out
+     - 1
+     - pclk
+     - 9.0 ns, level, from a register
+   * - ``test_mode``
+     - in
+     - 1
+     - static
+     - 0 in function, 1 in scan
+   * - ``scan_en``
+     - in
+     - 1
+     - shift
+     - 16 ns, used only by the inserted scan flops
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 8 each
+     - shift
+     - 16 ns, chains 0 to 6 on core_clk, chain 7 on pclk, ``scan_out`` is 0
+       in the RTL
+
+The parameter ``WINDOW_LENGTH`` sets the SISO window, 20 by default and
+accepted from 16 to 24. It changes decoding results, so the reference model
+takes the same value.
+
+Sample stream
+=============
+
+The sample stream is valid-only and has no back-pressure. A sample is
+transferred in each core_clk cycle in which ``smp_valid`` is 1, at most one
+a cycle. ``smp_sob``, ``smp_eob``, ``smp_i`` and ``smp_q`` are looked at only
+with ``smp_valid``. A burst starts with a sample that has ``smp_sob`` set,
+the later samples belong to it, and the sample with ``smp_eob`` set ends it.
+Samples may arrive with any number of idle cycles between them, and the next
+burst may start in the cycle after the previous one ends.
+
+A burst is taken only while the core is enabled (STATUS.CORE_ENABLED = 1). A
+well-formed burst has exactly L(K) samples for the configured K.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 54
+
+   * - Case
+     - Outcome
+   * - well-formed burst with buffer space and a queue entry
+     - decoded and delivered as one packet
+   * - ``smp_eob`` after fewer or more than L(K) samples
+     - malformed, discarded
+   * - ``smp_sob`` and ``smp_eob`` on one sample
+     - a burst of length 1, malformed, discarded
+   * - ``smp_sob`` while a burst is open
+     - the open burst is malformed and discarded, and the new ``smp_sob``
+       starts a new burst if the core is enabled
+   * - valid sample outside a burst
+     - ignored, not counted
+   * - ``smp_sob`` while the core is not enabled
+     - ignored with the rest of its burst, not counted
+   * - burst open when ENABLE is cleared
+     - completes, and is decoded and delivered if well formed
+   * - descriptor queue full at ``smp_sob``, or no free buffer word for a
+       sample
+     - from then on every sample of the burst within its first L(K) is
+       dropped and counted, and the burst is discarded as an overrun, even
+       when it is also malformed
+
+A discarded burst sends nothing on the payload stream. It adds 1 to
+DROP_COUNT[31:16] and raises MALFORMED or OVERRUN. Dropped samples add to
+DROP_COUNT[15:0]. A discarded burst frees the words it had written.
+
+The sample buffer holds 2,048 words, one a sample, and the descriptor queue
+holds at least four complete bursts. A burst's words are freed when its output
+sweep starts. The largest burst (1,664 samples) therefore leaves 384 words for
+the next burst while it decodes. A full-size burst that arrives while another
+full-size burst decodes overruns if more than 384 of its samples come before
+the sweep of the decoding burst starts.
+
+Payload stream
+==============
+
+The payload is an AXI4-Stream master with ``m_axis_tdata``,
+``m_axis_tuser``, ``m_axis_tlast``, ``m_axis_tvalid`` and ``m_axis_tready``.
+There are no byte qualifiers, and each beat is a full 32-bit word. Each
+delivered burst is one packet of ceil(K/32) beats, sent in the order in which
+the bursts arrived. Beat b carries information bit c\ :sub:`32b+j` in
+``m_axis_tdata[j]``, so c\ :sub:`0` is bit 0 of beat 0. Bits past K in the
+last beat are 0. ``m_axis_tlast`` marks the last beat.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 22 66
+
+   * - TUSER bits
+     - Field
+     - Value
+   * - [15:8]
+     - sequence number
+     - number of bursts taken for decoding since the core reset, modulo
+       256, from 0
+   * - [7:4]
+     - half-iterations
+     - half-iterations run for the burst, minus 1 (even after an early stop,
+       15 after four full passes)
+   * - [3]
+     - zero input
+     - all systematic channel LLRs of the last equalization were 0
+   * - [2]
+     - early stop
+     - decoding stopped after a type-1 half-iteration
+   * - [1]
+     - reserved
+     - 0
+   * - [0]
+     - CRC pass
+     - on the TLAST beat, 1 when the CRC24A over the K bits sent is right
+       and the zero-input flag is clear, and 0 on the other beats
+
+Bits [15:1] are the same on all beats of a packet. Discarded bursts take no
+sequence number, so the numbers of delivered packets run without gaps.
+
+``m_axis_tready`` may be held low for any time. While it is low the output
+sweep stalls, and the next burst cannot start decoding until the sweep has
+read its last word. Samples keep arriving meanwhile, so a long stall can end
+in an overrun. With ``m_axis_tready`` held high, a burst's last beat is
+accepted within 72,000 core_clk cycles of its ``smp_eob`` when the previous
+burst has been delivered. The workload run of the testbench measures this as
+``FIGURE burst_cycles``.
+
+Registers
+=========
+
+The register file is an APB4 slave on pclk. Only ``apb_paddr[11:2]`` is
+decoded, and ``apb_paddr[1:0]`` and ``apb_pprot`` have no effect. A write
+changes only the bytes whose ``apb_pstrb`` bit is set. Reserved bits read as
+0 and ignore writes. ``apb_pready`` is 1 in the access phase, so accesses
+take no wait state, except while the register file is in reset (see Resets).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 9 16 9 14 52
+
+   * - Offset
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x000
+     - CTRL
+     - RW
+     - 0x0000_0000
+     - [0] ENABLE
+   * - 0x004
+     - STATUS
+     - RO
+     - 0x0000_0000
+     - [0] CORE_READY, [1] CORE_ENABLED, [2] CORE_IDLE, [3] COMMAND_BUSY,
+       [4] CONFIG_OPEN
+   * - 0x008
+     - FORMAT
+     - RW
+     - 0x0000_0000
+     - [11:0] K
+   * - 0x00C
+     - QPP
+     - RW
+     - 0x0000_0000
+     - [9:0] F1, [25:16] F2
+   * - 0x010
+     - IRQ_STATUS
+     - RW1C
+     - 0x0000_0000
+     - [0] BURST_DONE, [1] OVERRUN, [2] MALFORMED, [3] CRC_FAIL
+   * - 0x014
+     - IRQ_ENABLE
+     - RW
+     - 0x0000_0000
+     - [3:0] one enable for each IRQ_STATUS bit
+   * - 0x018
+     - COMMAND
+     - WO
+     - reads 0
+     - [0] CLEAR_COUNTERS, write 1
+   * - 0x01C
+     - BURST_COUNT
+     - RO
+     - 0x0000_0000
+     - [15:0] bursts delivered
+   * - 0x020
+     - DROP_COUNT
+     - RO
+     - 0x0000_0000
+     - [15:0] samples dropped for lack of buffer space, [31:16] bursts
+       discarded (malformed or overrun)
+   * - 0x024
+     - LAST_STATUS
+     - RO
+     - 0x0000_0000
+     - [15:0] ``m_axis_tuser`` of the last TLAST beat
+   * - 0x028
+     - ID
+     - RO
+     - 0x5052_0001
+     - identification
+   * - 0x02C to 0xFFC
+     -
+     -
+     - reads 0
+     - not mapped
+
+STATUS fields
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Field
+     - Meaning
+   * - CORE_READY
+     - the core is out of reset and armed, as seen by the latest status
+       snapshot
+   * - CORE_ENABLED
+     - the core has taken the configuration and accepts bursts
+   * - CORE_IDLE
+     - no burst is open in ingest, queued, decoding or draining on the stream
+   * - COMMAND_BUSY
+     - a command has been written and its acknowledge has not yet returned
+   * - CONFIG_OPEN
+     - CTRL.ENABLE is 0 and the latest snapshot says ready, not enabled and
+       idle, so configuration writes are accepted
+
+CORE_READY, CORE_ENABLED, CORE_IDLE, BURST_COUNT, DROP_COUNT and LAST_STATUS
+are copies of a status snapshot that the core sends whenever something has
+changed. They reach the APB side a few cycles of each clock after the event,
+so software polls them rather than counting cycles. All fields of one read
+come from one snapshot. The counters are kept in the core and wrap modulo
+65,536. CLEAR_COUNTERS sets BURST_COUNT and both DROP_COUNT fields to 0, and
+leaves LAST_STATUS and the sequence number as they are.
+
+Error responses
+---------------
+
+``apb_pslverr`` is 1, and the access changes nothing, in these cases:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Access
+     - Refused when
+   * - read or write outside the map
+     - always (a read returns 0)
+   * - write to STATUS, BURST_COUNT, DROP_COUNT, LAST_STATUS or ID
+     - always
+   * - write to FORMAT or QPP
+     - CONFIG_OPEN is 0, whatever the strobes
+   * - write to CTRL that sets ENABLE from 0 to 1 (``apb_pstrb[0]`` and
+       ``apb_pwdata[0]`` set)
+     - CONFIG_OPEN is 0
+   * - write to COMMAND
+     - COMMAND_BUSY is 1 or CORE_READY is 0, whatever the data
+
+Any other access is accepted with ``apb_pslverr`` = 0. Clearing ENABLE is
+always accepted, and so is a write of CTRL with ENABLE already 1. A read of
+COMMAND returns 0 without an error. An accepted COMMAND write with bit 0 clear
+or byte 0 not strobed does nothing. The refusal is decided from the state at
+the end of the setup phase.
+
+Configuration and enable
+------------------------
+
+K, F1 and F2 must be a row of 3GPP TS 36.212, Table 5.1.3-3 with
+40 <= K <= 3,072. The registers take any value, and the payload of a burst
+decoded with any other setting is undefined.
+
+1. Wait for CONFIG_OPEN = 1.
+2. Write FORMAT and QPP.
+3. Write CTRL.ENABLE = 1.
+4. Wait for CORE_ENABLED = 1 before the first ``smp_sob``.
+
+The core copies K, F1 and F2 when it sees ENABLE rise while it is idle and
+armed, derives L(K) in at most 110 core_clk cycles, and then reports
+CORE_ENABLED. To change the configuration, clear ENABLE and wait for
+CONFIG_OPEN = 1. The core stops taking new bursts at once, decodes and
+delivers the bursts already queued or open, and then reports idle and not
+enabled. Configuration writes are refused until then.
+
+Commands
+--------
+
+An accepted write of 1 to COMMAND.CLEAR_COUNTERS sets COMMAND_BUSY from the
+next cycle. The core clears the counters and sends a snapshot with the
+cleared values, and COMMAND_BUSY falls only after that snapshot has been
+taken. When COMMAND_BUSY reads 0, the counters read 0 plus whatever has been
+counted since. Outside a reset, each accepted command is performed once.
+
+Interrupt
+=========
+
+IRQ_STATUS bits are set by events that arrive with a status snapshot.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Bit
+     - Set when
+   * - BURST_DONE
+     - the TLAST beat of a packet is transferred
+   * - OVERRUN
+     - ingest discards a burst because the buffer or the queue was full
+   * - MALFORMED
+     - ingest discards a malformed burst
+   * - CRC_FAIL
+     - the TLAST beat of a packet is transferred with ``m_axis_tuser[0]`` = 0
+
+A bit stays set until software writes 1 to it with byte 0 strobed. ``irq``
+is 1 in the cycle after any bit of IRQ_STATUS AND IRQ_ENABLE is set, and
+returns to 0 in the cycle after the last such bit is cleared or disabled.
+BURST_COUNT counts the same transfers as BURST_DONE, and LAST_STATUS takes
+the TUSER of each.
+
+Resets
+======
+
+``core_rst_n`` and ``presetn`` are asserted asynchronously and released
+through a two-flop synchronizer in their own domain. Either can be asserted
+alone. No port accepts a transfer while the logic behind it is in reset:
+
+- samples are ignored while ``core_rst_n`` is asserted,
+- ``m_axis_tvalid`` is 0 from the assertion of ``core_rst_n``,
+- the APB port is itself in reset while ``presetn`` is asserted, with
+  ``apb_pready`` at 0.
+
+``core_rst_n`` is the ARESETn of the payload stream, so the stream's receiver
+must be reset with it. A packet cut by the reset is never completed, and the
+next packet starts with its first beat.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Reset alone
+     - Effect
+   * - ``core_rst_n``
+     - The burst being decoded is aborted, the sample buffer and queue are
+       emptied, and the packet on the stream is cut. The core forgets its
+       configuration and is not enabled, although CTRL.ENABLE still reads 1.
+       The counters and the sequence number restart from 0, and a command not
+       yet performed is dropped. On the APB side CORE_READY, CORE_ENABLED,
+       CORE_IDLE, BURST_COUNT, DROP_COUNT and LAST_STATUS read 0 until the
+       armed core sends a snapshot, and COMMAND writes and ENABLE 0 to 1
+       writes are refused. The other registers keep their values.
+   * - ``presetn``
+     - All registers clear, ENABLE included, and ``irq`` falls. The core
+       sees ENABLE low, finishes the open burst and the queued ones with the
+       configuration it took, delivers them, and goes idle. The counters in
+       the core are kept and reappear with the first snapshot. COMMAND,
+       FORMAT, QPP and ENABLE 0 to 1 writes are refused until that snapshot
+       reports the core ready.
+
+First access after a reset
+--------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Access
+     - Outcome
+   * - APB access begun in the first pclk cycles after ``presetn`` rises
+     - ``apb_pready`` stays 0 until the synchronizer releases the register
+       file, two pclk cycles after the rise, and the access then completes
+       normally. Reads return reset values. A COMMAND write is refused until
+       CORE_READY = 1.
+   * - APB access right after ``core_rst_n`` rises
+     - completes without wait states. CORE_READY reads 0, and COMMAND and
+       ENABLE 0 to 1 writes are refused, until the core arms (31 core_clk
+       cycles after its reset and its view of the APB reset end) and its
+       snapshot arrives.
+   * - ``smp_sob`` in the first core_clk cycle after ``core_rst_n`` rises
+     - ignored with its burst, because the core is not enabled. Software
+       clears ENABLE, waits for CONFIG_OPEN, writes the configuration if
+       needed and enables again.
+   * - stream after ``core_rst_n`` rises
+     - ``m_axis_tvalid`` stays 0 until the first beat of the next delivered
+       burst
+
+Concurrent requests
+===================
+
+Where two requests meet on one port, register or memory word, the outcome is
+fixed as below, or the order is free and both outcomes are correct.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Requests
+     - Outcome
+   * - ingest and soft-mapper write-back on port 0 of one sample-buffer
+       macro in one cycle
+     - ingest writes, and the write-back is held and repeated in the next
+       cycle without loss. Writes to different macros both go ahead.
+   * - estimator and equalizer reads on port 1 of the sample buffer (passes
+       2 to 4)
+     - always different macros, because the equalizer runs 50 symbols
+       (2 modulo 4) behind and stalls only in whole multiples of four cycles
+       with no read issued. An assertion in the RTL checks it.
+   * - equalizer read of a segment estimate not yet written for this pass
+     - the equalizer waits for the segment-written flag and does not read the
+       other bank's old estimate
+   * - ``u_ext2`` read-modify-write with a write to the same word still in
+       flight
+     - the word in flight is forwarded into the merge, so no lane is lost.
+       Consecutive writes to one word occur at K = 48, and a read and write of
+       one row in one cycle at K = 40.
+   * - read and write of one row of any macro in one cycle
+     - the macro's read data is not used. Each unit avoids the case or
+       forwards the written word.
+   * - FORMAT or QPP write while a burst is open, queued or decoding
+     - refused with ``apb_pslverr``, and the burst keeps the configuration it
+       was taken with
+   * - ENABLE cleared while bursts remain
+     - accepted. The remaining bursts are decoded with their configuration,
+       and configuration writes stay refused until CONFIG_OPEN = 1.
+   * - COMMAND write while the previous command is busy
+     - refused
+   * - command in flight when ``core_rst_n`` is asserted
+     - dropped. The counters read 0 afterwards in any case, and
+       COMMAND_BUSY is 0 once CORE_READY returns.
+   * - command in flight when ``presetn`` is asserted
+     - performed once or not at all (order free), not twice
+   * - COMMAND write in the first cycles after ``presetn``
+     - refused until CORE_READY = 1, so it cannot be accepted and lost
+   * - counter event in the core cycle in which CLEAR_COUNTERS is performed
+     - order free: the event is counted before or after the clear
+   * - IRQ_STATUS clear in the cycle its event arrives
+     - the event wins and the bit stays set
+   * - event shortly before or during ``presetn``
+     - its IRQ_STATUS bit is either set after the reset or cleared by it
+       (order free). The counters count it in either case.
+   * - status snapshot arriving during a register read
+     - the read returns the previous or the new snapshot (order free), not
+       a mix
+   * - ``m_axis_tready`` low while the next burst waits
+     - the waiting burst is decoded once the sweep has read its last word,
+       and its sweep starts when all beats of the previous packet have been
+       sent
+   * - sweep release and ingest
+     - the freed words are available to ingest from the release on
+   * - ``core_rst_n`` during a packet
+     - the packet is cut without TLAST, and the next packet is whole
