@@ -1,0 +1,19 @@
+// behavioural stand-in for the kit's clock-gate cell, unit bench only
+module sky130_fd_sc_hd__sdlclkp_2 (
+  input  logic CLK,
+  input  logic GATE,
+  input  logic SCE,
+  output logic GCLK
+);
+
+  logic enable_latched;
+
+  always_latch begin
+    if (!CLK) begin
+      enable_latched = GATE | SCE;
+    end
+  end
+
+  assign GCLK = CLK & enable_latched;
+
+endmodule
