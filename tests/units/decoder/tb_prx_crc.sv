@@ -44,8 +44,8 @@ module tb_prx_crc;
   logic [23:0] reference;
   logic [23:0] parity;
 
-  // random blocks with their CRC24A appended, fed in chunks of 1 to 6 bits.
-  // Every other block has one bit flipped.
+  // random blocks with their CRC24A appended, fed in chunks of 1 to 6 bits,
+  // and every other block with one bit flipped
   initial begin
     errors = 0;
     passes = 0;
