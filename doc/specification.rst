@@ -481,8 +481,9 @@ them takes L plus the 50-symbol lag plus the pipeline and the last segment's
 reciprocal, about 1,850 cycles. Pass 1 cannot overlap them, because the pooled
 variance needs all known symbols of the burst against the interpolated gains.
 Its estimate is complete before equalization starts, which adds about 1,850
-cycles. A type-1 half-iteration takes one trellis step a cycle, K + 4W + 14
-cycles in all, and a type-2 half-iteration 3 cycles more. The remap takes one symbol a cycle. The
+cycles. A type-1 half-iteration takes one trellis step a cycle, K + 3W + 14
+cycles in all, and a type-2 half-iteration 3 cycles more. The remap takes one
+symbol a cycle. The
 sweep reads one word (six bits) a cycle for 512 words and then drains the
 stream. The sequencer spends about 3 cycles between steps.
 
@@ -502,13 +503,13 @@ stream. The sequencer spends about 3 cycles between steps.
      - 4
      - 7,400
    * - half-iteration type 1
-     - 3,166
+     - 3,146
      - 8
-     - 25,328
+     - 25,168
    * - half-iteration type 2
-     - 3,169
+     - 3,149
      - 8
-     - 25,352
+     - 25,192
    * - remap
      - 1,700
      - 3
@@ -524,9 +525,9 @@ stream. The sequencer spends about 3 cycles between steps.
    * - total
      -
      -
-     - 65,635
+     - 65,315
 
-The planned total leaves 6,365 cycles (8.8%) under the limit. It holds only
+The planned total leaves 6,685 cycles (9.3%) under the limit. It holds only
 if the SISO takes one trellis step a cycle in both half-iterations. The
 measured figure is the largest count over the full bursts of the workload
 testbench run (``FIGURE burst_cycles``).
