@@ -448,8 +448,14 @@ module prx_equalizer (
   always_comb begin
     sys_next = slot == 2'd0 ? 30'd0 : sys_word;
     par_next = slot == 2'd0 ? 30'd0 : par_word;
-    sys_next[10*slot +: 10] = {llr_sign_q, llr_sign_i};
-    par_next[10*slot +: 10] = {llr_magnitude_q, llr_magnitude_i};
+
+    // constant slices, to keep a negative select base out of the netlist
+    for (int lane = 0; lane < 3; lane++) begin
+      if (slot == 2'(lane)) begin
+        sys_next[10 * lane +: 10] = {llr_sign_q, llr_sign_i};
+        par_next[10 * lane +: 10] = {llr_magnitude_q, llr_magnitude_i};
+      end
+    end
   end
 
   always_ff @(posedge gated_clk or negedge rst_n) begin

@@ -76,7 +76,14 @@ module prx_turbo #(
   function automatic logic [29:0] lane_insert(input logic [29:0] word, input logic [2:0] lane, input logic [4:0] value);
     logic [29:0] result;
     result = word;
-    result[5 * lane +: 5] = value;
+
+    // write through constant slices. A variable part-select write is netlisted
+    // as a select with a negative base, which simulators can read as zero.
+    for (int position = 0; position < 6; position++) begin
+      if (lane == 3'(position)) begin
+        result[5 * position +: 5] = value;
+      end
+    end
     return result;
   endfunction
 
