@@ -1,0 +1,69 @@
+THREADS ?= 6
+PDK_ROOT ?= /opt/pdk
+FLOW_HOME ?= /opt/orfs/flow
+
+RTL_SOURCES ?= $(wildcard rtl/*.sv)
+RESULTS_DIR ?= build/prx
+REPORTS_DIR = $(RESULTS_DIR)/reports
+LOG_DIR = $(RESULTS_DIR)/logs
+SYNTH_DIR = $(RESULTS_DIR)/synth
+SRAM_LIB_DIR = build/flow/lib
+
+CELL_LIB_DIR = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+SRAM_MASTERS = sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8
+SRAM_LIBS = $(foreach master,$(SRAM_MASTERS),$(SRAM_LIB_DIR)/$(master)_TT_1p8V_25C.lib)
+
+export PDK_ROOT FLOW_HOME SRAM_LIB_DIR RESULTS_DIR REPORTS_DIR SYNTH_DIR THREADS
+export LIB_SLOW = $(CELL_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib
+export SRAM_LIBS
+export TECH_LEF = $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef
+export SDC = constraints/func.sdc
+export NETLIST = $(SYNTH_DIR)/prx.v
+
+include tools/tools.mk
+
+FLOW_COMMON = flow/setup.tcl constraints/func.sdc
+
+.PHONY: synth floorplan place picture check-floorplan equiv early ci-flow clean
+
+# the macro views without their 0.04 ns address slew limit, which no driver meets; the
+# constraints hold those pins to a limit of their own
+sram-libs: $(SRAM_LIBS)
+$(SRAM_LIB_DIR)/%.lib: $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib/%.lib
+	mkdir -p $(@D)
+	sed '/max_transition *: *0\.04 *;/d' $< > $@
+
+synth: $(SYNTH_DIR)/prx.v
+$(SYNTH_DIR)/prx.v: $(RTL_SOURCES) constraints/func.sdc tools/synth.tcl $(SRAM_LIBS)
+	mkdir -p $(SYNTH_DIR)
+	$(SYNTH_RUN) $(SYNTH_DIR) $(RTL_SOURCES) > $(SYNTH_DIR)/synth.log 2>&1 || (tail -20 $(SYNTH_DIR)/synth.log ; exit 1)
+	grep -h "^cells\|^registers\|^area\|^worst" $(SYNTH_DIR)/results.rpt
+
+floorplan: $(RESULTS_DIR)/1_floorplan.odb
+$(RESULTS_DIR)/1_floorplan.odb: $(SYNTH_DIR)/prx.v $(FLOW_COMMON) flow/floorplan.tcl flow/pdn.tcl flow/pins.tcl flow/scan.tcl
+	mkdir -p $(LOG_DIR)
+	$(LAYOUT_RUN) -log $(LOG_DIR)/1_floorplan.log flow/floorplan.tcl
+
+place: $(RESULTS_DIR)/2_place.odb
+$(RESULTS_DIR)/2_place.odb: $(RESULTS_DIR)/1_floorplan.odb $(FLOW_COMMON) flow/place.tcl flow/pins.tcl flow/scan.tcl
+	mkdir -p $(LOG_DIR)
+	$(LAYOUT_RUN) -log $(LOG_DIR)/2_place.log flow/place.tcl
+
+picture: $(REPORTS_DIR)/2_place.png
+$(REPORTS_DIR)/2_place.png: $(RESULTS_DIR)/2_place.odb flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen STAGE=2_place openroad -no_splash -exit flow/picture.tcl > $(LOG_DIR)/picture.log 2>&1
+
+check-floorplan: $(RESULTS_DIR)/2_place.odb
+	CHECK_STAGE=floorplan CHECK_DB=$(RESULTS_DIR)/1_floorplan.odb $(LAYOUT_RUN) -log $(LOG_DIR)/check_floorplan.log scripts/check_floorplan.tcl
+	CHECK_STAGE=place CHECK_DB=$(RESULTS_DIR)/2_place.odb $(LAYOUT_RUN) -log $(LOG_DIR)/check_place.log scripts/check_floorplan.tcl
+
+equiv: $(RESULTS_DIR)/2_place.odb
+	$(EQUIV_RUN) $(SYNTH_DIR)/prx.v $(RESULTS_DIR)/2_place.v $(RTL_SOURCES)
+
+early: $(RESULTS_DIR)/2_place.odb
+	signoff run signoff/prx.toml --early $(RESULTS_DIR)/2_place.def
+
+ci-flow: synth floorplan place check-floorplan equiv early
+
+clean:
+	rm -rf $(RESULTS_DIR) $(SRAM_LIB_DIR)

@@ -1,0 +1,64 @@
+set platform $::env(FLOW_HOME)/platforms/sky130hd
+set cell_lib_dir $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+set sram_lef_dir $::env(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lef
+set sram_masters {sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8}
+
+# corners
+define_corners ss ff
+read_liberty -corner ss $cell_lib_dir/sky130_fd_sc_hd__ss_100C_1v60.lib
+read_liberty -corner ff $cell_lib_dir/sky130_fd_sc_hd__ff_n40C_1v95.lib
+foreach master $sram_masters {
+  read_liberty -corner ss $::env(SRAM_LIB_DIR)/${master}_TT_1p8V_25C.lib
+  read_liberty -corner ff $::env(SRAM_LIB_DIR)/${master}_TT_1p8V_25C.lib
+}
+
+# design
+if {[info exists stage_input]} {
+  read_db $stage_input
+} else {
+  read_lef $platform/lef/sky130_fd_sc_hd.tlef
+  read_lef $platform/lef/sky130_fd_sc_hd_merged.lef
+  foreach master $sram_masters {
+    read_lef $sram_lef_dir/$master.lef
+  }
+  read_verilog $::env(NETLIST)
+  link_design prx
+}
+
+# constraints, where a warning means a name that matches nothing
+utl::redirectStringBegin
+read_sdc $::env(SDC)
+set sdc_messages [utl::redirectStringEnd]
+puts -nonewline $sdc_messages
+if {[regexp {\[(WARNING|ERROR) STA-[0-9]+\][^\n]*} $sdc_messages message]} {
+  error "constraints: $message"
+}
+
+source $platform/setRC.tcl
+set_dont_use {
+  sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_* sky130_fd_sc_hd__lpflow_*
+  sky130_fd_sc_hd__dlx* sky130_fd_sc_hd__dlr* sky130_fd_sc_hd__edf* sky130_fd_sc_hd__sedf*
+}
+
+set site unithd
+set tap_master sky130_fd_sc_hd__tapvpwrvgnd_1
+set tie_cell {sky130_fd_sc_hd__conb_1}
+set results_dir $::env(RESULTS_DIR)
+set reports_dir $::env(REPORTS_DIR)
+file mkdir $results_dir $reports_dir
+
+proc write_stage {name} {
+  global results_dir
+  write_db $results_dir/$name.odb
+  write_def $results_dir/$name.def
+  write_verilog $results_dir/$name.v
+}
+
+proc require_no_unconstrained {name} {
+  global reports_dir
+  check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops > $reports_dir/$name.check_setup.rpt
+  set report [string trim [read [set file [open $reports_dir/$name.check_setup.rpt]]]][close $file]
+  if {$report ne ""} {
+    error "constraints leave endpoints open, see $reports_dir/$name.check_setup.rpt"
+  }
+}

@@ -1,0 +1,305 @@
+read_db $::env(CHECK_DB)
+set db [ord::get_db]
+set tech [$db getTech]
+set block [ord::get_db_block]
+set dbu [expr {double([$block getDbUnitsPerMicron])}]
+set faults {}
+
+proc fault {text} {
+  global faults
+  lappend faults $text
+  if {[llength $faults] <= 20} {
+    puts "FAIL $text"
+  }
+}
+
+proc um {value} {
+  global dbu
+  return [expr {$value / $dbu}]
+}
+
+proc overlaps {box x0 y0 x1 y1} {
+  expr {[$box xMin] < $x1 && $x0 < [$box xMax] && [$box yMin] < $y1 && $y0 < [$box yMax]}
+}
+
+# outline
+set die [$block getDieArea]
+set width [$die dx]
+set height [$die dy]
+set aspect [expr {double($width) / $height}]
+if {abs($aspect - 1.4) > 0.005} {
+  fault [format "outline is %.3f times as wide as high, not 1.4" $aspect]
+}
+
+# utilization over the whole core rectangle, at the floorplan only
+set core [$block getCoreArea]
+set filled 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set filled [expr {$filled + double([$master getWidth]) * [$master getHeight]}]
+}
+set utilization [expr {100 * $filled / (double([$core dx]) * [$core dy])}]
+puts [format "utilization %.2f%%" $utilization]
+if {$::env(CHECK_STAGE) eq "floorplan" && abs($utilization - 46) > 1} {
+  fault [format "utilization %.2f%% is outside 46%% +- 1" $utilization]
+}
+
+# keep-out: a fifth of the die width on a side at the north-east corner
+set side [expr {$width / 5.0}]
+set keepout [list [expr {[$die xMax] - $side}] [expr {[$die yMax] - $side}] [$die xMax] [$die yMax]]
+set blocked 0
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  if {![$blockage isSoft] && abs([$box xMin] - [lindex $keepout 0]) <= $dbu && abs([$box yMin] - [lindex $keepout 1]) <= $dbu
+      && [$box xMax] == [$die xMax] && [$box yMax] == [$die yMax]} {
+    set blocked 1
+  }
+}
+if {!$blocked} {
+  fault "no placement blockage over the keep-out"
+}
+set obstructed {}
+foreach obstruction [$block getObstructions] {
+  set box [$obstruction getBBox]
+  if {[$box xMin] <= [lindex $keepout 0] + $dbu && [$box yMin] <= [lindex $keepout 1] + $dbu
+      && [$box xMax] == [$die xMax] && [$box yMax] == [$die yMax]} {
+    lappend obstructed [[$box getTechLayer] getName]
+  }
+}
+foreach layer {met1 met2 met3 met4} {
+  if {$layer ni $obstructed} {
+    fault "no $layer routing blockage over the keep-out"
+  }
+}
+foreach inst [$block getInsts] {
+  if {[overlaps [$inst getBBox] {*}$keepout]} {
+    fault "[$inst getName] lies in the keep-out"
+  }
+}
+foreach row [$block getRows] {
+  if {[overlaps [$row getBBox] {*}$keepout]} {
+    fault "row [$row getName] enters the keep-out"
+  }
+}
+foreach net [$block getNets] {
+  foreach swire [$net getSWires] {
+    foreach shape [$swire getWires] {
+      if {[$shape getTechLayer] ne "NULL" && [[$shape getTechLayer] getRoutingLevel] <= 5
+          && [[$shape getTechLayer] getRoutingLevel] > 0 && [overlaps $shape {*}$keepout]} {
+        fault "[$net getName] has a [[$shape getTechLayer] getName] shape in the keep-out"
+        break
+      }
+    }
+  }
+}
+
+# routing layers met1 to met4 for signals
+if {[[$tech findRoutingLayer [$block getMinRoutingLayer]] getName] ne "met1"
+    || [[$tech findRoutingLayer [$block getMaxRoutingLayer]] getName] ne "met4"} {
+  fault "signal routing layers are not met1 to met4"
+}
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {SIGNAL CLOCK}} continue
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    foreach layer [lsort -unique [lmap shape [$wire getShapes] { [$shape getTechLayer] getName }]] {
+      if {$layer eq "met5"} {
+        fault "[$net getName] routes on met5"
+      }
+    }
+  }
+}
+
+# macros: orientation and the channel rules
+set macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    regexp {^([^./]+)} [$inst getName] -> wrapper
+    dict set macros $wrapper $inst
+  }
+}
+set expected {u_sb0 R0 u_sb1 MX u_sb2 R0 u_sb3 MX u_seg MX u_llr_sys R0 u_llr_par MY u_ext1 MX u_ext2 R180}
+dict for {wrapper orient} $expected {
+  if {![dict exists $macros $wrapper]} {
+    fault "$wrapper has no macro"
+    continue
+  }
+  set inst [dict get $macros $wrapper]
+  set box [$inst getBBox]
+  if {[$inst getOrient] ne $orient} {
+    fault "$wrapper is [$inst getOrient], not $orient"
+  }
+  if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+    fault "$wrapper is not fixed"
+  }
+  set above [expr {fmod([um [$box yMax]] - 0.8, 6.9)}]
+  if {$above > 0.05 && $above < 6.85} {
+    fault [format "%s top edge is %.2f um off the 6.9 um grid plus 0.8" $wrapper $above]
+  }
+  foreach gap [list [expr {[$box xMin] - [$die xMin]}] [expr {[$die xMax] - [$box xMax]}] [expr {[$box yMin] - [$die yMin]}] [expr {[$die yMax] - [$box yMax]}]] {
+    if {$gap < 40 * $dbu} {
+      fault [format "%s stands %.1f um from the die edge" $wrapper [um $gap]]
+    }
+  }
+}
+
+# pins by side
+proc pin_side {bterm} {
+  global die dbu
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set distance [dict create W [expr {$x - [$die xMin]}] E [expr {[$die xMax] - $x}] S [expr {$y - [$die yMin]}] N [expr {[$die yMax] - $y}]]
+  return [list [lindex [lsort -stride 2 -index 1 -integer $distance] 0] $x $y]
+}
+set sb1 [[dict get $macros u_sb1] getBBox]
+set sb2 [[dict get $macros u_sb2] getBBox]
+set sb0 [[dict get $macros u_sb0] getBBox]
+set llr_sys [[dict get $macros u_llr_sys] getBBox]
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {[$bterm getSigType] in {POWER GROUND}} continue
+  if {[llength [$bterm getBPins]] == 0} {
+    fault "$name has no pin"
+    continue
+  }
+  lassign [pin_side $bterm] side x y
+  set layer [[[lindex [[lindex [$bterm getBPins] 0] getBoxes] 0] getTechLayer] getName]
+  if {$layer ni {met1 met2 met3 met4}} {
+    fault "$name is on $layer"
+  }
+  if {[string match smp_* $name]} {
+    if {$side ne "W" || $y < [$sb1 yMax] || $y > [$sb2 yMin]} {
+      fault "$name is not on the west edge between u_sb1 and u_sb2"
+    }
+  } elseif {[string match m_axis_* $name]} {
+    if {$side ne "N" || $x < [$sb0 xMax] || $x > [lindex $keepout 0]} {
+      fault "$name is not on the north edge between the sample column and the keep-out"
+    }
+  } elseif {$side ne "S" || $x < [$sb0 xMax] || $x > [$llr_sys xMin]} {
+    fault "$name is not on the south edge between the sample column and the decoder group"
+  }
+}
+
+# scan chains, placed stage only
+proc clock_port {iterm} {
+  for {set depth 0} {$depth < 40} {incr depth} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} { return "" }
+    foreach bterm [$net getBTerms] { return [$bterm getName] }
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} { set driver [$candidate getInst] }
+    }
+    if {$driver eq ""} { return "" }
+    set iterm [$driver findITerm CLK]
+    if {$iterm eq "NULL"} { set iterm [$driver findITerm A] }
+    if {$iterm eq "NULL"} { return "" }
+  }
+  return ""
+}
+
+# the output of a buffer, an inverter or a scan_en gate on a scan path
+proc repeater_output {iterm} {
+  set inst [$iterm getInst]
+  if {[[$iterm getMTerm] getName] ne "A" || ![regexp {__(buf|bufbuf|bufinv|clkbuf|dlygate|dlymetal|inv|clkinv|clkinvlp|and2)_} [[$inst getMaster] getName]]} {
+    return NULL
+  }
+  foreach pin {X Y} {
+    set out [$inst findITerm $pin]
+    if {$out ne "NULL"} { return [$out getNet] }
+  }
+  return NULL
+}
+
+# the scan data pins that a net reaches through repeaters
+proc scan_loads {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set pin [[$iterm getMTerm] getName]
+    set inst [$iterm getInst]
+    if {$pin eq "SCD"} {
+      lappend found $inst
+    } elseif {[set out [repeater_output $iterm]] ne "NULL"} {
+      lappend found {*}[scan_loads $out]
+    }
+  }
+  return $found
+}
+
+proc reaches_port {net name} {
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getName] eq $name} { return 1 }
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [set out [repeater_output $iterm]] ne "NULL"} {
+      if {[reaches_port $out $name]} { return 1 }
+    }
+  }
+  return 0
+}
+
+if {$::env(CHECK_STAGE) eq "place"} {
+  set scan_flops {}
+  foreach inst [$block getInsts] {
+    if {[$inst findITerm SCD] ne "NULL"} {
+      dict set scan_flops [$inst getName] 0
+    } elseif {[[$inst getMaster] isSequential] && ![[$inst getMaster] isBlock] && ![regexp {lclkp} [[$inst getMaster] getName]]} {
+      fault "[$inst getName] is not a scan flop"
+    }
+  }
+  set lengths {}
+  for {set chain 0} {$chain < 8} {incr chain} {
+    set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+    set clock [expr {$chain < 7 ? "core_clk" : "pclk"}]
+    set length 0
+    set tail ""
+    while {1} {
+      set loads [scan_loads $net]
+      if {[llength $loads] == 0} break
+      if {[llength $loads] > 1} {
+        fault "chain $chain forks after $length flops"
+        break
+      }
+      set inst [lindex $loads 0]
+      if {[dict get $scan_flops [$inst getName]]} {
+        fault "chain $chain meets [$inst getName] twice"
+        break
+      }
+      dict set scan_flops [$inst getName] 1
+      if {[clock_port [$inst findITerm CLK]] ne $clock} {
+        fault "chain $chain takes [$inst getName], which is not on $clock"
+      }
+      set enable [[$inst findITerm SCE] getNet]
+      if {$enable eq "NULL"} {
+        fault "[$inst getName] has no scan enable"
+      }
+      incr length
+      set tail $inst
+      set net [[$inst findITerm Q] getNet]
+    }
+    if {![reaches_port $net "scan_out\[$chain\]"]} {
+      fault "chain $chain does not end at scan_out\[$chain\]"
+    }
+    if {$tail ne "" && [string match *stage1* [$tail getName]]} {
+      fault "chain $chain ends on the synchronizer stage [$tail getName]"
+    }
+    puts "chain $chain: $length flops on $clock"
+    lappend lengths $length
+  }
+  set core_lengths [lrange $lengths 0 6]
+  if {[tcl::mathfunc::max {*}$core_lengths] - [tcl::mathfunc::min {*}$core_lengths] > 1} {
+    fault "core_clk chains are not balanced: $core_lengths"
+  }
+  dict for {name stitched} $scan_flops {
+    if {!$stitched} {
+      fault "$name is on no chain"
+    }
+  }
+}
+
+if {[llength $faults]} {
+  error "[llength $faults] floorplan and scan faults"
+}
+puts "floorplan and scan checks pass"
