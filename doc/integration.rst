@@ -195,7 +195,7 @@ derate, so it remains an estimate after measurement.
      - at most 3.5 ns, 0.6 ns
      - first clock tree
    * - worst burst
-     - 65,315 cycles planned, limit 72,000
+     - 65,123 cycles planned, limit 72,000
      - testbench workload run (``FIGURE burst_cycles``)
    * - static IR drop
      - at most 2.5% per rail

@@ -137,7 +137,7 @@ its budget follows the slash. In shift mode all ports have 16 ns of 40 ns.
      - 16 ns, chains 0 to 6 on core_clk, chain 7 on pclk, ``scan_out`` is 0
        in the RTL
 
-The parameter ``WINDOW_LENGTH`` sets the SISO window, 20 by default and
+The parameter ``WINDOW_LENGTH`` sets the SISO window, 16 by default and
 accepted from 16 to 24. It changes decoding results, so the reference model
 takes the same value.
 

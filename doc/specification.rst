@@ -71,7 +71,33 @@ payload beats.
 The SRAM macros, clock gates and synchronizers sit behind wrappers
 (``prx_sram_512x32``, ``prx_sram_256x32``, ``prx_clock_gate``, ``prx_sync``,
 ``prx_reset_sync``). The SISO window length is the parameter
-``WINDOW_LENGTH``, 20 by default and accepted from 16 to 24.
+``WINDOW_LENGTH``, accepted from 16 to 24 and set to 16.
+
+The window length was chosen from the first full synthesis, at the slow corner
+with registers kept and before scan. The plan estimates about 38,000 cells,
+and the shortest legal window comes nearest to it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``WINDOW_LENGTH``
+     - Cells
+     - Registers
+   * - 16
+     - 44,410
+     - 9,982
+   * - 20
+     - 45,793
+     - 10,531
+   * - 24
+     - 46,477
+     - 11,079
+
+The counts come from synthesis of the RTL at commit e80c3f5. The block is
+about 17% over the plan's estimate at every legal window, mostly in the
+estimator's multiply-accumulate and divider datapaths and in the SISO's metric
+stores, so the outline is derived from the netlist rather than from the
+estimate.
 
 Burst format
 ============
@@ -474,7 +500,7 @@ A burst must finish within 72,000 core_clk cycles (0.9 ms) of its last
 symbol. The worst case is the largest burst (K = 3,072, L = 1,664) running
 all four passes with TREADY held high and the previous burst finished. It is
 counted from the cycle after the last symbol to the cycle in which the last
-beat is accepted. The figures are for ``WINDOW_LENGTH`` = 20.
+beat is accepted. The figures are for ``WINDOW_LENGTH`` = 16.
 
 Estimation and equalization read one symbol a cycle, so a pass that overlaps
 them takes L plus the 50-symbol lag plus the pipeline and the last segment's
@@ -503,13 +529,13 @@ stream. The sequencer spends about 3 cycles between steps.
      - 4
      - 7,400
    * - half-iteration type 1
-     - 3,146
+     - 3,134
      - 8
-     - 25,168
+     - 25,072
    * - half-iteration type 2
-     - 3,149
+     - 3,137
      - 8
-     - 25,192
+     - 25,096
    * - remap
      - 1,700
      - 3
@@ -525,9 +551,9 @@ stream. The sequencer spends about 3 cycles between steps.
    * - total
      -
      -
-     - 65,315
+     - 65,123
 
-The planned total leaves 6,685 cycles (9.3%) under the limit. It holds only
+The planned total leaves 6,877 cycles (9.6%) under the limit. It holds only
 if the SISO takes one trellis step a cycle in both half-iterations. The
 measured figure is the largest count over the full bursts of the workload
 testbench run (``FIGURE burst_cycles``).

@@ -1,5 +1,5 @@
 module prx #(
-  parameter int WINDOW_LENGTH = 20
+  parameter int WINDOW_LENGTH = 16
 ) (
   input  logic        core_clk,
   input  logic        core_rst_n,

@@ -11,7 +11,7 @@ def units():
     return front_end, decoder
 
 
-def decode_burst(i_list, q_list, K, f1, f2, window=20):
+def decode_burst(i_list, q_list, K, f1, f2, window=16):
     front_end, decoder = units()
     length = burst_length(K)
     if len(i_list) != length or len(q_list) != length:
