@@ -21,10 +21,11 @@ export SDC = constraints/func.sdc
 export NETLIST = $(SYNTH_DIR)/prx.v
 
 include tools/tools.mk
+include tools/sim.mk
 
 FLOW_COMMON = flow/setup.tcl constraints/func.sdc
 
-.PHONY: synth floorplan place picture check-floorplan equiv early ci-flow clean
+.PHONY: synth floorplan place picture check-floorplan equiv early ci-flow clean cases model-test signoff-ci ci
 
 # the macro views without their 0.04 ns address slew limit, which no driver meets; the
 # constraints hold those pins to a limit of their own
@@ -64,6 +65,19 @@ early: $(RESULTS_DIR)/2_place.odb
 	signoff run signoff/prx.toml --early $(RESULTS_DIR)/2_place.def
 
 ci-flow: synth floorplan place check-floorplan equiv early
+
+# reference model and cases
+cases:
+	PYTHONPATH=model python3 -m prx_model.cases
+
+model-test:
+	python3 tests/units/model
+
+# bench, coverage and mutants through sign-off; open items stand in signoff/pending
+signoff-ci:
+	signoff run signoff/prx.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci
+
+ci: model-test signoff-ci ci-flow fourstate scan-shift
 
 clean:
 	rm -rf $(RESULTS_DIR) $(SRAM_LIB_DIR)

@@ -2,9 +2,9 @@ include = "signoff/prx.limits.toml"
 design = "design.json"
 
 [files]
-synth = "build/prx/synth.v"
-def = "build/prx/final.def"
-gds = "build/prx/final.gds"
+synth = "build/prx/synth/prx.v"
+def = "build/prx/6_final.def"
+gds = "build/prx/6_final.gds"
 
 [[mode]]
 name = "func"
