@@ -25,7 +25,7 @@ include tools/sim.mk
 
 FLOW_COMMON = flow/setup.tcl constraints/func.sdc
 
-.PHONY: synth floorplan place picture check-floorplan equiv early ci-flow clean cases model-test signoff-ci ci
+.PHONY: readme-picture synth floorplan place picture check-floorplan equiv early ci-flow clean cases model-test signoff-ci ci
 
 # the macro views without their 0.04 ns address slew limit, which no driver meets; the
 # constraints hold those pins to a limit of their own
@@ -53,6 +53,13 @@ $(RESULTS_DIR)/2_place.odb: $(RESULTS_DIR)/1_floorplan.odb $(FLOW_COMMON) flow/p
 picture: $(REPORTS_DIR)/2_place.png
 $(REPORTS_DIR)/2_place.png: $(RESULTS_DIR)/2_place.odb flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen STAGE=2_place openroad -no_splash -exit flow/picture.tcl > $(LOG_DIR)/picture.log 2>&1
+
+# the small picture that the README shows, from the stage named by README_STAGE
+README_STAGE ?= 2_place
+readme-picture: $(RESULTS_DIR)/$(README_STAGE).odb flow/picture.tcl
+	mkdir -p doc/images
+	QT_QPA_PLATFORM=offscreen STAGE=$(README_STAGE) openroad -no_splash -exit flow/picture.tcl > $(LOG_DIR)/readme_picture.log 2>&1
+	magick $(REPORTS_DIR)/$(README_STAGE).png -resize 640x -strip doc/images/prx_layout.png
 
 check-floorplan: $(RESULTS_DIR)/2_place.odb
 	CHECK_STAGE=floorplan CHECK_DB=$(RESULTS_DIR)/1_floorplan.odb $(LAYOUT_RUN) -log $(LOG_DIR)/check_floorplan.log scripts/check_floorplan.tcl

@@ -1,0 +1,102 @@
+Runs
+====
+
+One row for each run that decided something. Slacks are at ss_100C_1v60
+(setup) and ff_n40C_1v95 (hold) with 5% OCV and the locked uncertainty;
+placement slacks use ideal clocks and placement parasitics. Overflow is the
+global router's estimate at placement. Area is the standard-cell area without
+taps and macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Note
+   * - P0
+     - before 5917601
+     - placement
+     - -0.191
+     - n/a
+     - n/a
+     - 0
+     - not run
+     - n/a
+     - first placements of the full RTL, see record P0
+   * - P1
+     - 5917601 (RTL e80c3f5)
+     - placement
+     - +0.283
+     - 0
+     - +0.051
+     - 0
+     - not run
+     - 636,000
+     - ``WINDOW_LENGTH`` = 20, 45,793 synthesized cells
+   * - W1
+     - e80c3f5
+     - synthesis
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - window length chosen, see record W1
+   * - P2
+     - a4dda73
+     - placement
+     - +0.269
+     - 0
+     - +0.037
+     - 0
+     - not run
+     - 635,300
+     - ``WINDOW_LENGTH`` = 16, 44,410 synthesized cells
+   * - B1
+     - a1b4892
+     - RTL bench
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 11 runs pass, burst_cycles 64,401 (window 20)
+   * - B2
+     - a4dda73
+     - RTL bench
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 11 runs pass, burst_cycles 64,213 (window 16)
+   * - M1
+     - a1b4892
+     - coverage, mutants
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - coverage passes, mutants could not start, see record M1
+   * - M2
+     - e80c3f5
+     - mutants
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 24 of 30 and 17 of 20 caught, open in ``signoff/pending``
