@@ -29,6 +29,8 @@ def cell_function(cell):
         return "inverter"
     if base in CLOCK_GATES:
         return "clock_gate"
+    if base == "and2":
+        return "and"
     return "other"
 
 
@@ -218,9 +220,21 @@ class Netlist:
                     next_net = self.pin_net(instance, output)
                     if next_net is not None:
                         stack.append((next_net, invert ^ (kind == "inverter")))
+                elif kind == "and" and pin in ("A", "B") and self.gated_by_scan_enable(instance, pin):
+                    next_net = self.pin_net(instance, "X")
+                    if next_net is not None:
+                        stack.append((next_net, invert))
                 else:
                     loads.append((instance, pin, invert))
         return loads, outputs
+
+    # chain ends are gated by scan_en so that the scan ports stay still in functional mode
+    def gated_by_scan_enable(self, instance, pin):
+        other = self.pin_net(instance, "B" if pin == "A" else "A")
+        if other is None:
+            return False
+        port, invert = self.backward(other, False)
+        return port == "scan_en" and invert == 0
 
     # the input port behind buffers, and behind clock gates if asked
     def backward(self, net, through_gates):
