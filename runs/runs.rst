@@ -59,7 +59,7 @@ taps and macros.
      - 0
      - not run
      - 635,300
-     - ``WINDOW_LENGTH`` = 16, 44,410 synthesized cells
+     - ``WINDOW_LENGTH`` = 16, 44,410 synthesized cells, see record P2
    * - B1
      - a1b4892
      - RTL bench
@@ -100,3 +100,13 @@ taps and macros.
      - n/a
      - n/a
      - 24 of 30 and 17 of 20 caught, open in ``signoff/pending``
+   * - C1
+     - a4dda73
+     - checks
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - the project's own checks fail on bad inputs, see record C1
