@@ -268,6 +268,31 @@ def exposes_stale_ext2(result, context):
     return not wrong["crc_ok"] or changed > 0
 
 
+def short_denominator(result, context):
+    """A remap pass meets a segment residual below 2^14 whose inverse variance
+    is not saturated, which exercises the normalization of small
+    denominators."""
+    front_end, _ = receiver.units()
+    plain = front_end.inverse_variance
+    seen = []
+
+    def recorded(numerator, denominator):
+        value = plain(numerator, denominator)
+        if 0 < denominator < 1 << 14 and value != (0, 63):
+            seen.append(denominator)
+        return value
+
+    front_end.inverse_variance = recorded
+    try:
+        receiver.decode_burst(context["i_list"], context["q_list"], context["K"],
+                              context["f1"], context["f2"], WINDOW)
+    finally:
+        front_end.inverse_variance = plain
+    if seen:
+        result["note"] = f"segment residual {min(seen)} in a remap pass"
+    return bool(seen)
+
+
 def clean_case():
     return Case("clean", 3072, [
         Burst(seed=101, gain=0.9, phase=0.4),
@@ -275,12 +300,13 @@ def clean_case():
     ])
 
 
-def small_k_case(K, seed):
+def small_k_case(K, seed, more=()):
     return Case(f"small_k_{K}", K, [
         Burst(seed=seed, gain=1.05, phase=1.0),
         Burst(seed=seed + 1, snr_db=None, gain=0.95, phase=-0.7, expect="model",
               snrs=(8.0, 7.0, 6.0, 5.0, 4.0, 3.0, 2.0, 1.0, 0.0),
               wanted=runs_type_two, note="noisy, runs type-2 half-iterations"),
+        *more,
     ], whole=False)
 
 
@@ -357,7 +383,12 @@ def all_cases():
         early_stop_case(),
         small_k_case(40, 201),
         small_k_case(48, 211),
-        small_k_case(104, 221),
+        small_k_case(104, 221, more=(
+            Burst(seed=1159, snr_db=6.0, expect="model", wanted=short_denominator,
+                  note="noisy, with a short last segment"),
+            Burst(seed=1272, snr_db=4.0, expect="model", wanted=short_denominator,
+                  note="noisy, with a short last segment"),
+        )),
         small_k_case(2048, 231),
         zero_case(),
         saturated_case(),
