@@ -110,3 +110,13 @@ taps and macros.
      - n/a
      - n/a
      - the project's own checks fail on bad inputs, see record C1
+   * - M3
+     - this commit
+     - mutants
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 25 of 30 and 18 of 20 caught, coverage 98.3% and 96.9%, see record M3
