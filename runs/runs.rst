@@ -111,7 +111,7 @@ taps and macros.
      - n/a
      - the project's own checks fail on bad inputs, see record C1
    * - M3
-     - this commit
+     - 6a2e352
      - mutants
      - n/a
      - n/a

@@ -35,7 +35,7 @@ stands in `signoff/pending`.
 | Scan chains | 7 on core_clk, balanced, 1 on pclk | 1,403 to 1,404 flops, and 156 | P2 |
 | Equivalence, placed netlist to RTL | equivalent | equivalent | P2 |
 | Line and branch coverage | 90% | 98.3% lines, 96.8% branches | M1 |
-| Mutants caught | 26 of 30, and 14 of 20 in control | 24 of 30, 17 of 20 | M2 (open) |
+| Mutants caught | 26 of 30, and 14 of 20 in control | 25 of 30, 18 of 20 | M3 (open) |
 | Clock insertion and skew | 3.5 ns and 0.6 ns | not yet measured | open |
 | Setup and hold, routed, every mode and corner | met | not yet run | open |
 | Sample input, payload output, APB budgets | 5.0, 5.0, 9.0 ns | constrained, not yet timed on a routed layout | open |
