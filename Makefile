@@ -12,12 +12,15 @@ SRAM_LIB_DIR = build/flow/lib
 CELL_LIB_DIR = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
 SRAM_MASTERS = sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8
 SRAM_LIBS = $(foreach master,$(SRAM_MASTERS),$(SRAM_LIB_DIR)/$(master)_TT_1p8V_25C.lib)
+SRAM_LEF_DIR = build/flow/lef
+SRAM_LEFS = $(foreach master,$(SRAM_MASTERS),$(SRAM_LEF_DIR)/$(master).lef)
 
-export PDK_ROOT FLOW_HOME SRAM_LIB_DIR RESULTS_DIR REPORTS_DIR SYNTH_DIR THREADS
+export PDK_ROOT FLOW_HOME SRAM_LIB_DIR SRAM_LEF_DIR RESULTS_DIR REPORTS_DIR SYNTH_DIR THREADS
 export LIB_SLOW = $(CELL_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib
 export SRAM_LIBS
 export TECH_LEF = $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef
 export SDC = constraints/func.sdc
+export SHIFT_SDC = constraints/shift.sdc
 export NETLIST = $(SYNTH_DIR)/prx.v
 
 include tools/tools.mk
@@ -25,7 +28,7 @@ include tools/sim.mk
 
 FLOW_COMMON = flow/setup.tcl constraints/func.sdc
 
-.PHONY: readme-picture synth floorplan place picture check-floorplan equiv early ci-flow clean cases model-test signoff-ci ci
+.PHONY: sram-libs sram-lefs cts route gds check-clock readme-picture synth floorplan place picture check-floorplan equiv early ci-flow clean cases model-test signoff-ci ci signoff
 
 # the macro views without their 0.04 ns address slew limit, which no driver meets; the
 # constraints hold those pins to a limit of their own
@@ -34,6 +37,13 @@ $(SRAM_LIB_DIR)/%.lib: $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib/%.lib
 	mkdir -p $(@D)
 	sed '/max_transition *: *0\.04 *;/d' $< > $@
 
+# the macro LEFs with an antenna gate area on every input, which the kit's views lack, so
+# that the router protects the nets into them
+sram-lefs: $(SRAM_LEFS)
+$(SRAM_LEF_DIR)/%.lef: $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lef/%.lef
+	mkdir -p $(@D)
+	sed '/DIRECTION INPUT ;/a\      ANTENNAGATEAREA 0.06 ;' $< > $@
+
 synth: $(SYNTH_DIR)/prx.v
 $(SYNTH_DIR)/prx.v: $(RTL_SOURCES) constraints/func.sdc tools/synth.tcl $(SRAM_LIBS)
 	mkdir -p $(SYNTH_DIR)
@@ -41,7 +51,7 @@ $(SYNTH_DIR)/prx.v: $(RTL_SOURCES) constraints/func.sdc tools/synth.tcl $(SRAM_L
 	grep -h "^cells\|^registers\|^area\|^worst" $(SYNTH_DIR)/results.rpt
 
 floorplan: $(RESULTS_DIR)/1_floorplan.odb
-$(RESULTS_DIR)/1_floorplan.odb: $(SYNTH_DIR)/prx.v $(FLOW_COMMON) flow/floorplan.tcl flow/pdn.tcl flow/pins.tcl flow/scan.tcl
+$(RESULTS_DIR)/1_floorplan.odb: $(SYNTH_DIR)/prx.v $(SRAM_LEFS) $(FLOW_COMMON) flow/floorplan.tcl flow/pdn.tcl flow/pins.tcl flow/scan.tcl
 	mkdir -p $(LOG_DIR)
 	$(LAYOUT_RUN) -log $(LOG_DIR)/1_floorplan.log flow/floorplan.tcl
 
@@ -49,6 +59,21 @@ place: $(RESULTS_DIR)/2_place.odb
 $(RESULTS_DIR)/2_place.odb: $(RESULTS_DIR)/1_floorplan.odb $(FLOW_COMMON) flow/place.tcl flow/pins.tcl flow/scan.tcl
 	mkdir -p $(LOG_DIR)
 	$(LAYOUT_RUN) -log $(LOG_DIR)/2_place.log flow/place.tcl
+
+cts: $(RESULTS_DIR)/3_cts.odb
+$(RESULTS_DIR)/3_cts.odb: $(RESULTS_DIR)/2_place.odb $(FLOW_COMMON) constraints/shift.sdc flow/cts.tcl
+	$(LAYOUT_RUN) -log $(LOG_DIR)/3_cts.log flow/cts.tcl
+
+route: $(RESULTS_DIR)/4_route.odb
+$(RESULTS_DIR)/4_route.odb: $(RESULTS_DIR)/3_cts.odb $(FLOW_COMMON) flow/route.tcl
+	$(LAYOUT_RUN) -log $(LOG_DIR)/4_route.log flow/route.tcl
+
+gds: $(RESULTS_DIR)/5_final.gds
+$(RESULTS_DIR)/5_final.gds: $(RESULTS_DIR)/4_route.odb $(FLOW_COMMON) flow/finish.tcl $(SRAM_LEFS)
+	$(LAYOUT_RUN) -log $(LOG_DIR)/5_final.log flow/finish.tcl
+
+check-clock: $(RESULTS_DIR)/5_final.gds scripts/clock_check.tcl
+	CHECK_DB=$(RESULTS_DIR)/5_final.odb $(LAYOUT_RUN) -log $(LOG_DIR)/clock_check.log scripts/clock_check.tcl
 
 picture: $(REPORTS_DIR)/2_place.png
 $(REPORTS_DIR)/2_place.png: $(RESULTS_DIR)/2_place.odb flow/picture.tcl
@@ -85,6 +110,11 @@ signoff-ci:
 	signoff run signoff/prx.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci
 
 ci: model-test signoff-ci ci-flow fourstate scan-shift
+
+# the whole block to GDS, the sign-off command, and the project's own checks on the final layout
+signoff: gds check-clock check-floorplan fourstate
+	$(MAKE) scan-shift SCAN_NETLIST=$(RESULTS_DIR)/5_final.v SCAN_DIR=build/checks/scan_final
+	signoff run signoff/prx.toml --out build/signoff/prx
 
 clean:
 	rm -rf $(RESULTS_DIR) $(SRAM_LIB_DIR)

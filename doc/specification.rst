@@ -639,8 +639,9 @@ SISO forward-metric store and window buffers.
 Floorplan
 =========
 
-The outline is fixed from the netlist at RTL freeze. The sizes below are
-derived from the planning estimate of about 38,000 cells.
+The outline is fixed from the netlist at RTL freeze. The planning sizes
+below come from the estimate of about 38,000 cells, and the frozen outline
+that replaces them follows them.
 
 Outline
 -------
@@ -669,6 +670,39 @@ it, and is taken at the floorplan with scan flops in.
 With a width of 1.4 h, h = sqrt(6.34 mm2 / 1.4) = 2,128 um and the width is
 2,980 um. Counting utilization over the core less the keep-out instead would
 read 46% as 43.4% over the rectangle, which is not what sign-off reports.
+
+Frozen outline
+--------------
+
+The frozen netlist (``WINDOW_LENGTH`` = 16) holds 533,724 um2 of standard cells
+with scan flops in, beside 2,467,020 um2 of macros. Taps take one site in every
+28 um of row outside the macros and the keep-out. The floorplan script solves
+for the height h at which cells, taps and macros fill 46% of the core
+rectangle, with the core 1.4 h wide and the die edge margins added, and rounds
+the result to whole rows and sites.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Planning estimate
+     - Frozen netlist
+   * - standard cells
+     - 0.45 mm2 (cells and taps)
+     - 0.534 mm2 (cells), taps added by the script
+   * - die width x height
+     - 2,980 x 2,128 um
+     - 3,065.44 x 2,189.60 um
+   * - keep-out side
+     - 596 um
+     - 613 um (west edge on a site edge)
+   * - utilization at the floorplan
+     - 46%
+     - 46.02% (run P2)
+
+The macro column of the west edge then has 2,189.60 um of height, and the
+three channels between its four macros grow to about 134 um each, with 60 um at
+each die edge.
 
 Keep-out
 --------

@@ -131,8 +131,15 @@ dict for {wrapper inst} $macros {
 }
 
 # keep-out for the process monitor, with no cells, rows or routing below met5
+# its west edge lands on a site edge, so that the rails it cuts end on the grid, and its
+# south edge stays inside a row, clear of the rails
 set keepout_side [expr {$die_width / 5}]
-set keepout [lmap value [list [expr {$die_width - $keepout_side}] [expr {$die_height - $keepout_side}] $die_width $die_height] { expr {round($value * $dbu)} }]
+set core [$block getCoreArea]
+set site_step [expr {round($site_width * $dbu)}]
+set keepout_x [expr {round(($die_width - $keepout_side) * $dbu)}]
+set keepout_x [expr {[$core xMin] + (($keepout_x - [$core xMin]) / $site_step) * $site_step}]
+set keepout_y [expr {round(($die_height - $keepout_side) * $dbu / 10) * 10}]
+set keepout [list $keepout_x $keepout_y [expr {round($die_width * $dbu)}] [expr {round($die_height * $dbu)}]]
 odb::dbBlockage_create $block {*}$keepout
 foreach layer {met1 met2 met3 met4} {
   odb::dbObstruction_create $block [[$db getTech] findLayer $layer] {*}$keepout

@@ -8,6 +8,9 @@ set density 0.55
 global_placement -density $density
 stitch_scan_chains
 source flow/pins.tcl
+
+# every port that switches meets a buffer of its own
+buffer_ports -inputs -outputs
 require_no_unconstrained 2_place
 
 global_placement -timing_driven -routability_driven -density $density -skip_initial_place

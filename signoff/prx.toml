@@ -1,13 +1,14 @@
 include = "signoff/prx.limits.toml"
 design = "design.json"
+patience = 3
 
 [vars]
-stage = "6_final"
+stage = "5_final"
 
 [files]
 synth = "build/prx/synth/prx.v"
 def = "build/prx/$stage.def"
-gds = "build/prx/6_final.gds"
+gds = "build/prx/5_final.gds"
 
 [[mode]]
 name = "func"
@@ -19,9 +20,11 @@ sdc = ["constraints/shift.sdc"]
 
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+lef = "build/flow/lef/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
+lef = "build/flow/lef/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
 
 [[inserted]]
 hold = { scan_en = 0 }
