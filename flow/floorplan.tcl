@@ -42,7 +42,15 @@ for {set step 0} {$step < 20} {incr step} {
 set rows [expr {round(($height - 2 * $margin_y) / $row_height)}]
 set die_height [expr {$rows * $row_height + 2 * $margin_y}]
 set sites [expr {round(($aspect * $die_height - 2 * $margin_x) / $site_width)}]
-set die_width [expr {$sites * $site_width + 2 * $margin_x}]
+
+# the outline was frozen with the RTL, so a later netlist only reports what it would have given
+set frozen_rows 801
+set frozen_sites 6644
+if {$rows != $frozen_rows || $sites != $frozen_sites} {
+  puts "floorplan: this netlist would give $rows rows of $sites sites, the frozen outline stands"
+}
+set die_height [expr {$frozen_rows * $row_height + 2 * $margin_y}]
+set die_width [expr {$frozen_sites * $site_width + 2 * $margin_x}]
 puts [format "floorplan: cells %.0f um2, macros %.0f um2, die %.2f x %.2f um" $cell_area $macro_area $die_width $die_height]
 
 initialize_floorplan -site $site \
