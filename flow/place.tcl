@@ -9,8 +9,14 @@ global_placement -density $density
 stitch_scan_chains
 source flow/pins.tcl
 
-# every port that switches meets a buffer of its own
+# every port that switches meets a buffer of its own, and the scan outputs, which are constant
+# in functional operation and so left out by the port buffering, get theirs by hand
 buffer_ports -inputs -outputs
+for {set chain 0} {$chain < 8} {incr chain} {
+  insert_buffer -buffer_cell sky130_fd_sc_hd__buf_2 -net [get_nets -of_objects [get_ports "scan_out\[$chain\]"]] \
+    -buffer_name scan_out_buffer_$chain -net_name scan_out_net_$chain
+}
+
 require_no_unconstrained 2_place
 
 global_placement -timing_driven -routability_driven -density $density -skip_initial_place

@@ -15,6 +15,33 @@ foreach master $sram_masters {
   }
 }
 
+# In shift mode the resets come straight from their ports to a few flops: the synchronizers'
+# own stages and the two APB outputs that reset on the raw pin. Their release reaches them up
+# to 0.8 ns (core_rst_n) and 0.3 ns (presetn) before the removal check allows at ss_100C_1v60,
+# because those flops hang at the end of the clock tree. Delay cells in front of just those
+# pins keep the release behind the clock. They go in after the last timing repair and are
+# held, since the repairs take them for spare buffers.
+foreach {pattern count stages} {
+  u_core_reset_sync.stage* 2 2
+  u_apb_regs.u_reset_sync.stage* 2 1
+  {u_apb_regs.apb_pready$_*} 1 1
+  {u_apb_regs.irq$_*} 1 1
+} {
+  set pins [get_pins -of_objects [get_cells $pattern] -filter "lib_pin_name == RESET_B"]
+  if {[llength $pins] != $count} {
+    error "route: expected $count reset pins on $pattern, found [llength $pins]"
+  }
+  foreach pin $pins {
+    for {set stage 0} {$stage < $stages} {incr stage} {
+      set delay [insert_buffer -buffer_cell sky130_fd_sc_hd__dlygate4sd3_1 -load_pins $pin \
+        -buffer_name reset_release_delay -net_name reset_release_net]
+      set_dont_touch $delay
+    }
+  }
+}
+detailed_placement
+global_connect
+
 # met5 carries the power grid alone
 set_routing_layers -signal met1-met4 -clock met3-met4
 

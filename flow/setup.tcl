@@ -1,7 +1,7 @@
 set platform $::env(FLOW_HOME)/platforms/sky130hd
 set cell_lib_dir $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
 # the macro LEFs with antenna gate areas on their inputs, which the kit's views leave out
-set sram_lef_dir $::env(SRAM_LEF_DIR)
+set sram_lef_dir [file normalize $::env(SRAM_LEF_DIR)]
 set sram_masters {sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8}
 
 # corners

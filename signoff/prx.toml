@@ -4,11 +4,12 @@ patience = 3
 
 [vars]
 stage = "5_final"
+results = "build/prx"
 
 [files]
-synth = "build/prx/synth/prx.v"
-def = "build/prx/$stage.def"
-gds = "build/prx/5_final.gds"
+synth = "$results/synth/prx.v"
+def = "$results/$stage.def"
+gds = "$results/5_final.gds"
 
 [[mode]]
 name = "func"
