@@ -84,6 +84,18 @@ clock_tree_synthesis \
   -apply_ndr half
 report_cts -out_file $reports_dir/3_cts.cts.rpt
 
+# The tree builder places the root of core_clk some way into the core, where the weak driver
+# that the constraints give the port is slow to reach it, so the root is moved beside the pin.
+set clock_pin [[lindex [[$block findBTerm core_clk] getBPins] 0] getBBox]
+foreach iterm [[$block findNet core_clk] getITerms] {
+  if {[$iterm isInputSignal]} {
+    set root [$iterm getInst]
+  }
+}
+$root setLocation [expr {([$clock_pin xMin] + [$clock_pin xMax]) / 2}] [$clock_pin yMax]
+$root setPlacementStatus PLACED
+detailed_placement
+
 # the tree builder's rule on the upper levels becomes double width and spacing on met3 and met4
 create_ndr -name clock_trunk -width {met3:met4 *2} -spacing {met3:met4 *2}
 set trunk_rule [$block findNonDefaultRule clock_trunk]
