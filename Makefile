@@ -114,7 +114,7 @@ ci: model-test signoff-ci ci-flow fourstate scan-shift
 # the whole block to GDS, the sign-off command, and the project's own checks on the final layout
 signoff: gds check-clock check-floorplan fourstate
 	$(MAKE) scan-shift SCAN_NETLIST=$(RESULTS_DIR)/5_final.v SCAN_DIR=build/checks/scan_final
-	signoff run signoff/prx.toml --out build/signoff/prx
+	signoff run signoff/prx.toml -D results=$(RESULTS_DIR) --out build/signoff/prx
 
 clean:
 	rm -rf $(RESULTS_DIR) $(SRAM_LIB_DIR)
