@@ -111,10 +111,16 @@ signoff-ci:
 
 ci: model-test signoff-ci ci-flow fourstate scan-shift
 
-# the whole block to GDS, the sign-off command, and the project's own checks on the final layout
-signoff: gds check-clock check-floorplan fourstate
-	$(MAKE) scan-shift SCAN_NETLIST=$(RESULTS_DIR)/5_final.v SCAN_DIR=build/checks/scan_final
-	signoff run signoff/prx.toml -D results=$(RESULTS_DIR) --out build/signoff/prx
+# the whole block to GDS, the sign-off command, and the project's own checks on the final
+# layout; every check runs even when an earlier one fails, and any failure fails the target
+signoff: gds
+	status=0 ; \
+	$(MAKE) check-clock || status=1 ; \
+	$(MAKE) check-floorplan || status=1 ; \
+	$(MAKE) fourstate || status=1 ; \
+	$(MAKE) scan-shift SCAN_NETLIST=$(RESULTS_DIR)/5_final.v SCAN_DIR=build/checks/scan_final || status=1 ; \
+	signoff run signoff/prx.toml -D results=$(RESULTS_DIR) --out build/signoff/prx || status=1 ; \
+	exit $$status
 
 clean:
 	rm -rf $(RESULTS_DIR) $(SRAM_LIB_DIR)
