@@ -119,7 +119,7 @@ signoff: gds
 	$(MAKE) check-floorplan || status=1 ; \
 	$(MAKE) fourstate || status=1 ; \
 	$(MAKE) scan-shift SCAN_NETLIST=$(RESULTS_DIR)/5_final.v SCAN_DIR=build/checks/scan_final || status=1 ; \
-	signoff run signoff/prx.toml -D results=$(RESULTS_DIR) --out build/signoff/prx || status=1 ; \
+	signoff run signoff/prx.toml -D results=$(RESULTS_DIR) --out build/signoff/$(notdir $(RESULTS_DIR)) || status=1 ; \
 	exit $$status
 
 clean:
