@@ -120,3 +120,34 @@ taps and macros.
      - n/a
      - n/a
      - 25 of 30 and 18 of 20 caught, coverage 98.3% and 96.9%, see record M3
+   * - S1
+     - 082e017
+     - full sign-off on the routed GDS
+     - +0.512
+     - 0
+     - -0.807 (removal, shift)
+     - 0
+     - 0 (router), deck not finished
+     - 635,800
+     - electrical, slack and lvs fail, see record S1
+   * - K1
+     - 082e017 to 7bd4951
+     - clock tree
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - core_clk insertion 3.616 to 4.104 ns at ss, see record K1
+   * - S2
+     - rtl-freeze and later
+     - full sign-off on the routed GDS
+     - +0.327 (flow), see record S2
+     - 0
+     - +0.078 (flow), see record S2
+     - 0
+     - 0 (router), see record S2
+     - see record S2
+     - see record S2
+
