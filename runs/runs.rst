@@ -128,7 +128,7 @@ taps and macros.
      - -0.807 (removal, shift)
      - 0
      - 0 (router), deck not finished
-     - 635,800
+     - not read
      - electrical, slack and lvs fail, see record S1
    * - K1
      - 082e017 to 7bd4951
