@@ -6,42 +6,52 @@ clock. It takes 10-bit I/Q samples from timing recovery, estimates the channel
 per 16-symbol segment, equalizes, decodes the rate-1/2 turbo code with one
 sliding-window max-log-MAP SISO and re-estimates from soft symbols over up to
 four passes. Payload leaves on a 32-bit AXI4-Stream port and control is APB4.
-The block holds nine SRAM macros and about 44,000 standard cells. The chip
-places two copies, one per receive antenna.
+The block holds nine SRAM macros and 44,410 synthesized standard cells. The
+chip places two copies, one per receive antenna.
 
-![Placed layout](doc/images/prx_layout.png)
+![Routed layout](doc/images/prx_layout.png)
 
-The picture is the placed block from run P2 (`make readme-picture`): the
-sample-buffer column on the west edge, the segment memory beside it, the
-decoder's four memories in the south-east and the process-monitor keep-out in
-the north-east corner.
+The picture is the routed block of run S2 (`make readme-picture
+README_STAGE=5_final`): the sample-buffer column on the west edge, the segment
+memory beside it, the decoder's four memories in the south-east, the SISO in
+the cross between them and the process-monitor keep-out in the north-east
+corner.
 
 ## Targets and results
 
-The block is **not signed off**. It has been taken through placement; the clock
-tree, routing, GDS and the full sign-off run are still open. Every open item
-stands in `signoff/pending`.
+The block is **not signed off**. It is routed to GDS and the whole sign-off
+command has run on it in both modes at the three corners (run S2). Three items
+stay open and stand in `signoff/pending`: core_clk insertion at the slow corner
+(3.631 ns against 3.5 ns), the mutant draw over all modules (25 of 30 against
+26) and the locked planned size, which is twice the requirements' estimate.
+The RTL was frozen at the tag `rtl-freeze`; after it an RTL change needs a
+reason from a report, a review or a failing test. The block is flat, so there
+is no flat timing across a hierarchy to check.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Burst latency, last symbol to last beat | 72,000 cycles | 64,213 cycles | B2, bench workload |
-| Setup at ss_100C_1v60, placed, ideal clocks | WNS >= -0.625 ns (5% of 12.5 ns) | +0.269 ns, TNS 0 | P2 |
-| Hold at ff, placed, ideal clocks | >= 0 | +0.037 ns | P2 |
-| Starting utilization, whole core | 46% | 46.02% | P2 |
-| Outline | 1.4 : 1 | 3,077 x 2,198 um | P2 |
-| Keep-out, north-east | a fifth of the width | 615 um square | P2 |
-| Global-route overflow at placement | 0 | 0 | P2 |
-| Static IR drop, placed estimate | 2.5% per rail | 0.17% VDD, 0.18% VSS | P2 |
-| Scan chains | 7 on core_clk, balanced, 1 on pclk | 1,403 to 1,404 flops, and 156 | P2 |
-| Equivalence, placed netlist to RTL | equivalent | equivalent | P2 |
-| Line and branch coverage | 90% | 98.3% lines, 96.8% branches | M1 |
-| Mutants caught | 26 of 30, and 14 of 20 in control | 25 of 30, 18 of 20 | M3 (open) |
-| Clock insertion and skew | 3.5 ns and 0.6 ns | not yet measured | open |
-| Setup and hold, routed, every mode and corner | met | not yet run | open |
-| Sample input, payload output, APB budgets | 5.0, 5.0, 9.0 ns | constrained, not yet timed on a routed layout | open |
+| Burst latency, last symbol to last beat | 72,000 cycles | 64,213 cycles | B2, S2 bench |
+| Setup, every mode and corner, extracted | met | +0.327 ns (flow), slack check passes | S2 |
+| Hold, every mode and corner, extracted | met | +0.078 ns (flow), slack check passes | S2 |
+| Sample input delay | 5.0 ns | budget met (slack check) | S2 |
+| Payload output delay | 5.0 ns | budget met (slack check) | S2 |
+| APB input and output delay | 9.0 ns | budget met (slack check) | S2 |
+| Clock insertion, core_clk at ss | 3.5 ns | **3.631 ns** latest, 3.479 ns mean (open) | S2, record K1 |
+| Clock skew, core_clk at ss | 0.6 ns | 0.361 ns | S2 |
+| Starting utilization, whole core | 46% | 46.02% | S2 |
+| Outline | 1.4 : 1 | 3,065.44 x 2,189.60 um | S2 |
+| Keep-out, north-east | a fifth of the width | 613 um square, no cells, no routing below met5 | S2 |
+| Routing layers | met1 to met4 signals, met5 grid | router violations 0, routing check passes | S2 |
+| Static IR drop | 2.5% per rail | 0.08% VDD, 0.08% VSS at 133 mW | S2 |
+| Scan chains | 7 on core_clk balanced, 1 on pclk | 1,403 to 1,404 flops, and 156; shift simulation passes | S2 |
+| Equivalence, final netlist to RTL | equivalent | equiv and rtl pass | S2 |
+| Line and branch coverage | 90% | 98.3% lines, 96.9% branches | S2 |
+| Mutants caught | 26 of 30, and 14 of 20 in control | **25 of 30** (open), 18 of 20 | S2, record M3 |
+| DRC and LVS | clean | see record S2 | S2 |
 | East-pin revision | 6.25 / 6.8 ns, at most 3% cells changed | not started | open |
 
-Runs are listed in `runs/runs.rst`, each with its commit.
+Runs are listed in `runs/runs.rst`, each with its commit and a record of what
+it decided.
 
 ## Using the repository
 
@@ -53,10 +63,17 @@ It runs the model self-tests, the testbench with coverage and mutants through
 the sign-off command, synthesis, floorplan and placement with the floorplan and
 scan check, equivalence of the placed netlist to the RTL, the early sign-off
 run on the placed design, a four-state reset simulation and a scan shift
-simulation through all eight chains. It takes about 20 minutes.
+simulation through all eight chains. It took under 15 minutes on this
+machine.
 
-Other targets: `make synth`, `floorplan`, `place`, `picture`, `readme-picture`,
-`equiv`, `early`, `cases` (regenerates `tests/cases/` from the reference model).
+`make signoff` builds the block from a clean checkout to GDS (about three
+minutes from the netlist), runs the project's own checks on the final layout
+(clock insertion and skew, floorplan and scan targets, four-state reset, scan
+shift through every chain) and then the whole sign-off command, which takes
+about two hours, most of it in DRC. Other targets: `make synth`, `floorplan`,
+`place`, `cts`, `route`, `gds`, `check-clock`, `picture`, `readme-picture`,
+`equiv`, `early`, `cases` (regenerates `tests/cases/` from the reference
+model).
 
 Tools needed on the machine:
 
