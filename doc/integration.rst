@@ -59,10 +59,12 @@ of its own, and its only clock cells are the clock gates of its units.
      - asynchronous to core_clk
 
 The block's tree starts at the ``core_clk`` pin near the middle of the south
-edge. Its insertion delay is planned at most 3.5 ns and its skew at most
-0.6 ns to every register and macro clock pin, and the top's port budgets
-assume both. The insertion figure is an estimate (2.5 to 3.6 ns at the slow
-corner) until the first clock tree has been built.
+edge. The top's port budgets assume an insertion delay of at most 3.5 ns and
+a skew of at most 0.6 ns to every register and macro clock pin. Run S2
+measured 3.479 ns mean and 3.631 ns latest insertion at ss_100C_1v60, with
+0.361 ns of skew, so the latest registers arrive 0.131 ns beyond the assumed
+insertion. That item is open. Port budgets are counted from the mean arrival,
+so they are met as measured.
 
 Port budgets
 ============
@@ -165,14 +167,17 @@ payload pins.
 The build produces these views for each revision: GDS, LEF abstract, Liberty
 timing models, gate netlist, SPEF and SDC. The east-pin revision also comes
 with its pin order and the count of standard cells that its change added,
-resized or moved, which may not exceed 3% of the cells. No view has been
-released yet.
+resized or moved, which may not exceed 3% of the cells. For the base revision
+``make gds`` builds the GDS, the final DEF and database, the gate netlist and
+the extracted SPEF, and the SDC is in ``constraints/``. The LEF abstract and
+the Liberty models are not built yet, and the east-pin revision has not been
+started. No view has been released.
 
 Planned figures
 ===============
 
-The figures below are planning estimates. Each is replaced by the figure of
-the run named beside it, and the run records hold the measured values.
+The figures below were the planning estimates. The measured figure and its
+run stand beside each, and the run records hold the details.
 Timing that involves the SRAMs rests on their typical-only view with a 10%
 derate, so it remains an estimate after measurement.
 
@@ -181,28 +186,29 @@ derate, so it remains an estimate after measurement.
 
    * - Item
      - Planned
-     - Measured by
+     - Measured
    * - standard cells
      - about 38,000
-     - synthesis
+     - 44,410 after synthesis (run W1)
    * - die
      - about 2,980 x 2,128 um, fixed at RTL freeze
-     - floorplan
+     - 3,065.44 x 2,189.60 um, frozen (tag ``rtl-freeze``)
    * - utilization over the core rectangle
      - 46%
-     - floorplan check
+     - 46.02% at the floorplan (run S2)
    * - clock insertion, skew
      - at most 3.5 ns, 0.6 ns
-     - first clock tree
+     - 3.631 ns latest and 0.361 ns at ss (run S2, open)
    * - worst burst
      - 65,123 cycles planned, limit 72,000
-     - testbench workload run (``FIGURE burst_cycles``)
+     - 64,213 cycles (run B2)
    * - static IR drop
      - at most 2.5% per rail
-     - sign-off
+     - 0.08% on each rail (run S2)
    * - power
      - 54 mW for the macros, logic from the workload's activity
-     - sign-off
+     - 133 mW in all at tt (run S2), an estimate since the SRAM views are
+       typical only
    * - cells changed by the east-pin revision
      - at most 3% (about 1,140)
-     - east-pin revision run
+     - not started
