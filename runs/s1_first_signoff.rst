@@ -74,5 +74,6 @@ now absolute.
      - 6 misplaced
      - all in place (read back from the GDS)
 
-DRC of S1 had not finished when the fixes were made; run S2 judges the fixed
-layout as a whole.
+DRC of S1 was stopped after 75 minutes, still on one step of the deck, once
+the LVS failure had shown that its GDS placed the mirrored SRAMs wrongly. Run
+S2 judges the fixed layout as a whole.
