@@ -141,13 +141,12 @@ taps and macros.
      - n/a
      - core_clk insertion 3.616 to 4.104 ns at ss, see record K1
    * - S2
-     - rtl-freeze and later
+     - 74fc4be
      - full sign-off on the routed GDS
-     - +0.327 (flow), see record S2
+     - +0.514
      - 0
-     - +0.078 (flow), see record S2
+     - +0.068
      - 0
-     - 0 (router), see record S2
-     - see record S2
-     - see record S2
-
+     - 15 (npc.2), router 0
+     - 665,676
+     - drc fails on and2_0 spacing, lvs passes, see record S2

@@ -1,7 +1,7 @@
 S2: sign-off after the fixes
 ============================
 
-Run S2 rebuilt the block from the netlist to GDS with the fixes of record S1
+Run S2 (commit 74fc4be) rebuilt the block from the netlist to GDS with the fixes of record S1
 and the clock root placed beside its pin, then ran the project's own checks
 and the whole sign-off command (``make signoff``). It is the run behind the
 README's figures.
@@ -27,8 +27,13 @@ README's figures.
      - pass, 133 mW, static drop 0.08% on VDD and on VSS
    * - mutants
      - open, 25 of 30 over all modules (record M3)
-   * - drc, lvs
-     - DRC_LVS_RESULT
+   * - lvs
+     - pass, 11 of 11
+   * - drc
+     - fail, 15 markers of npc.2
+   * - record
+     - could not run, since ``runs/signoff.csv`` did not exist yet; a
+       recording run on the same layout wrote it afterwards
 
 The project's own checks on the same layout:
 
@@ -47,9 +52,21 @@ The project's own checks on the same layout:
    * - scan shift on the final netlist
      - pass, eight chains of 1,403 to 1,404 and 156 flops
 
-The flow's own extracted timing of the final database gave +0.327 ns of setup
-at ss and +0.078 ns of hold at ff with no negative slack anywhere. The router
-left no violation, and antenna repair left none for the check.
+Sign-off's own figures: setup slack +0.514 ns and hold slack +0.068 ns over
+both modes and the three corners, 132.5 mW, 665,676 um2 of standard cells,
+2.76 m of signal wire, and 44,401 synthesized cells. The whole run took 63
+minutes, 59 of them in DRC. The router left no violation, and antenna repair
+left none for the check.
+
+The DRC markers all lie where an and2_0 abuts a buf_1 or an o21ai_0::
+
+    fail rule/npc.2: 15 of 'npc.2 : min. npc spacing, should be manually merged
+         if less than : 0.27um' at (1282.56, 1363.82) in prx, (1125.70, 463.89) in prx
+
+The placement now swaps every and2_0 of the netlist for an and2_1, and the
+repairs may no longer use and2_0. The rebuilt layout has no and2_0 left.
+Its DRC run had not finished when this record was written, so the markers
+stay listed in ``signoff/pending``.
 
 Not run in S2: the east-pin revision, and any timing of the SRAMs beyond
 their typical view (sign-off marks those paths as estimates).

@@ -20,8 +20,11 @@ corner.
 ## Targets and results
 
 The block is **not signed off**. It is routed to GDS and the whole sign-off
-command has run on it in both modes at the three corners (run S2). Three items
-stay open and stand in `signoff/pending`: core_clk insertion at the slow corner
+command has run on it in both modes at the three corners (run S2, commit
+74fc4be): 27 checks pass, DRC fails and the mutant draw is open. Four items
+stand in `signoff/pending`: 15 DRC markers of npc.2 where an and2_0 abuts
+another cell (the flow now swaps those cells, and the fixed layout's DRC was
+not finished when this was written), core_clk insertion at the slow corner
 (3.631 ns against 3.5 ns), the mutant draw over all modules (25 of 30 against
 26) and the locked planned size, which is twice the requirements' estimate.
 The RTL was frozen at the tag `rtl-freeze`; after it an RTL change needs a
@@ -31,8 +34,8 @@ is no flat timing across a hierarchy to check.
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Burst latency, last symbol to last beat | 72,000 cycles | 64,213 cycles | B2, S2 bench |
-| Setup, every mode and corner, extracted | met | +0.327 ns (flow), slack check passes | S2 |
-| Hold, every mode and corner, extracted | met | +0.078 ns (flow), slack check passes | S2 |
+| Setup, every mode and corner, extracted | met | +0.514 ns | S2 |
+| Hold, every mode and corner, extracted | met | +0.068 ns | S2 |
 | Sample input delay | 5.0 ns | budget met (slack check) | S2 |
 | Payload output delay | 5.0 ns | budget met (slack check) | S2 |
 | APB input and output delay | 9.0 ns | budget met (slack check) | S2 |
@@ -42,12 +45,13 @@ is no flat timing across a hierarchy to check.
 | Outline | 1.4 : 1 | 3,065.44 x 2,189.60 um | S2 |
 | Keep-out, north-east | a fifth of the width | 613 um square, no cells, no routing below met5 | S2 |
 | Routing layers | met1 to met4 signals, met5 grid | router violations 0, routing check passes | S2 |
-| Static IR drop | 2.5% per rail | 0.08% VDD, 0.08% VSS at 133 mW | S2 |
+| Static IR drop | 2.5% per rail | 0.08% VDD, 0.08% VSS at 132.5 mW | S2 |
 | Scan chains | 7 on core_clk balanced, 1 on pclk | 1,403 to 1,404 flops, and 156; shift simulation passes | S2 |
 | Equivalence, final netlist to RTL | equivalent | equiv and rtl pass | S2 |
 | Line and branch coverage | 90% | 98.3% lines, 96.9% branches | S2 |
 | Mutants caught | 26 of 30, and 14 of 20 in control | **25 of 30** (open), 18 of 20 | S2, record M3 |
-| DRC and LVS | clean | see record S2 | S2 |
+| LVS | clean | pass | S2 |
+| DRC | clean | **15 markers of npc.2** (open, fix in the flow not yet re-checked) | S2 |
 | East-pin revision | 6.25 / 6.8 ns, at most 3% cells changed | not started | open |
 
 Runs are listed in `runs/runs.rst`, each with its commit and a record of what
