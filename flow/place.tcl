@@ -4,15 +4,6 @@ source flow/scan.tcl
 set block [ord::get_db_block]
 set density 0.55
 
-# the netlist's and2_0 cells become and2_1, which keeps the npc.2 rule beside any neighbour
-set weak_and [[ord::get_db] findMaster sky130_fd_sc_hd__and2_0]
-set strong_and [[ord::get_db] findMaster sky130_fd_sc_hd__and2_1]
-foreach inst [$block getInsts] {
-  if {[$inst getMaster] eq $weak_and} {
-    $inst swapMaster $strong_and
-  }
-}
-
 # a first placement gives the scan order, then pins move to face their cells
 global_placement -density $density
 stitch_scan_chains

@@ -36,11 +36,9 @@ if {[regexp {\[(WARNING|ERROR) STA-[0-9]+\][^\n]*} $sdc_messages message]} {
 }
 
 source $platform/setRC.tcl
-# and2_0 beside buf_1 or o21ai_0 breaks the kit's npc.2 spacing rule, so repair keeps away from it
 set_dont_use {
   sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_* sky130_fd_sc_hd__lpflow_*
   sky130_fd_sc_hd__dlx* sky130_fd_sc_hd__dlr* sky130_fd_sc_hd__edf* sky130_fd_sc_hd__sedf*
-  sky130_fd_sc_hd__and2_0
 }
 
 set site unithd
