@@ -63,10 +63,29 @@ The DRC markers all lie where an and2_0 abuts a buf_1 or an o21ai_0::
     fail rule/npc.2: 15 of 'npc.2 : min. npc spacing, should be manually merged
          if less than : 0.27um' at (1282.56, 1363.82) in prx, (1125.70, 463.89) in prx
 
-The placement now swaps every and2_0 of the netlist for an and2_1, and the
-repairs may no longer use and2_0. The rebuilt layout has no and2_0 left.
-Its DRC run had not finished when this record was written, so the markers
-stay listed in ``signoff/pending``.
+A fix was tried after S2: the placement swapped every and2_0 of the netlist
+for an and2_1 and the repairs were kept off and2_0, which left no and2_0 in
+the rebuilt layout. That placement, though, left one net made by setup repair
+(``rebuffer1248`` to ``rebuffer1249``) over the 0.5 ns slew limit at ss, and
+electrical repair margins of 10% and 20% did not clear it.
 
-Not run in S2: the east-pin revision, and any timing of the SRAMs beyond
-their typical view (sign-off marks those paths as estimates).
+.. list-table::
+   :header-rows: 1
+
+   * - Try
+     - electrical
+     - setup slack
+   * - and2_0 swapped, repair margin 0
+     - 10 pins over, worst 0.531 ns
+     - not read
+   * - margin 10%
+     - 2 pins over, worst 0.523 ns
+     - +0.462 ns
+   * - margin 20%
+     - 4 pins over, worst 0.538 ns
+     - +0.336 ns
+
+The try did not converge and was taken back, so the flow is again that of S2,
+and the npc.2 markers stay open in ``signoff/pending``. DRC was not run on any
+of the three tries. The next step is to pad and2_0 in every legalization, as
+the flow already does for conb_1, rather than to change the cell.

@@ -23,8 +23,8 @@ The block is **not signed off**. It is routed to GDS and the whole sign-off
 command has run on it in both modes at the three corners (run S2, commit
 74fc4be): 27 checks pass, DRC fails and the mutant draw is open. Four items
 stand in `signoff/pending`: 15 DRC markers of npc.2 where an and2_0 abuts
-another cell (the flow now swaps those cells, and the fixed layout's DRC was
-not finished when this was written), core_clk insertion at the slow corner
+another cell (a fix was tried and taken back, record S2), core_clk insertion
+at the slow corner
 (3.631 ns against 3.5 ns), the mutant draw over all modules (25 of 30 against
 26) and the locked planned size, which is twice the requirements' estimate.
 The RTL was frozen at the tag `rtl-freeze`; after it an RTL change needs a
@@ -51,7 +51,7 @@ is no flat timing across a hierarchy to check.
 | Line and branch coverage | 90% | 98.3% lines, 96.9% branches | S2 |
 | Mutants caught | 26 of 30, and 14 of 20 in control | **25 of 30** (open), 18 of 20 | S2, record M3 |
 | LVS | clean | pass | S2 |
-| DRC | clean | **15 markers of npc.2** (open, fix in the flow not yet re-checked) | S2 |
+| DRC | clean | **15 markers of npc.2** (open) | S2 |
 | East-pin revision | 6.25 / 6.8 ns, at most 3% cells changed | not started | open |
 
 Runs are listed in `runs/runs.rst`, each with its commit and a record of what
