@@ -24,9 +24,9 @@ command has run on it in both modes at the three corners (run S2, commit
 74fc4be): 27 checks pass, DRC fails and the mutant draw is open. Four items
 stand in `signoff/pending`: 15 DRC markers of npc.2 where an and2_0 abuts
 another cell (a fix was tried and taken back, record S2), core_clk insertion
-at the slow corner
-(3.631 ns against 3.5 ns), the mutant draw over all modules (25 of 30 against
-26) and the locked planned size, which is twice the requirements' estimate.
+at the slow corner (3.631 ns against 3.5 ns), the mutant draw over all
+modules (25 of 30 against 26) and the locked planned size, which is twice the
+requirements' estimate.
 The RTL was frozen at the tag `rtl-freeze`; after it an RTL change needs a
 reason from a report, a review or a failing test. The block is flat, so there
 is no flat timing across a hierarchy to check.
