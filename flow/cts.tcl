@@ -3,7 +3,7 @@ source flow/setup.tcl
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set_routing_layers -signal met1-met4 -clock met3-met4
-set_placement_padding -masters $tie_cell -left 1 -right 1
+set_placement_padding -masters $padded_masters -left 1 -right 1
 
 # clock pins halved by place
 proc partition {pins max_count max_span} {

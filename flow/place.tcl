@@ -27,7 +27,7 @@ repair_design -case_ports
 repair_tie_fanout -separation 5 $tie_cell/LO
 repair_tie_fanout -separation 5 $tie_cell/HI
 
-set_placement_padding -masters $tie_cell -left 1 -right 1
+set_placement_padding -masters $padded_masters -left 1 -right 1
 detailed_placement
 
 # legalization moves cells off their planned places, so the few nets it stretches are mended

@@ -3,7 +3,7 @@ set stage_input $::env(RESULTS_DIR)/3_cts.odb
 source flow/setup.tcl
 set block [ord::get_db_block]
 set_propagated_clock [all_clocks]
-set_placement_padding -masters $tie_cell -left 1 -right 1
+set_placement_padding -masters $padded_masters -left 1 -right 1
 
 # The macro views must carry a gate area on every input, or nets into the SRAMs can break the
 # antenna rule in the layout while the checker passes.

@@ -44,6 +44,9 @@ set_dont_use {
 set site unithd
 set tap_master sky130_fd_sc_hd__tapvpwrvgnd_1
 set tie_cell {sky130_fd_sc_hd__conb_1}
+# conb_1 and and2_0 beside buf_1, o21ai_0 or and3_1 break the kit's npc.2 rule, so every
+# legalization keeps a free site on either side of them
+set padded_masters {sky130_fd_sc_hd__conb_1 sky130_fd_sc_hd__and2_0}
 set results_dir $::env(RESULTS_DIR)
 set reports_dir $::env(REPORTS_DIR)
 file mkdir $results_dir $reports_dir
