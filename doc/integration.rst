@@ -192,7 +192,7 @@ derate, so it remains an estimate after measurement.
      - 44,410 after synthesis (run W1)
    * - die
      - about 2,980 x 2,128 um, fixed at RTL freeze
-     - 3,065.44 x 2,189.60 um, frozen (tag ``rtl-freeze``)
+     - 3,065.44 x 2,189.60 um, frozen at commit bb7bff2
    * - utilization over the core rectangle
      - 46%
      - 46.02% at the floorplan (run S2)

@@ -674,7 +674,7 @@ read 46% as 43.4% over the rectangle, which is not what sign-off reports.
 Frozen outline
 --------------
 
-The RTL was frozen at commit bb7bff2 (tag ``rtl-freeze``). After it an RTL
+The RTL was frozen at commit bb7bff2. After it an RTL
 change needs a reason from a report, a review or a failing test. The frozen
 netlist (``WINDOW_LENGTH`` = 16) holds 533,724 um2 of standard cells
 with scan flops in, beside 2,467,020 um2 of macros. Taps take one site in every
