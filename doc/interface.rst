@@ -193,6 +193,15 @@ the next burst while it decodes. A full-size burst that arrives while another
 full-size burst decodes overruns if more than 384 of its samples come before
 the sweep of the decoding burst starts.
 
+The freed words are counted from a fixed core_clk edge. Let edge t be the
+edge at which ``m_axis_tvalid`` rises with the first beat of the burst. The
+first sample that can be stored in the burst's freed words is the one
+transferred at edge t - 11 (``smp_valid`` high at that edge). A sample
+transferred at edge t - 12 or earlier still finds them held, and is dropped
+if no other word is free. This holds for every K and whatever
+``m_axis_tready`` does, because the sweep starts only when the previous packet
+has been sent and ``m_axis_tvalid`` is low.
+
 Payload stream
 ==============
 
@@ -566,6 +575,9 @@ fixed as below, or the order is free and both outcomes are correct.
        and its sweep starts when all beats of the previous packet have been
        sent
    * - sweep release and ingest
-     - the freed words are available to ingest from the release on
+     - the freed words are available to ingest from the release on: a sample
+       transferred 11 core_clk edges before ``m_axis_tvalid`` rises with the
+       burst's first beat is stored in them, one transferred an edge earlier
+       is not (see Sample stream)
    * - ``core_rst_n`` during a packet
      - the packet is cut without TLAST, and the next packet is whole

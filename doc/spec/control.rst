@@ -40,6 +40,8 @@ Output sweep
 
 The sweep starts with a one-cycle ``release`` pulse to ingest, which frees the burst's words in the sample buffer. The payload unit then reads ``u_llr_sys``, ``u_ext1`` and ``u_ext2`` on port 1 in natural order, one word of six values a cycle whenever its output queue has room. Bit k is decided as 1 when the sum of the systematic LLR and the two extrinsics is negative and as 0 otherwise. The extrinsic of ``u_ext2`` is taken as zero when no type-2 half-iteration has run for the burst, which is the case after an early stop in the first half-iteration. Decisions are packed into 32-bit beats, and a CRC24A is computed over the K bits sent.
 
+The ``release`` pulse and the payload unit's ``start`` pulse are the same cycle, the first of the sweep. Ingest adds the burst's length L to its free count in that cycle, so the sample that ingest has registered in that cycle (transferred at the ``core_clk`` edge that begins it) already finds the words free, and a sample transferred one edge earlier does not. The sweep starts only when the payload unit is idle, with ``m_axis_tvalid`` low, and the first beat is packed from words 0 to 5 of ``u_llr_sys`` (every K is at least 40). ``m_axis_tvalid`` therefore rises for the burst's first beat at the 11th ``core_clk`` edge after the edge at which the release pulse begins, whatever K and ``m_axis_tready``. Seen at the ports, the first sample that can be stored in the burst's freed words is the one transferred 11 edges before the edge at which ``m_axis_tvalid`` rises with the burst's first beat.
+
 The sequencer takes the next burst from the queue once the payload unit has read the last word of the current one. The payload unit holds the beats it has not yet sent, so the next burst can start decoding while the stream drains. A sweep starts only when the payload unit has sent every beat of the previous burst.
 
 Burst status

@@ -72,7 +72,9 @@ while a burst is open discards the open burst and opens the new one. A start
 while ``enable`` is low opens nothing, but a burst already open finishes.
 
 Space is counted in words. The free count starts at 2048, falls by one for
-every stored sample and rises by ``release_length`` on ``release_words``. A
+every stored sample and rises by ``release_length`` on ``release_words``. The
+released words count already for the registered sample of the cycle in which
+``release_words`` is high, and not for the sample of the cycle before. A
 discarded burst gives its stored words back and rewinds the write pointer to
 its base, so the next burst starts there. The descriptor queue holds four
 bursts. A burst that opens while the queue is full stores nothing. A sample
