@@ -150,3 +150,13 @@ taps and macros.
      - 15 (npc.2), router 0
      - 665,676
      - drc fails on and2_0 spacing, lvs passes, see record S2
+   * - M4
+     - 154c6f0
+     - mutants
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 26 of 30 and 18 of 20 caught, coverage 98.3% and 96.9%, release edge specified, see record M4
