@@ -1,0 +1,42 @@
+#!/bin/sh
+# The payload-east limits must be the locked limits with the two revision budgets and the goal on
+# changed cells, and nothing else: the diff without line numbers must be exactly the one below.
+set -eu
+locked=${1:-signoff/prx.limits.toml}
+copy=${2:-signoff/prx_eco.limits.toml}
+
+expected=$(cat <<'DIFF'
+@@
+ name = "smp_*"
+ modes = ["func"]
+-input_ns = [0.0, 5.0]
++input_ns = [0.0, 6.25]
+ 
+ [[timing.port]]
+ name = "m_axis_*"
+ modes = ["func"]
+-input_ns = [0.0, 5.0]
+-output_ns = [0.0, 5.0]
++input_ns = [0.0, 6.8]
++output_ns = [0.0, 6.8]
+ 
+ [[timing.port]]
+@@
+ min = 6712000
+ max = 6712100
++
++# at most 3% of the base's standard cells added, removed, resized or moved
++[[goal]]
++figure = "changed_cells_share"
++value = "(cells_added + cells_removed + cells_resized + cells_moved) / (placed_cells - cells_added + cells_removed)"
++max = 0.03
+DIFF
+)
+
+actual=$(diff -U2 "$locked" "$copy" | tail -n +3 | sed 's/^@@ .* @@$/@@/') || true
+if [ "$actual" != "$expected" ]; then
+  echo "eco limits: $copy differs from $locked in more than the revision's budgets and goal:"
+  diff -U2 "$locked" "$copy" || true
+  exit 1
+fi
+echo "eco limits: $copy is $locked with the revision's budgets and goal"
