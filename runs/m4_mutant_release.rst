@@ -81,11 +81,13 @@ two of the APB resets. The APB-side hold-off that shows at the ports (PREADY
 low until two ``pclk`` edges after ``presetn`` rises) is already specified and
 tested (``apb_waits`` 1 to 3). The return of CORE_READY is set by the core's
 arm time in ``core_clk`` cycles and by the phases of the synchronizers, so it
-is no fixed count of ``pclk`` cycles. The mutant would show only with
-``pclk`` about 7 times slower than ``core_clk`` (near 90 ns against 12.5 ns).
-At that ratio the specification's own margin (the arm delay being longer than
-the 6 ``pclk`` cycles of the APB hold-off) no longer holds. It stays a
-survivor and is not a bench case.
+is no fixed count of ``pclk`` cycles. The mutant could show only if the core
+armed within the one ``pclk`` cycle by which the acknowledge moves, with a
+status request left at 1 by the reset. That needs a ``pclk`` several times
+slower than ``core_clk``, where the specification's own margin no longer holds
+(the arm delay must be longer than the 6 ``pclk`` cycles of the APB hold-off).
+A scratch sweep of ``test=apb_reset`` with ``pclk`` from 20 to 200 ns showed no
+port difference either. Mutant 15 stays a survivor and has no bench case.
 
 .. list-table::
    :header-rows: 1
