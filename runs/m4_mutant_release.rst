@@ -124,5 +124,14 @@ Report lines of ``signoff run signoff/prx.toml --only bench,coverage,mutants
     control: 90 % (at least 70), 18 of 20 caught (0 others proved equivalent)
 
 The one failure was the pending row, which had nothing left to excuse. The
-``prx:mutants`` row is removed from ``signoff/pending``. Survivors 6, 15, 24
-and 28 stay as reasoned here and in record M3.
+``prx:mutants`` row is removed from ``signoff/pending``. A run after the
+removal (commit 88d2722, ``--out build/signoff/mut_c``) gives::
+
+    PASS  bench        15 of 15 items passed, 80 s
+    PASS  coverage     3 of 3 items passed, 86 s
+    PASS  mutants      2 of 2 items passed, 506 s
+    all:     86.667 % (at least 85), 26 of 30 caught (1 others proved equivalent)
+    control: 90 % (at least 70), 18 of 20 caught (0 others proved equivalent)
+
+Survivors 6, 15, 24 and 28 stay as reasoned here and in record M3. The draw
+clears the bar by one mutant, so any new survivor reopens it.
