@@ -581,3 +581,226 @@ fixed as below, or the order is free and both outcomes are correct.
        is not (see Sample stream)
    * - ``core_rst_n`` during a packet
      - the packet is cut without TLAST, and the next packet is whole
+
+Payload-east revision
+=====================
+
+The revision ``prx_eco`` has the ports, function and registers of the base.
+Its 51 payload pins lie on the east edge, south of the keep-out, on met3 at a
+pitch of 6.8 um, and its budgets are the second figures of the port table.
+The table numbers the pins from south to north and gives the y coordinate of
+each pin's centre. Every centre lies at x = 3,065.04 um, and each pin is
+0.8 um long and 0.3 um wide. All other pins are where the base has them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 18 26
+
+   * - Pin
+     - Edge
+     - Order
+     - Position (um)
+   * - ``m_axis_tuser[0]``
+     - east
+     - 1
+     - 1,216.18
+   * - ``m_axis_tuser[1]``
+     - east
+     - 2
+     - 1,222.98
+   * - ``m_axis_tuser[2]``
+     - east
+     - 3
+     - 1,229.78
+   * - ``m_axis_tuser[3]``
+     - east
+     - 4
+     - 1,236.58
+   * - ``m_axis_tuser[4]``
+     - east
+     - 5
+     - 1,243.38
+   * - ``m_axis_tuser[5]``
+     - east
+     - 6
+     - 1,250.18
+   * - ``m_axis_tuser[6]``
+     - east
+     - 7
+     - 1,256.98
+   * - ``m_axis_tuser[7]``
+     - east
+     - 8
+     - 1,263.78
+   * - ``m_axis_tuser[8]``
+     - east
+     - 9
+     - 1,270.58
+   * - ``m_axis_tuser[9]``
+     - east
+     - 10
+     - 1,277.38
+   * - ``m_axis_tuser[10]``
+     - east
+     - 11
+     - 1,284.18
+   * - ``m_axis_tuser[11]``
+     - east
+     - 12
+     - 1,290.98
+   * - ``m_axis_tuser[12]``
+     - east
+     - 13
+     - 1,297.78
+   * - ``m_axis_tuser[13]``
+     - east
+     - 14
+     - 1,304.58
+   * - ``m_axis_tuser[14]``
+     - east
+     - 15
+     - 1,311.38
+   * - ``m_axis_tuser[15]``
+     - east
+     - 16
+     - 1,318.18
+   * - ``m_axis_tlast``
+     - east
+     - 17
+     - 1,324.98
+   * - ``m_axis_tvalid``
+     - east
+     - 18
+     - 1,331.78
+   * - ``m_axis_tdata[0]``
+     - east
+     - 19
+     - 1,338.58
+   * - ``m_axis_tdata[1]``
+     - east
+     - 20
+     - 1,345.38
+   * - ``m_axis_tdata[2]``
+     - east
+     - 21
+     - 1,352.18
+   * - ``m_axis_tdata[3]``
+     - east
+     - 22
+     - 1,358.98
+   * - ``m_axis_tdata[4]``
+     - east
+     - 23
+     - 1,365.78
+   * - ``m_axis_tdata[5]``
+     - east
+     - 24
+     - 1,372.58
+   * - ``m_axis_tdata[6]``
+     - east
+     - 25
+     - 1,379.38
+   * - ``m_axis_tdata[7]``
+     - east
+     - 26
+     - 1,386.18
+   * - ``m_axis_tdata[8]``
+     - east
+     - 27
+     - 1,392.98
+   * - ``m_axis_tdata[9]``
+     - east
+     - 28
+     - 1,399.78
+   * - ``m_axis_tdata[10]``
+     - east
+     - 29
+     - 1,406.58
+   * - ``m_axis_tdata[11]``
+     - east
+     - 30
+     - 1,413.38
+   * - ``m_axis_tdata[12]``
+     - east
+     - 31
+     - 1,420.18
+   * - ``m_axis_tdata[13]``
+     - east
+     - 32
+     - 1,426.98
+   * - ``m_axis_tdata[14]``
+     - east
+     - 33
+     - 1,433.78
+   * - ``m_axis_tdata[15]``
+     - east
+     - 34
+     - 1,440.58
+   * - ``m_axis_tdata[16]``
+     - east
+     - 35
+     - 1,447.38
+   * - ``m_axis_tdata[17]``
+     - east
+     - 36
+     - 1,454.18
+   * - ``m_axis_tdata[18]``
+     - east
+     - 37
+     - 1,460.98
+   * - ``m_axis_tdata[19]``
+     - east
+     - 38
+     - 1,467.78
+   * - ``m_axis_tdata[20]``
+     - east
+     - 39
+     - 1,474.58
+   * - ``m_axis_tdata[21]``
+     - east
+     - 40
+     - 1,481.38
+   * - ``m_axis_tdata[22]``
+     - east
+     - 41
+     - 1,488.18
+   * - ``m_axis_tdata[23]``
+     - east
+     - 42
+     - 1,494.98
+   * - ``m_axis_tdata[24]``
+     - east
+     - 43
+     - 1,501.78
+   * - ``m_axis_tdata[25]``
+     - east
+     - 44
+     - 1,508.58
+   * - ``m_axis_tdata[26]``
+     - east
+     - 45
+     - 1,515.38
+   * - ``m_axis_tdata[27]``
+     - east
+     - 46
+     - 1,522.18
+   * - ``m_axis_tdata[28]``
+     - east
+     - 47
+     - 1,528.98
+   * - ``m_axis_tdata[29]``
+     - east
+     - 48
+     - 1,535.78
+   * - ``m_axis_tdata[30]``
+     - east
+     - 49
+     - 1,542.58
+   * - ``m_axis_tdata[31]``
+     - east
+     - 50
+     - 1,549.38
+   * - ``m_axis_tready``
+     - east
+     - 51
+     - 1,556.18
