@@ -167,11 +167,82 @@ payload pins.
 The build produces these views for each revision: GDS, LEF abstract, Liberty
 timing models, gate netlist, SPEF and SDC. The east-pin revision also comes
 with its pin order and the count of standard cells that its change added,
-resized or moved, which may not exceed 3% of the cells. For the base revision
-``make gds`` builds the GDS, the final DEF and database, the gate netlist and
-the extracted SPEF, and the SDC is in ``constraints/``. The LEF abstract and
-the Liberty models are not built yet, and the east-pin revision has not been
-started. No view has been released.
+resized or moved, which may not exceed 3% of the cells. ``make views`` builds
+the views of both revisions from their final databases, as the next section
+describes. No view has been released.
+
+Hand-off views
+==============
+
+``make views`` writes each revision's views to ``build/views/prx/`` and
+``build/views/prx_eco/``, from the final database of its results folder and the
+constraints of its own folder (``constraints/`` and ``constraints/prx_eco/``).
+``REVISIONS`` chooses the revisions, and ``VIEWS_RESULTS_prx`` and
+``VIEWS_RESULTS_prx_eco`` name other results folders. The files carry the
+revision's name, shown as ``REV`` below; the cell in every view is ``prx``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - File
+     - View and what it rests on
+   * - ``REV.gds``
+     - the final GDS, copied
+   * - ``REV.lef``
+     - the abstract. Signal pins are on met2 and met3 at the die's edges, and
+       ``VDD`` and ``VSS`` on met5. Every layer below met5 is closed over the
+       block, except for a 10 um band along the edges, where the pins and
+       their wires keep their shapes, and the keep-out, which is open below
+       met5. The outline is still the whole rectangle, so the top must let the
+       process monitor overlap it.
+   * - ``REV_ss_100C_1v60.lib``, ``REV_tt_025C_1v80.lib``,
+       ``REV_ff_n40C_1v95.lib``
+     - Liberty timing models of the functional mode, each written in a session
+       with its corner alone, on that corner's SPEF and the functional SDC
+       without ``set_driving_cell``
+   * - ``REV.v``
+     - the gate netlist without supply pins. Cells without a signal pin (fill,
+       taps and decaps) are left out.
+   * - ``REV_pwr.v``
+     - the gate netlist with supply pins, every cell
+   * - ``REV_ss_100C_1v60.spef``, ``REV_tt_025C_1v80.spef``,
+       ``REV_ff_n40C_1v95.spef``
+     - parasitics, extracted by laypnr with sky130A's rules
+       ``rules.openrcx.sky130A.max.calibre`` at ss, ``nom.calibre`` at tt and
+       ``min.calibre`` at ff, and every via at the resistance of sky130A's
+       nominal technology LEF, as sign-off extracts
+   * - ``REV_func.sdc``, ``REV_shift.sdc``
+     - each mode's constraints as timed on the extracted layout. Clocks are
+       propagated, and the port delays are referenced to the register nearest
+       the mean clock arrival at all three corners.
+
+The SRAM macros have a typical view only (``TT_1p8V_25C``), which stands for
+them at every corner with the SDC's 10% derate. The timing models and all
+timing through the macros are therefore an estimate, and each model says so in
+its comment.
+
+The flow's own ``5_final.spef`` uses the platform's single rules file and no
+corner, and is not a hand-off view. laypnr's extraction reads more wire
+capacitance than sign-off's with the same rules: on run S2's layout, 8.6% more
+at ss and 4.9% more at ff. With the same netlist and SDC in sta, that layout
+has 0.210 ns of setup slack at ss on the views' SPEF against 0.514 ns on
+sign-off's, and 0.077 ns of hold slack at ff against 0.068 ns. The views are
+thus pessimistic for setup and about 0.01 ns optimistic for hold at ff, which
+the top's hold margins should allow for.
+
+The timing models leave out the SDC's two clock-crossing exceptions (``-to``).
+No port path crosses between the clocks, so no arc changes. The resets' 12.5 ns
+bound appears as setup arcs against both clocks, without hold. In the
+functional mode, 27 inputs have no check: the clocks, ``test_mode``,
+``scan_en``, ``scan_in``, and the unread APB bits. The eight ``scan_out``
+outputs have no arc.
+
+Each revision's ``check.rpt`` records the views read back. OpenROAD reads the
+abstract and the netlist with supplies, and sta reads the models, the netlist
+without supplies, each corner's SPEF and each mode's SDC, one corner a
+session. ``README`` beside the views names the database and the commit that
+they come from.
 
 Planned figures
 ===============
