@@ -59,7 +59,7 @@ $(2)/check.rpt: $(foreach corner,$(VIEW_CORNERS),$(2)/$(1)_$(corner).lib $(2)/$(
 $(2)/README: $(3)/5_final.odb flow/views.mk
 	mkdir -p $(2)
 	{ echo "Hand-off views of the revision $(1), built by make views from $(3)/5_final.odb" ; \
-	  echo "of $$$$(date -r $(3)/5_final.odb '+%F %T'), with the repository at $$$$(git rev-parse --short HEAD)$$$$(git diff --quiet HEAD -- flow scripts constraints || echo ' and changes')." ; \
+	  echo "of $$$$(date -r $(3)/5_final.odb '+%F %T'), with the repository at $$$$(git rev-parse --short HEAD)$$$$(git diff --quiet HEAD -- flow/views.mk flow/views.tcl scripts/check_views.tcl scripts/check_views.sh $(4) || echo ' and changes to the views scripts or constraints')." ; \
 	  echo "The SRAM macros have a typical view only (TT_1p8V_25C), which stands for them at every" ; \
 	  echo "corner: the timing models and all timing through the macros are an estimate." ; \
 	  echo ; \
