@@ -124,3 +124,5 @@ signoff: gds
 
 clean:
 	rm -rf $(RESULTS_DIR) $(SRAM_LIB_DIR)
+
+include flow/views.mk
