@@ -160,3 +160,13 @@ taps and macros.
      - n/a
      - n/a
      - 26 of 30 and 18 of 20 caught, coverage 98.3% and 96.9%, release edge specified, see record M4
+   * - S3
+     - 05d128f
+     - sign-off slack, electrical and DRC on the routed GDS
+     - +0.410
+     - 0
+     - +0.039
+     - 0
+     - 0
+     - not read
+     - and2_0 padded, npc.2 cleared, see record S3
