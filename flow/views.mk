@@ -1,8 +1,3 @@
-# Hand-off views of each revision from its final database (doc/integration.rst, "Hand-off
-# views"): make views [REVISIONS="prx prx_eco"], or make views-REVISION. Each revision's views go
-# to build/views/REVISION and are built, never committed; check.rpt holds their read-back checks.
-# The results folders are only read: make never rebuilds a final database from here, and a
-# missing one is an error.
 REVISIONS ?= prx prx_eco
 VIEWS_DIR ?= build/views
 VIEW_CORNERS = ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95

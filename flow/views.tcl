@@ -1,8 +1,3 @@
-# Hand-off views of one revision from its final database, one step a session (flow/views.mk):
-#   abstract  the LEF abstract and the netlists with and without supply pins
-#   corner    the SPEF and the Liberty timing model of VIEWS_CORNER, that corner alone loaded
-#   sdc       the SDC of VIEWS_MODE, on the extracted wires of every corner
-# The database is only read: nothing here is written back to it.
 set platform $::env(FLOW_HOME)/platforms/sky130hd
 set cell_lib_dir $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
 set sram_masters {sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8}

@@ -1,8 +1,4 @@
 #!/bin/bash
-# Reads one revision's hand-off views back (scripts/check_views.tcl) and compares their ports:
-# VIEWS_DIR=build/views/prx VIEWS_NAME=prx VIEWS_FROM=build/prx scripts/check_views.sh
-# Up to three parts run at once, each on one thread. Prints the findings, and exits 1 if any
-# failed.
 set -u
 mkdir -p "$VIEWS_DIR/work" "$VIEWS_DIR/logs"
 corners="ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95"

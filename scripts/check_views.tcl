@@ -1,8 +1,3 @@
-# Reads one revision's hand-off views back in the tools of the level above: the LEF abstract and
-# the netlist with supplies in openroad, the Liberty models, the netlist without supplies, the
-# SPEF and the SDC in sta. CHECK_PART names the part, and CHECK_CORNER the corner of the timing
-# and shift parts (scripts/check_views.sh runs them all).
-# Each finding is one line; a line that starts with FAIL fails the part.
 set platform $::env(FLOW_HOME)/platforms/sky130hd
 set cell_lib_dir $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
 set sram_masters {sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8}
