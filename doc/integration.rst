@@ -208,7 +208,7 @@ revision's name, shown as ``REV`` below; the cell in every view is ``prx``.
      - the gate netlist with supply pins, every cell
    * - ``REV_ss_100C_1v60.spef``, ``REV_tt_025C_1v80.spef``,
        ``REV_ff_n40C_1v95.spef``
-     - parasitics, extracted by laypnr with sky130A's rules
+     - parasitics, extracted by the layout tool with sky130A's rules
        ``rules.openrcx.sky130A.max.calibre`` at ss, ``nom.calibre`` at tt and
        ``min.calibre`` at ff, and every via at the resistance of sky130A's
        nominal technology LEF, as sign-off extracts
@@ -223,7 +223,7 @@ timing through the macros are therefore an estimate, and each model says so in
 its comment.
 
 The flow's own ``5_final.spef`` uses the platform's single rules file and no
-corner, and is not a hand-off view. laypnr's extraction reads more wire
+corner, and is not a hand-off view. The layout tool's extraction reads more wire
 capacitance than sign-off's with the same rules: on run S2's layout, 8.6% more
 at ss and 4.9% more at ff. With the same netlist and SDC in sta, that layout
 has 0.210 ns of setup slack at ss on the views' SPEF against 0.514 ns on
