@@ -170,3 +170,13 @@ taps and macros.
      - 0
      - not read
      - and2_0 padded, npc.2 cleared, see record S3
+   * - E1
+     - 772919c (base 05d128f)
+     - payload-east ECO on the routed base of S3, sign-off without DRC
+     - +0.409
+     - 0
+     - +0.039
+     - n/a
+     - not run, router 0
+     - 666,223
+     - payload pins east, 0.58% of the cells changed, see record E1
