@@ -126,3 +126,4 @@ clean:
 	rm -rf $(RESULTS_DIR) $(SRAM_LIB_DIR)
 
 include flow/views.mk
+include eco/eco.mk

@@ -160,8 +160,8 @@ payload pins.
      - 5.0 ns sample input, 5.0 ns payload
    * - east-pin
      - ``prx_eco``
-     - east edge, south of the keep-out, in the pin order of the
-       specification
+     - east edge, south of the keep-out, in the order and at the positions
+       of the interface manual's section Payload-east revision
      - 6.25 ns sample input, 6.8 ns payload
 
 The build produces these views for each revision: GDS, LEF abstract, Liberty

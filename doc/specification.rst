@@ -863,24 +863,11 @@ After base sign-off, the payload bus moves to the east edge in a second
 revision, ``prx_eco``, made by a script on the frozen routed database. Its 51
 pins (``m_axis_tdata[31:0]``, ``m_axis_tuser[15:0]``, ``m_axis_tlast``,
 ``m_axis_tvalid``, ``m_axis_tready``) are placed on the east edge south of the
-keep-out, in the band above the decoder group, in this order from south to
-north:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Order
-     - Pins
-   * - 1 to 32
-     - ``m_axis_tdata[0]`` to ``m_axis_tdata[31]``
-   * - 33 to 48
-     - ``m_axis_tuser[0]`` to ``m_axis_tuser[15]``
-   * - 49
-     - ``m_axis_tlast``
-   * - 50
-     - ``m_axis_tvalid``
-   * - 51
-     - ``m_axis_tready``
+keep-out, in the band above the decoder group. Their order follows the
+registers that drive them in the base's placement, from south to north
+``m_axis_tuser``, ``m_axis_tlast``, ``m_axis_tvalid``, ``m_axis_tdata`` and
+``m_axis_tready`` last, and the Powellite-RX interface manual gives each pin's
+order and position in its section Payload-east revision.
 
 The revision tightens two budgets:
 
