@@ -111,15 +111,28 @@ signoff-ci:
 
 ci: model-test signoff-ci ci-flow fourstate scan-shift
 
-# the whole block to GDS, the sign-off command, and the project's own checks on the final
-# layout; every check runs even when an earlier one fails, and any failure fails the target
-signoff: gds
+# Both revisions from a clean checkout: the base and the payload-east revision to GDS, their
+# hand-off views, the project's own checks on each, and the sign-off command on each, the two
+# side by side. Every check runs even when an earlier one fails, and any failure fails the
+# target. Each run records its own figures in runs/signoff.csv as it ends, and the revision
+# starts a minute later so that the two do not write the file at the same moment.
+SIGNOFF_CORES ?= 6
+signoff: gds eco views
 	status=0 ; \
 	$(MAKE) check-clock || status=1 ; \
 	$(MAKE) check-floorplan || status=1 ; \
 	$(MAKE) fourstate || status=1 ; \
 	$(MAKE) scan-shift SCAN_NETLIST=$(RESULTS_DIR)/5_final.v SCAN_DIR=build/checks/scan_final || status=1 ; \
-	signoff run signoff/prx.toml -D results=$(RESULTS_DIR) --out build/signoff/$(notdir $(RESULTS_DIR)) || status=1 ; \
+	$(MAKE) eco-check || status=1 ; \
+	mkdir -p build/signoff ; \
+	signoff run signoff/prx.toml -j $(SIGNOFF_CORES) --record -D results=$(RESULTS_DIR) \
+	  --out build/signoff/prx > build/signoff/prx.log 2>&1 & base=$$! ; \
+	sleep 60 ; \
+	signoff run signoff/prx_eco.toml -j $(SIGNOFF_CORES) --record -D base=$(BASE_DIR) -D results=$(ECO_DIR) \
+	  --out build/signoff/prx_eco > build/signoff/prx_eco.log 2>&1 & revision=$$! ; \
+	wait $$base || status=1 ; \
+	wait $$revision || status=1 ; \
+	tail -n 4 build/signoff/prx.log build/signoff/prx_eco.log ; \
 	exit $$status
 
 clean:
