@@ -180,3 +180,16 @@ taps and macros.
      - not run, router 0
      - 666,223
      - payload pins east, 0.58% of the cells changed, see record E1
+   * - K2
+     - 05d128f and ``/work/clk_attempt.patch``, not committed
+     - clock trunk by script, routed GDS, sign-off slack, electrical, clocks,
+       structure and equiv
+     - +0.327
+     - 0
+     - +0.093
+     - n/a
+     - not run, router 0
+     - 680,768
+     - core_clk 2.844 ns at ss (mean 2.619, skew 0.415) against 3.202 ns for
+       the base; setup 0.083 ns below S3, so the flow is unchanged, see
+       record K2
