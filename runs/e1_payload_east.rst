@@ -18,7 +18,8 @@ stand in the base: ``m_axis_tuser[0]`` to ``[15]`` (registers at y = 1,452 to
 last, 20 um below the keep-out, nearest the load-enable logic that it drives.
 The pitch is 6.8 um on met3, from y = 1,216.18 to 1,556.18 um, and the
 interface manual tables every position. The specification's section on the
-late change still lists the planned order, with the data bus at the south end.
+late change had listed the planned order, with the data bus at the south end,
+and now points to the interface manual.
 
 Right after the move, on global routes, the payload outputs met the 6.8 ns
 budget (+1.27 ns), but ``m_axis_tready`` missed by 4.39 ns: its 1.7 mm net was
