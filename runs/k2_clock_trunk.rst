@@ -13,7 +13,7 @@ there.
 The structure meets the target with 0.66 ns in hand, and hold improves. Setup
 is 0.083 ns below the base on the same placement (+0.327 against +0.410 ns).
 Because setup is lost, the flow change is not committed. It is kept as a
-patch on 05d128f (``/work/clk_attempt.patch``: ``flow/clock_trunk.tcl``, the
+patch on 05d128f (``runs/k2_clock_trunk.patch``, for ``git apply``: ``flow/clock_trunk.tcl``, the
 changes to ``flow/cts.tcl``, and one Makefile prerequisite). The committed
 flow stays as it was, and the base also meets the target on this placement
 (3.202 ns).

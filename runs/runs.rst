@@ -181,7 +181,7 @@ taps and macros.
      - 666,223
      - payload pins east, 0.58% of the cells changed, see record E1
    * - K2
-     - 05d128f and ``/work/clk_attempt.patch``, not committed
+     - 05d128f with ``runs/k2_clock_trunk.patch``
      - clock trunk by script, routed GDS, sign-off slack, electrical, clocks,
        structure and equiv
      - +0.327
