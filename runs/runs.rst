@@ -193,3 +193,23 @@ taps and macros.
      - core_clk 2.844 ns at ss (mean 2.619, skew 0.415) against 3.202 ns for
        the base; setup 0.083 ns below S3, so the flow is unchanged, see
        record K2
+   * - R1
+     - 738db93
+     - release: ``make signoff`` on a clean clone, base to sign-off
+     - +0.410
+     - 0
+     - +0.039
+     - 0
+     - 0
+     - 664,524
+     - SIGNOFF PASS for ``prx``, own checks pass, see record R1
+   * - R1
+     - 738db93
+     - release: the payload-east revision to sign-off
+     - +0.409
+     - 0
+     - +0.039
+     - n/a
+     - 0
+     - 666,223
+     - SIGNOFF PASS for ``prx_eco``, 325 cells changed (share 0.0058), see record R1

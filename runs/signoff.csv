@@ -1,19 +1,19 @@
 name,figure,value
 prx,bench_burst_cycles,64213
 prx,bench_cycles,307171
-prx,cell_area_um2,665676
+prx,cell_area_um2,664524
 prx,core_area_um2,6.65869e+06
 prx,die_area_um2,6.71209e+06
 prx,excepted_endpoints,646
 prx,exceptions,14
-prx,hold_slack_ns,0.067583
+prx,hold_slack_ns,0.039279
 prx,max_delays_ns,52.5
 prx,period_ns,12.5
-prx,power_mw,132.541
-prx,setup_slack_ns,0.513826
+prx,power_mw,131.919
+prx,setup_slack_ns,0.410088
 prx,synth_cells,44401
 prx,timed_endpoints,47856
-prx,wire_length_um,2.76355e+06
+prx,wire_length_um,2.75902e+06
 prx_eco,bench_burst_cycles,64213
 prx_eco,bench_cycles,307171
 prx_eco,cell_area_um2,666223
