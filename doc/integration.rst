@@ -60,11 +60,13 @@ of its own, and its only clock cells are the clock gates of its units.
 
 The block's tree starts at the ``core_clk`` pin near the middle of the south
 edge. The top's port budgets assume an insertion delay of at most 3.5 ns and
-a skew of at most 0.6 ns to every register and macro clock pin. Run S2
-measured 3.479 ns mean and 3.631 ns latest insertion at ss_100C_1v60, with
-0.361 ns of skew, so the latest registers arrive 0.131 ns beyond the assumed
-insertion. That item is open. Port budgets are counted from the mean arrival,
-so they are met as measured.
+a skew of at most 0.6 ns to every register and macro clock pin. In the release
+run R1 the base measured 3.052 ns mean and 3.202 ns latest insertion at
+ss_100C_1v60, with 0.318 ns of skew, and the east-pin revision the same to
+within 1 ps, since its change leaves the tree alone. Port budgets are counted
+from the mean arrival. At tt_025C_1v80 the latest register is at 1.827 ns and
+at ff_n40C_1v95 at 1.266 ns. ``pclk`` reaches its 156 registers at 0.845 ns at
+ss.
 
 Port budgets
 ============
@@ -139,6 +141,15 @@ drop of at most 2.5% of the supply on each rail from those pins, counting
 activity. The drop in the chip's grid up to the block's pins adds to that, so
 the top budgets its share of the chip's IR limit separately.
 
+Both revisions draw 131.9 mW at tt_025C_1v80 over the workload run (run R1):
+92.6 mW in the macros, 14.4 mW in the clock tree and the rest in the logic.
+The macros' figure comes from their typical view, so the total is an
+estimate. The static drop is 0.085% (1.5 mV) on each rail in both revisions,
+with the supply fed over every met5 strap, the sign-off command's default.
+The top feeds the straps from its own grid at fewer points, so the block's
+share of the drop will be higher there, and the top's analysis must include
+the block.
+
 Revisions and hand-off
 ======================
 
@@ -164,12 +175,23 @@ payload pins.
        of the interface manual's section Payload-east revision
      - 6.25 ns sample input, 6.8 ns payload
 
+Use the base revision until the link-layer block's owner approves the east
+placement, and the east-pin revision from then on. The change is a script on
+the base's routed database (``eco/``), so both revisions share every cell
+except the ones that the change added, removed, resized or moved: 325 of the
+base's 63,265 placed standard cells by the script's own count (0.51%), and a
+share of 0.0058 by the sign-off command's count, against at most 3%. Run R1
+gives both revisions' figures, and record E1 the change.
+
+Each payload pin stands as follows in the two revisions. A pin on the north
+edge is given by its x coordinate and one on the east edge by its y
+coordinate, both at the pin's centre and in um from the die's lower left
+corner. Every other pin is at the same place in both.
+
+.. include:: payload_pins.inc
+
 The build produces these views for each revision: GDS, LEF abstract, Liberty
-timing models, gate netlist, SPEF and SDC. The east-pin revision also comes
-with its pin order and the count of standard cells that its change added,
-resized or moved, which may not exceed 3% of the cells. ``make views`` builds
-the views of both revisions from their final databases, as the next section
-describes. No view has been released.
+timing models, gate netlist, SPEF and SDC, as the next section describes.
 
 Hand-off views
 ==============
@@ -266,20 +288,20 @@ derate, so it remains an estimate after measurement.
      - 3,065.44 x 2,189.60 um, frozen at commit bb7bff2
    * - utilization over the core rectangle
      - 46%
-     - 46.02% at the floorplan (run S2)
+     - 46.02% at the floorplan (run R1)
    * - clock insertion, skew
      - at most 3.5 ns, 0.6 ns
-     - 3.631 ns latest and 0.361 ns at ss (run S2, open)
+     - 3.202 ns latest and 0.318 ns at ss (run R1)
    * - worst burst
      - 65,123 cycles planned, limit 72,000
      - 64,213 cycles (run B2)
    * - static IR drop
      - at most 2.5% per rail
-     - 0.08% on each rail (run S2)
+     - 0.085% on each rail (run R1)
    * - power
      - 54 mW for the macros, logic from the workload's activity
-     - 133 mW in all at tt (run S2), an estimate since the SRAM views are
+     - 131.9 mW in all at tt (run R1), an estimate since the SRAM views are
        typical only
    * - cells changed by the east-pin revision
      - at most 3% (about 1,140)
-     - not started
+     - 325 of 63,265 placed cells (0.51%), sign-off share 0.0058 (run R1)
