@@ -100,3 +100,22 @@ In shift mode every register is on a 40 ns clock. The worst setup endpoints are
 the drop counters reached from ``core_rst_n``, which in test mode goes
 straight to the registers, against a 16 ns input budget, with 13.8 ns to spare.
 The worst hold paths are the same delay line as in the functional mode.
+
+Known weaknesses
+----------------
+
+These pass sign-off but are worth knowing:
+
+* The revision's ``[frozen]`` table excepts the 51 payload ports from every
+  kept item, not only from the pins, so a logic change at those outputs would
+  not fail the frozen check. The equiv and rtl checks still prove the
+  revision's function.
+* The flow's wire estimate is lower than sign-off's slow-corner extraction on
+  long nets (record S3). A long net made by a later repair can pass in the
+  flow and miss the slew limit at sign-off.
+* The mutant draw clears its bar by one mutant. Survivors 6, 15, 24 and 28
+  change no output by reasoning and replay, which is not a proof (record M4).
+* Hold slack is +0.039 ns at ff on the soft mapper's delay line, with the
+  flow's hold margin of 0.1 ns.
+* The static drop is computed with the supply fed over every met5 strap, so
+  it leaves out the top's own grid.
