@@ -21,7 +21,7 @@ views: $(foreach revision,$(REVISIONS),views-$(revision))
 define views_of_revision
 views-$(1): $(2)/check.rpt $(2)/README
 
-$(3)/5_final.odb $(3)/5_final.gds $(4)/func.sdc $(4)/shift.sdc:
+$(3)/5_final.odb $(3)/5_final.def $(3)/5_final.gds $(4)/func.sdc $(4)/shift.sdc:
 	@echo "views: $(1) has no $$@: build the revision, or name its folders in VIEWS_RESULTS_$(1) and VIEWS_SDC_DIR_$(1)" ; exit 1
 
 $(2)/$(1).gds: $(3)/5_final.gds
@@ -54,7 +54,7 @@ $(2)/check.rpt: $(foreach corner,$(VIEW_CORNERS),$(2)/$(1)_$(corner).lib $(2)/$(
 $(2)/README: $(3)/5_final.odb flow/views.mk
 	mkdir -p $(2)
 	{ echo "Hand-off views of the revision $(1), built by make views from $(3)/5_final.odb" ; \
-	  echo "of $$$$(date -r $(3)/5_final.odb '+%F %T'), with the repository at $$$$(git rev-parse --short HEAD)$$$$(git diff --quiet HEAD -- flow/views.mk flow/views.tcl scripts/check_views.tcl scripts/check_views.sh $(4) || echo ' and changes to the views scripts or constraints')." ; \
+	  echo "of $$$$(date -r $(3)/5_final.odb '+%F %T'), with the repository at $$$$(git rev-parse --short HEAD)$$$$(git diff --quiet HEAD -- flow/views.mk flow/views.tcl flow/views_spef.tcl scripts/check_views.tcl scripts/check_views.sh $(4) || echo ' and changes to the views scripts or constraints')." ; \
 	  echo "The SRAM macros have a typical view only (TT_1p8V_25C), which stands for them at every" ; \
 	  echo "corner: the timing models and all timing through the macros are an estimate." ; \
 	  echo ; \
@@ -65,9 +65,10 @@ $(2)/README: $(3)/5_final.odb flow/views.mk
 	  echo "  $(4)/func.sdc without set_driving_cell (work/func_views.sdc), on that corner's SPEF" ; \
 	  echo "$(1).v  the netlist without supply pins, less the cells without a signal pin (fill, taps, decaps)" ; \
 	  echo "$(1)_pwr.v  the netlist with supply pins, every cell" ; \
-	  echo "$(1)_CORNER.spef  parasitics: ss_100C_1v60 with sky130A's rules.openrcx.sky130A.max.calibre," ; \
-	  echo "  tt_025C_1v80 with its nom.calibre, ff_n40C_1v95 with its min.calibre, and every cut at the" ; \
-	  echo "  resistance of sky130A's nominal technology LEF" ; \
+	  echo "$(1)_CORNER.spef  parasitics extracted by OpenROAD's OpenRCX from $(3)/5_final.def:" ; \
+	  echo "  ss_100C_1v60 with sky130A's rules.openrcx.sky130A.max.calibre, tt_025C_1v80 with its" ; \
+	  echo "  nom.calibre, ff_n40C_1v95 with its min.calibre, and every cut at the resistance of sky130A's" ; \
+	  echo "  nominal technology LEF" ; \
 	  echo "$(1)_func.sdc, $(1)_shift.sdc  each mode's constraints from $(4), clocks propagated, port" ; \
 	  echo "  delays referenced to the register nearest the mean clock arrival at all three corners" ; \
 	  echo "check.rpt  the views read back in openroad and sta (scripts/check_views.tcl)" ; \
@@ -76,8 +77,15 @@ endef
 
 # $(1) revision, $(2) views folder, $(3) results folder, $(4) corner
 define views_of_corner
-$(2)/$(1)_$(4).spef $(2)/$(1)_$(4).lib &: $(3)/5_final.odb $(2)/work/func_views.sdc flow/views.tcl $(SRAM_LIBS)
+# OpenRCX extracts as sign-off does, from the DEF, because the layout tool's own extraction
+# reads several percent more wire capacitance with the same rules
+$(2)/$(1)_$(4).spef: $(3)/5_final.def flow/views_spef.tcl $(SRAM_LEFS)
 	mkdir -p $(2)/logs
+	VIEWS_CORNER=$(4) VIEWS_DEF=$(3)/5_final.def VIEWS_SPEF=$$@ \
+	  openroad -no_splash -exit -threads $(THREADS) -log $(2)/logs/spef_$(4).log flow/views_spef.tcl > /dev/null || \
+	  (tail -20 $(2)/logs/spef_$(4).log ; exit 1)
+
+$(2)/$(1)_$(4).lib: $(3)/5_final.odb $(2)/$(1)_$(4).spef $(2)/work/func_views.sdc flow/views.tcl $(SRAM_LIBS)
 	VIEWS_STEP=corner VIEWS_CORNER=$(4) VIEWS_SDC=$(2)/work/func_views.sdc VIEWS_DB=$(3)/5_final.odb \
 	  VIEWS_OUT=$(2) VIEWS_NAME=$(1) $(LAYOUT_RUN) -log $(2)/logs/$(4).log flow/views.tcl > /dev/null || \
 	  (tail -20 $(2)/logs/$(4).log ; exit 1)

@@ -9,42 +9,6 @@ set name $::env(VIEWS_NAME)
 # microns along the die's edges where the abstract keeps the block's own shapes
 set abstract_edge_band 10
 
-# sky130A's RC rules by corner, as sign-off takes them: the slow corner on the rules of most
-# resistance and capacitance, the fast one on those of least
-set rc_of {ss_100C_1v60 max tt_025C_1v80 nom ff_n40C_1v95 min}
-proc rules_file {corner} {
-  global rc_of
-  return $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.[dict get $rc_of $corner].calibre
-}
-
-# The rules hold no vias, and the database has the platform's estimate values for them, two of
-# which are far below the kit's. Every cut takes the resistance of sky130A's nominal technology
-# LEF, at every corner, as sign-off does.
-proc nominal_cut_resistances {} {
-  set file [open $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef]
-  set kit {}
-  set layer ""
-  foreach line [split [read $file] \n] {
-    if {[regexp {^(VIA|VIARULE|SITE|MACRO|END)\M} $line]} {
-      set layer ""
-    }
-    regexp {^LAYER\s+(\S+)} $line -> layer
-    if {[regexp {^\s*RESISTANCE\s+([0-9.]+)\s*;} $line -> ohms]} {
-      dict set kit $layer $ohms
-    }
-  }
-  close $file
-  set found {}
-  foreach layer [[ord::get_db_tech] getLayers] {
-    if {[$layer getType] ne "CUT"} continue
-    if {![dict exists $kit [$layer getName]]} {
-      error "views: the kit's nominal LEF gives no resistance for the cut layer [$layer getName]"
-    }
-    dict set found [$layer getName] [dict get $kit [$layer getName]]
-  }
-  return $found
-}
-
 proc read_liberty_at {corner} {
   global cell_lib_dir sram_masters
   read_liberty -corner $corner $cell_lib_dir/sky130_fd_sc_hd__$corner.lib
@@ -57,14 +21,18 @@ proc read_liberty_at {corner} {
 # built tree, as in flow/finish.tcl
 proc read_constraints {sdc} {
   set ::clock_tree_built 1
+  read_without_warnings $sdc read_sdc
+  set_propagated_clock [all_clocks]
+}
+
+proc read_without_warnings {file command} {
   utl::redirectStringBegin
-  read_sdc $sdc
+  $command $file
   set messages [utl::redirectStringEnd]
   puts -nonewline $messages
-  if {[regexp {\[(WARNING|ERROR) STA-[0-9]+\][^\n]*} $messages message]} {
-    error "views: $sdc: $message"
+  if {[regexp {\[(WARNING|ERROR) [A-Z]+-[0-9]+\][^\n]*} $messages message]} {
+    error "views: $file: $message"
   }
-  set_propagated_clock [all_clocks]
 }
 
 if {![file exists $database]} {
@@ -146,14 +114,9 @@ switch $step {
     define_corners $corner
     read_liberty_at $corner
     read_db $database
-    set tech [ord::get_db_tech]
-    dict for {layer ohms} [nominal_cut_resistances] {
-      [$tech findLayer $layer] setResistance $ohms
-    }
-    puts "views: $corner extracted with [rules_file $corner], cuts at [nominal_cut_resistances] ohm"
-    extract_parasitics -ext_model_file [rules_file $corner]
-    write_spef $out/${name}_$corner.spef
-    read_spef $out/${name}_$corner.spef
+    # OpenRCX's SPEF from the DEF. A net of it that the database lacks would be left without
+    # its load in the model, so any warning stops the step.
+    read_without_warnings $out/${name}_$corner.spef read_spef
     # the views SDC: the functional mode without set_driving_cell, whose slow cell would be
     # counted into every arc of the model
     read_constraints $::env(VIEWS_SDC)
