@@ -230,10 +230,10 @@ revision's name, shown as ``REV`` below; the cell in every view is ``prx``.
      - the gate netlist with supply pins, every cell
    * - ``REV_ss_100C_1v60.spef``, ``REV_tt_025C_1v80.spef``,
        ``REV_ff_n40C_1v95.spef``
-     - parasitics, extracted by the layout tool with sky130A's rules
-       ``rules.openrcx.sky130A.max.calibre`` at ss, ``nom.calibre`` at tt and
-       ``min.calibre`` at ff, and every via at the resistance of sky130A's
-       nominal technology LEF, as sign-off extracts
+     - parasitics, extracted by OpenROAD's OpenRCX from the final DEF with
+       sky130A's rules ``rules.openrcx.sky130A.max.calibre`` at ss,
+       ``nom.calibre`` at tt and ``min.calibre`` at ff, and every via at the
+       resistance of sky130A's nominal technology LEF, as sign-off extracts
    * - ``REV_func.sdc``, ``REV_shift.sdc``
      - each mode's constraints as timed on the extracted layout. Clocks are
        propagated, and the port delays are referenced to the register nearest
@@ -245,13 +245,34 @@ timing through the macros are therefore an estimate, and each model says so in
 its comment.
 
 The flow's own ``5_final.spef`` uses the platform's single rules file and no
-corner, and is not a hand-off view. The layout tool's extraction reads more wire
-capacitance than sign-off's with the same rules: on run S2's layout, 8.6% more
-at ss and 4.9% more at ff. With the same netlist and SDC in sta, that layout
-has 0.210 ns of setup slack at ss on the views' SPEF against 0.514 ns on
-sign-off's, and 0.077 ns of hold slack at ff against 0.068 ns. The views are
-thus pessimistic for setup and about 0.01 ns optimistic for hold at ff, which
-the top's hold margins should allow for.
+corner, and is not a hand-off view. The views' SPEF is not extracted by the
+layout tool either, because its own extraction read more wire capacitance than
+sign-off's with the same rules. On run R1's layouts it read 8.8% more at ss and
+4.7% to 4.8% more at ff, which left the views 0.025 ns optimistic for hold at
+ff. OpenRCX extracts the views from the final DEF as sign-off does, and on
+run R1's layouts of both revisions its SPEF is the same as sign-off's but for
+the date line. The table gives the total wire capacitance (the sum of the
+``*D_NET`` totals) and the worst slacks in sta on each revision's views, with
+the netlist ``REV.v`` and ``REV_func.sdc``, against run R1's sign-off.
+
+===========  =========================  ============  ============  =============
+Revision     Figure                     Layout tool   OpenRCX       Sign-off (R1)
+===========  =========================  ============  ============  =============
+``prx``      wire capacitance at ss     526.49 pF     483.76 pF     483.76 pF
+``prx``      wire capacitance at tt     not run       444.57 pF     444.57 pF
+``prx``      wire capacitance at ff     420.88 pF     401.54 pF     401.54 pF
+``prx``      setup slack at ss          +0.144 ns     +0.410 ns     +0.410 ns
+``prx``      hold slack at ff           +0.064 ns     +0.039 ns     +0.039 ns
+``prx_eco``  wire capacitance at ss     538.00 pF     494.68 pF     494.68 pF
+``prx_eco``  wire capacitance at tt     not run       454.92 pF     454.92 pF
+``prx_eco``  wire capacitance at ff     430.65 pF     411.18 pF     411.18 pF
+``prx_eco``  setup slack at ss          +0.141 ns     +0.409 ns     +0.409 ns
+``prx_eco``  hold slack at ff           +0.064 ns     +0.039 ns     +0.039 ns
+===========  =========================  ============  ============  =============
+
+The layout tool's column was extracted at ss and ff only, by the views step as
+it stood before OpenRCX took over, and was timed in sta with the same netlist
+and SDC.
 
 The timing models leave out the SDC's two clock-crossing exceptions (``-to``).
 No port path crosses between the clocks, so no arc changes. The resets' 12.5 ns
