@@ -213,3 +213,13 @@ taps and macros.
      - 0
      - 666,223
      - SIGNOFF PASS for ``prx_eco``, 325 cells changed (share 0.0058), see record R1
+   * - R2
+     - 657d689
+     - release repeated at the release commit, both revisions to sign-off
+     - +0.410 / +0.409
+     - 0
+     - +0.039
+     - 0
+     - 0
+     - 664,524 / 666,223
+     - SIGNOFF PASS for ``prx`` and ``prx_eco``, figures equal to R1, see record R2

@@ -25,10 +25,10 @@ budgets. Their function is the same.
 
 ## Release 1.0
 
-Both revisions are **signed off**. Run R1, `make signoff` on a clean clone of
-commit 738db93, gave `SIGNOFF PASS` for `prx` (28 checks passed) and for
-`prx_eco` (29 passed), and every one of the project's own checks passed on
-both: clock insertion and skew, the floorplan and scan targets, the
+Both revisions are **signed off**. Run R2, `make signoff` on a clean clone of
+the release commit 657d689, gave `SIGNOFF PASS` for `prx` (28 checks passed)
+and for `prx_eco` (29 passed), and every one of the project's own checks
+passed on both: clock insertion and skew, the floorplan and scan targets, the
 revision's pins and limits, the four-state reset simulation and the scan
 shift through every chain. `signoff/pending` is empty. Checks that had
 nothing to judge are listed as not applicable by the command: levels (the
@@ -68,7 +68,8 @@ sign-off counts 151 added, 11 removed, 102 resized and 103 moved, a share of
 | Clock tree, macros, keep-out, other pins | unchanged by the revision | n/a | frozen check passes |
 | Hand-off views | GDS, LEF, Liberty at ss, tt, ff, netlists, SPEF, SDC | built and read back | built and read back |
 
-Every figure is from run R1 unless another run is named. Setup and hold
+Every figure is from run R1 (commit 738db93) unless another run is named,
+and run R2 repeated each of them exactly at the release commit. Setup and hold
 figures, and the power, rest on the SRAMs' typical-only timing views with a
 10% derate, so they are estimates. The RTL was frozen at commit bb7bff2. The
 block is flat, so there is no flat timing across a hierarchy to check. Runs are
