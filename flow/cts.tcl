@@ -125,15 +125,18 @@ repair_design
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 
-# hold at the fast corner
-repair_timing -hold -hold_margin 0.1
+# Hold is repaired on placement estimates, which read the 200 worst core_clk endpoints up to
+# 0.064 ns more kindly at ff than sign-off's extraction of the routed block (record H1). The
+# margin is that difference plus the 0.05 ns that sign-off should still see.
+set hold_margin 0.115
+repair_timing -hold -hold_margin $hold_margin
 
 # Shift mode times the scan inputs and the reset ports against a 40 ns clock with no input
 # delay, so its hold and removal paths into the chain heads and reset synchronizers are
 # repaired under its own constraints, and the functional ones are read back after.
 read_sdc $::env(SHIFT_SDC)
 set_propagated_clock [all_clocks]
-repair_timing -hold -hold_margin 0.1
+repair_timing -hold -hold_margin $hold_margin
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 detailed_placement
