@@ -223,3 +223,13 @@ taps and macros.
      - 0
      - 664,524 / 666,223
      - SIGNOFF PASS for ``prx`` and ``prx_eco``, figures equal to R1, see record R2
+   * - H1
+     - b9aa729
+     - hold margin 0.115 ns from the measured difference, R2's placement to GDS, slack check only
+     - +0.377
+     - 0
+     - +0.083
+     - n/a
+     - n/a
+     - n/a
+     - hold up from +0.039 ns, see record H1
