@@ -28,7 +28,7 @@ include tools/sim.mk
 
 FLOW_COMMON = flow/setup.tcl constraints/func.sdc
 
-.PHONY: sram-libs sram-lefs cts route gds check-clock readme-picture synth floorplan place picture check-floorplan equiv early ci-flow clean cases model-test signoff-ci ci signoff
+.PHONY: sram-libs sram-lefs cts route gds check-clock readme-picture synth floorplan place picture check-floorplan equiv early ci-flow clean cases model-test signoff-ci ci signoff sram-derate sram-paths
 
 # the macro views without their 0.04 ns address slew limit, which no driver meets; the
 # constraints hold those pins to a limit of their own
@@ -133,7 +133,32 @@ signoff: gds eco views
 	wait $$base || status=1 ; \
 	wait $$revision || status=1 ; \
 	tail -n 4 build/signoff/prx.log build/signoff/prx_eco.log ; \
+	$(MAKE) sram-paths || status=1 ; \
 	exit $$status
+
+# the SRAM macros' corner derates, from the kit's Liberty views
+sram-derate: scripts/sram_derate.py
+	python3 scripts/sram_derate.py doc/spec/sram_derate.inc
+
+# Worst read and input path of every macro at ss and ff, on sign-off's extraction of each revision
+# and with its own SDC. Sign-off cannot judge the macros' early check derate, so this stands in
+# for hold into the macros, and any negative slack fails.
+SRAM_PATHS_DIR = build/checks/sram_paths
+sram-paths:
+	mkdir -p $(SRAM_PATHS_DIR)
+	for revision in prx prx_eco ; do \
+	  netlist=$$([ $$revision = prx ] && echo $(RESULTS_DIR) || echo $(ECO_DIR))/5_final.v ; \
+	  sdc=$$([ $$revision = prx ] && echo constraints || echo constraints/prx_eco)/func.sdc ; \
+	  for corner in ss_100C_1v60 ff_n40C_1v95 ; do \
+	    PATHS_NETLIST=$$netlist PATHS_SPEF=build/signoff/$$revision/parasitics/$$corner.spef PATHS_SDC=$$sdc \
+	      PATHS_CORNER=$$corner PATHS_OUT=$(SRAM_PATHS_DIR)/$${revision}_$$corner.tsv \
+	      sta -no_splash -exit scripts/sram_paths.tcl > $(SRAM_PATHS_DIR)/$${revision}_$$corner.log 2>&1 || \
+	      { tail -5 $(SRAM_PATHS_DIR)/$${revision}_$$corner.log ; exit 1 ; } ; \
+	  done ; \
+	done
+	python3 scripts/sram_paths.py $(SRAM_PATHS_DIR)/sram_paths.inc \
+	  prx $(SRAM_PATHS_DIR)/prx_ss_100C_1v60.tsv $(SRAM_PATHS_DIR)/prx_ff_n40C_1v95.tsv \
+	  prx_eco $(SRAM_PATHS_DIR)/prx_eco_ss_100C_1v60.tsv $(SRAM_PATHS_DIR)/prx_eco_ff_n40C_1v95.tsv
 
 clean:
 	rm -rf $(RESULTS_DIR) $(SRAM_LIB_DIR)

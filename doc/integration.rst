@@ -240,9 +240,11 @@ revision's name, shown as ``REV`` below; the cell in every view is ``prx``.
        the mean clock arrival at all three corners.
 
 The SRAM macros have a typical view only (``TT_1p8V_25C``), which stands for
-them at every corner with the SDC's 10% derate. The timing models and all
-timing through the macros are therefore an estimate, and each model says so in
-its comment.
+them at every corner with the SDC's corner derate on the macros, 0.63 early
+and 2.03 late on their delays and on their setup and hold checks. The factors come from an older kit
+macro and the standard cells, as the Powellite-RX specification derives them
+in section SRAM corners, so the timing models and all timing through the
+macros remain an estimate, and each model says so in its comment.
 
 The flow's own ``5_final.spef`` uses the platform's single rules file and no
 corner, and is not a hand-off view. The views' SPEF is not extracted by the
@@ -292,8 +294,9 @@ Planned figures
 
 The figures below were the planning estimates. The measured figure and its
 run stand beside each, and the run records hold the details.
-Timing that involves the SRAMs rests on their typical-only view with a 10%
-derate, so it remains an estimate after measurement.
+Timing that involves the SRAMs rests on their typical-only view with the corner
+derate of the specification's section SRAM corners, so it remains an estimate
+after measurement.
 
 .. list-table::
    :header-rows: 1

@@ -582,8 +582,9 @@ Clocks
 
 The two clocks are asynchronous to each other. Setup uncertainty is 3% of
 each period (0.375 ns on core_clk, 0.6 ns on pclk, 1.2 ns in shift) and hold
-uncertainty is 50 ps. Derates are 5% early and late on cells and nets, and 10%
-on the SRAM macros, whose only timing view is typical.
+uncertainty is 50 ps. Derates are 5% early and late on cells and nets. The
+SRAM macros, whose only timing view is typical, take corner derates of their
+own, given in section SRAM corners.
 
 .. list-table::
    :header-rows: 1
@@ -601,6 +602,8 @@ Crossings between the domains are the register file's held configuration, the
 command toggles and the status snapshots. Each crossing uses ``prx_sync`` and
 is bounded in the constraints by a maximum delay rather than cut by a false
 path between the clocks.
+
+.. include:: spec/sram_corners.rst
 
 Resets and test
 ===============
@@ -834,8 +837,8 @@ Timing budgets
      - 12.5 ns less 0.375 ns uncertainty, clock-to-output and setup, with 5%
        derate, about 10.8 ns of logic
    * - SRAM read to its capture register
-     - 6.25 ns (half a period) less the derated macro delay (about 0.6 ns),
-       uncertainty, setup, skew and clock derate, about 4 ns of wire and
+     - 6.25 ns (half a period) less the derated macro delay (about 1.1 ns),
+       uncertainty, setup, skew and clock derate, about 3.5 ns of wire and
        buffering with no logic before the register
    * - sample input
      - 5.0 ns outside, 7.5 ns inside

@@ -25,13 +25,16 @@ proc read_constraints {sdc} {
   set_propagated_clock [all_clocks]
 }
 
+# the timer warns of any derate over 2 (STA-0469), which the SRAM macros take by design
 proc read_without_warnings {file command} {
   utl::redirectStringBegin
   $command $file
   set messages [utl::redirectStringEnd]
   puts -nonewline $messages
-  if {[regexp {\[(WARNING|ERROR) [A-Z]+-[0-9]+\][^\n]*} $messages message]} {
-    error "views: $file: $message"
+  foreach line [split $messages \n] {
+    if {[regexp {\[(WARNING|ERROR) ([A-Z]+-[0-9]+)\]} $line -> kind id] && !($kind eq "WARNING" && $id eq "STA-0469")} {
+      error "views: $file: $line"
+    }
   }
 }
 

@@ -12,9 +12,13 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
-# the SRAM macros have a typical view only, so they take twice the derate
-set_timing_derate -early 0.90 -cell_delay [get_lib_cells */sky130_sram_*]
-set_timing_derate -late 1.10 -cell_delay [get_lib_cells */sky130_sram_*]
+# The SRAM macros have a typical view only, so their delays and their setup and hold checks are
+# scaled to the corners by the factors of the specification's section SRAM corners. Their hold
+# constraints are negative, so the early factor below 1 makes the hold check stricter.
+set_timing_derate -early 0.63 -cell_delay [get_lib_cells */sky130_sram_*]
+set_timing_derate -late 2.03 -cell_delay [get_lib_cells */sky130_sram_*]
+set_timing_derate -early 0.63 -cell_check [get_lib_cells */sky130_sram_*]
+set_timing_derate -late 2.03 -cell_check [get_lib_cells */sky130_sram_*]
 
 # held to the macros' own input limit, as in the functional mode
 set_max_transition 0.5 [current_design]
