@@ -1,9 +1,24 @@
 #!/bin/sh
 # The payload-east limits must be the locked limits with the two revision budgets and the goal on
 # changed cells, and nothing else: the diff without line numbers must be exactly the one below.
+# The revision's design description must be the base's with its own functional SDC.
 set -eu
 locked=${1:-signoff/prx.limits.toml}
 copy=${2:-signoff/prx_eco.limits.toml}
+design=${3:-design.json}
+revision_design=${4:-signoff/prx_eco.design.json}
+
+python3 - "$design" "$revision_design" <<'PYTHON'
+import json
+import sys
+
+base = json.load(open(sys.argv[1]))
+revision = json.load(open(sys.argv[2]))
+base["flow"]["sdc"] = ["constraints/prx_eco/func.sdc"]
+if base != revision:
+    sys.exit(f"eco limits: {sys.argv[2]} is not {sys.argv[1]} with the revision's functional SDC")
+print(f"eco limits: {sys.argv[2]} is {sys.argv[1]} with the revision's functional SDC")
+PYTHON
 
 expected=$(cat <<'DIFF'
 @@

@@ -1,5 +1,5 @@
 include = "signoff/prx_eco.limits.toml"
-design = "design.json"
+design = "signoff/prx_eco.design.json"
 patience = 3
 
 [vars]
