@@ -28,7 +28,7 @@ include tools/sim.mk
 
 FLOW_COMMON = flow/setup.tcl constraints/func.sdc
 
-.PHONY: sram-libs sram-lefs cts route gds check-clock readme-picture synth floorplan place picture check-floorplan equiv early ci-flow clean cases model-test signoff-ci ci signoff sram-derate sram-paths
+.PHONY: sram-libs sram-lefs cts route gds check-clock readme-picture synth floorplan place picture check-floorplan equiv early ci-flow clean cases model-test signoff-ci ci signoff spare-table sram-derate sram-paths
 
 # the macro views without their 0.04 ns address slew limit, which no driver meets; the
 # constraints hold those pins to a limit of their own
@@ -56,7 +56,7 @@ $(RESULTS_DIR)/1_floorplan.odb: $(SYNTH_DIR)/prx.v $(SRAM_LEFS) $(FLOW_COMMON) f
 	$(LAYOUT_RUN) -log $(LOG_DIR)/1_floorplan.log flow/floorplan.tcl
 
 place: $(RESULTS_DIR)/2_place.odb
-$(RESULTS_DIR)/2_place.odb: $(RESULTS_DIR)/1_floorplan.odb $(FLOW_COMMON) flow/place.tcl flow/pins.tcl flow/scan.tcl
+$(RESULTS_DIR)/2_place.odb: $(RESULTS_DIR)/1_floorplan.odb $(FLOW_COMMON) flow/place.tcl flow/pins.tcl flow/scan.tcl flow/spares.tcl
 	mkdir -p $(LOG_DIR)
 	$(LAYOUT_RUN) -log $(LOG_DIR)/2_place.log flow/place.tcl
 
@@ -135,6 +135,10 @@ signoff: gds eco views
 	tail -n 4 build/signoff/prx.log build/signoff/prx_eco.log ; \
 	$(MAKE) sram-paths || status=1 ; \
 	exit $$status
+
+# the spare groups of the final layout, tabled for the integration notes
+spare-table: $(RESULTS_DIR)/5_final.def scripts/spare_table.py
+	python3 scripts/spare_table.py $< $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef doc/spare_groups.inc
 
 # the SRAM macros' corner derates, from the kit's Liberty views
 sram-derate: scripts/sram_derate.py

@@ -6,7 +6,7 @@ The chip holds two instances of the hard block ``prx``, one for each receive
 antenna. Each instance takes the sample stream of its antenna's timing
 recovery and sends its payload to the link-layer block. Both sit on the
 chip's APB bus, each with its own select, and they may share clocks, resets
-and test controls. The block is hardened with ``WINDOW_LENGTH`` = 20, so the
+and test controls. The block is hardened with ``WINDOW_LENGTH`` = 16, so the
 top instantiates it with no parameter override. The Powellite-RX interface manual defines the ports,
 registers and protocols.
 
@@ -149,6 +149,21 @@ with the supply fed over every met5 strap, the sign-off command's default.
 The top feeds the straps from its own grid at fewer points, so the block's
 share of the drop will be higher there, and the top's analysis must include
 the block.
+
+Spare cells
+===========
+
+The base carries 46 groups of spare cells for a later change in the metal
+layers alone, as the Powellite-RX specification describes in section Spare
+cells. Every spare is named with the prefix ``spare_`` and its group number,
+and every input of a group is tied to the low output of the group's tie cell
+(``spare_NN_tie``, net ``spare_NN_low``). A change that takes a spare cuts its
+inputs from that net, and one that takes a spare flop also stitches it into a
+scan chain of its clock domain. The table gives the centre of each group in
+um from the die's lower left corner, and its cells, in run R3's layout. The
+payload-east revision uses no spare and moves none.
+
+.. include:: spare_groups.inc
 
 Revisions and hand-off
 ======================

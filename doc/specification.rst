@@ -824,6 +824,8 @@ Static IR drop must stay within 2.5% of the supply on each rail (45 mV at
 tt_025C_1v80), fed from the met5 pins. Each macro counts as 6 mW, 54 mW for
 the nine, and the logic's power comes from the workload run's activity.
 
+.. include:: spec/spares.rst
+
 Timing budgets
 ==============
 

@@ -30,6 +30,23 @@ foreach obstruction [$block getObstructions] {
   set box [$obstruction getBBox]
   lappend facts "obstruction [[$box getTechLayer] getName] [box_um $box]"
 }
+
+# spares in place and decaps whole, since the revision may consume neither
+set decaps 0
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[string match spare_* [$inst getName]]} {
+    set ties [lmap iterm [$inst getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set net [$iterm getNet]
+      list [[$iterm getMTerm] getName] [expr {$net eq "NULL" ? "open" : [$net getName]}]
+    }]
+    lappend facts "spare [$inst getName] $master [$inst getOrient] [box_um [$inst getBBox]] [lsort $ties]"
+  } elseif {[string match *__decap_* $master]} {
+    incr decaps
+  }
+}
+lappend facts "decaps $decaps"
 set facts [lsort $facts]
 set file [open $::env(CHECK_FACTS) w]
 puts $file [join $facts \n]
@@ -110,4 +127,4 @@ foreach pin [lsort -real -index 0 $placed] {
 if {[llength $faults]} {
   error "[llength $faults] faults of the payload-east revision"
 }
-puts "eco check: macros, blockages and obstructions as in the base, 51 payload pins as the interface manual tables them"
+puts "eco check: macros, blockages, obstructions, spares and decaps as in the base, 51 payload pins as the interface manual tables them"

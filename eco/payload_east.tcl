@@ -11,14 +11,14 @@ set_global_routing_layer_adjustment met2 0.2
 set_global_routing_layer_adjustment met3 0.05
 set_global_routing_layer_adjustment met4 0.05
 
-# the base's cells as signed off, fill aside
+# the base's cells as signed off, fill aside, and the spares left out of the count
 remove_fillers
 set base_cells [dict create]
 set standard_cells 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   dict set base_cells [$inst getName] [list [$master getName] [$inst getLocation] [$inst getOrient] [$inst getPlacementStatus]]
-  if {[$master isBlock]} continue
+  if {[$master isBlock] || [string match spare_* [$inst getName]]} continue
   foreach mterm [$master getMTerms] {
     if {[$mterm getSigType] ni {POWER GROUND}} {
       incr standard_cells

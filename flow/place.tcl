@@ -27,6 +27,9 @@ repair_design -case_ports
 repair_tie_fanout -separation 5 $tie_cell/LO
 repair_tie_fanout -separation 5 $tie_cell/HI
 
+# spare groups go in after the tie repair, which would otherwise split their tie nets
+source flow/spares.tcl
+
 set_placement_padding -masters $padded_masters -left 1 -right 1
 detailed_placement
 

@@ -3,7 +3,8 @@ C1: the project's own checks on bad inputs
 
 Each check that the project writes was run once on a deliberately broken copy
 of its input, kept in the build folder and never committed, to show that it
-fails. All runs were made on the design of run P1 or P2.
+fails. The first runs were made on the design of run P1 or P2, and the later
+rows name their input.
 
 .. list-table::
    :header-rows: 1
@@ -50,6 +51,56 @@ fails. All runs were made on the design of run P1 or P2.
    * - scan shift simulation
      - chain 0 given one flop short
      - ``SCAN SHIFT FAIL``, exit 1
+   * - floorplan and scan check, spare cells
+     - placed database with spares (R2's netlist and floorplan), the D input
+       of ``spare_05_sdfrtp_a`` disconnected
+     - ``FAIL spare_05_sdfrtp_a/D is not tied``, exit 1
+   * - floorplan and scan check, spare cells
+     - placed database with spares (R2's netlist and floorplan),
+       ``spare_10_nand2_a`` moved 100 um into the east band
+     - ``FAIL spare_10_nand2_a lies in the east band``, exit 1
+   * - floorplan and scan check, spare cells
+     - placed database with spares (R2's netlist and floorplan),
+       ``spare_05_sdfrtp_a`` spliced into chain 3 ahead of its first flop
+     - ``FAIL chain 3 takes the spare spare_05_sdfrtp_a``, with its SCD and
+       SCE reported as not tied, exit 1
+   * - scan chain trace, spare flops
+     - final netlist with spares (R2's netlist and floorplan), the last flop
+       of chain 7 renamed ``spare_99_sdfrtp_a``
+     - ``SCAN CHAINS FAIL: spare flops on a chain: spare_99_sdfrtp_a``,
+       exit 1
+   * - revision limits check, design description
+     - the revision's description with the bench time changed, and with the
+       base's functional SDC named
+     - ``is not design.json with the revision's functional SDC``, exit 1,
+       both times
+   * - hold difference between the flow and sign-off
+     - the flow's report with one line cut short, and with only its first
+       100 lines
+     - ``unparsed line``, and ``105 endpoints of asynchronous missing``,
+       exit 1 both times
+   * - SRAM path table
+     - run R2's ff report with one read setup slack made -0.010 ns
+     - ``1 macro paths miss``, exit 1
+   * - SRAM path table
+     - a report without one macro, one without a figure, one cut short
+       before its end line, and the ss and ff reports swapped
+     - exit 1 each time, naming the missing macro, figure, end line or
+       corner
+   * - SRAM path timing
+     - a misspelt corner, an empty macro library folder, and a netlist
+       without ``u_seg.u_macro``
+     - exit 1 each time, the last on the SPEF naming an instance that is
+       not there
+   * - SRAM derate derivation
+     - a missing Liberty file, a Liberty file without its ``cell_fall``
+       table, and one without the pin ``csb1``
+     - exit 1 each time
+   * - payload-east revision check, spares and decaps
+     - the revision's final database (release 1.1 flow) with
+       ``spare_05_inv_a`` moved by 10 sites and one decap_12 removed
+     - four faults listed, the spare and the decap count each gone from the
+       base and new in the revision, exit 1
 
 The trace also accepted a valid inverting link (a buffer on ``scan_in[3]``
 changed to an inverter) and the shift simulation then passed, as it should.

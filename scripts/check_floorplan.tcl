@@ -243,6 +243,7 @@ proc reaches_port {net name} {
 if {$::env(CHECK_STAGE) eq "place"} {
   set scan_flops {}
   foreach inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]]} continue
     if {[$inst findITerm SCD] ne "NULL"} {
       dict set scan_flops [$inst getName] 0
     } elseif {[[$inst getMaster] isSequential] && ![[$inst getMaster] isBlock] && ![regexp {lclkp} [[$inst getMaster] getName]]} {
@@ -250,6 +251,7 @@ if {$::env(CHECK_STAGE) eq "place"} {
     }
   }
   set lengths {}
+  set spares_met {}
   for {set chain 0} {$chain < 8} {incr chain} {
     set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
     set clock [expr {$chain < 7 ? "core_clk" : "pclk"}]
@@ -263,6 +265,13 @@ if {$::env(CHECK_STAGE) eq "place"} {
         break
       }
       set inst [lindex $loads 0]
+      if {[string match spare_* [$inst getName]]} {
+        fault "chain $chain takes the spare [$inst getName]"
+        set net [[$inst findITerm Q] getNet]
+        if {[dict exists $spares_met [$inst getName]] || $net eq "NULL"} break
+        dict set spares_met [$inst getName] 1
+        continue
+      }
       if {[dict get $scan_flops [$inst getName]]} {
         fault "chain $chain meets [$inst getName] twice"
         break
@@ -299,7 +308,211 @@ if {$::env(CHECK_STAGE) eq "place"} {
   }
 }
 
-if {[llength $faults]} {
-  error "[llength $faults] floorplan and scan faults"
+# spare groups, placed stage only
+set spare_mix {
+  sky130_fd_sc_hd__conb_1 1
+  sky130_fd_sc_hd__sdfrtp_1 2
+  sky130_fd_sc_hd__inv_2 2
+  sky130_fd_sc_hd__nand2_2 2
+  sky130_fd_sc_hd__nor2_2 2
+  sky130_fd_sc_hd__a21oi_2 1
+  sky130_fd_sc_hd__o21ai_2 1
+  sky130_fd_sc_hd__mux2_2 1
+  sky130_fd_sc_hd__xor2_2 1
+  sky130_fd_sc_hd__buf_4 1
 }
-puts "floorplan and scan checks pass"
+set control_units {u_sequencer u_apb_regs u_payload u_ingest}
+set control_reach 150.0
+set region_pitch 350.0
+set region_share 0.25
+
+proc tied {iterm} {
+  set net [$iterm getNet]
+  if {$net eq "NULL"} { return 0 }
+  foreach other [$net getITerms] {
+    if {[$other isOutputSignal]} {
+      return [string match *__conb_* [[[$other getInst] getMaster] getName]]
+    }
+  }
+  return 0
+}
+
+if {$::env(CHECK_STAGE) eq "place"} {
+  set band ""
+  foreach blockage [$block getBlockages] {
+    if {[$blockage isSoft] && [[$blockage getBBox] xMax] == [$die xMax]} {
+      set box [$blockage getBBox]
+      set band [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  if {$band eq ""} {
+    fault "no east band"
+    set band {0 0 0 0}
+  }
+  set macro_boxes [lmap inst [dict values $macros] { $inst getBBox }]
+
+  # every spare in its group, placed clear of the band and the macros, inputs tied
+  set groups [dict create]
+  set standard_cells 0
+  set spare_cells 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [regexp {__(tapvpwrvgnd|fill)_} [$master getName]]} continue
+    incr standard_cells
+    set name [$inst getName]
+    if {![string match spare_* $name]} continue
+    incr spare_cells
+    if {![regexp {^spare_([0-9]+)_} $name -> group]} {
+      fault "$name has the spare prefix but no group"
+      continue
+    }
+    dict lappend groups $group $inst
+    set box [$inst getBBox]
+    if {![$inst isPlaced]} {
+      fault "$name is not placed"
+    }
+    if {[overlaps $box {*}$band]} {
+      fault "$name lies in the east band"
+    }
+    foreach macro_box $macro_boxes {
+      if {[overlaps $box [$macro_box xMin] [$macro_box yMin] [$macro_box xMax] [$macro_box yMax]]} {
+        fault "$name lies over a macro"
+      }
+    }
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getIoType] eq "INPUT" && [$iterm getSigType] ni {POWER GROUND} && ![tied $iterm]} {
+        fault "$name/[[$iterm getMTerm] getName] is not tied"
+      }
+    }
+    if {[$master isSequential]} {
+      if {[set port [clock_port [$inst findITerm CLK]]] ne ""} {
+        fault "spare flop $name is clocked from $port"
+      }
+      if {[$inst isDoNotTouch]} {
+        fault "spare flop $name is dont_touch, which stops the tree builder"
+      }
+    } elseif {![$inst isDoNotTouch]} {
+      fault "$name is not dont_touch"
+    }
+  }
+
+  # count of groups against the plan kept in the database, and each group's mix
+  set planned [odb::dbIntProperty_find $block spare_groups]
+  if {$planned eq "NULL" || $planned eq ""} {
+    fault "the database holds no count of spare groups"
+  } elseif {[dict size $groups] != [$planned getValue]} {
+    fault "[dict size $groups] spare groups, planned [$planned getValue]"
+  }
+  if {[dict size $groups] == 0} {
+    fault "no spare groups"
+  }
+  set centres {}
+  dict for {group members} $groups {
+    set mix [dict create]
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach inst $members {
+      dict incr mix [[$inst getMaster] getName]
+      set box [$inst getBBox]
+      set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0}]
+      set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2.0}]
+    }
+    dict for {master count} $spare_mix {
+      set found [expr {[dict exists $mix $master] ? [dict get $mix $master] : 0}]
+      if {$found != $count} {
+        fault "spare group $group has $found of $master, not $count"
+      }
+    }
+    foreach master [dict keys $mix] {
+      if {![dict exists $spare_mix $master]} {
+        fault "spare group $group has a $master, which is not in the mix"
+      }
+    }
+    lappend centres [list [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]]
+  }
+  set share [expr {100.0 * $spare_cells / max(1, $standard_cells)}]
+  puts [format "spares: %d groups, %d cells, %.2f%% of %d placed cells" [dict size $groups] $spare_cells $share $standard_cells]
+  if {$share < 0.8 || $share > 1.2} {
+    fault [format "spares are %.2f%% of the placed cells, not 1%% +- 0.2" $share]
+  }
+
+  # every control register within reach of a group
+  set worst 0.0
+  set worst_name ""
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isSequential] || [$master isBlock] || [string match *lclkp* [$master getName]]} continue
+    if {![regexp {^([^.]+)\.} [$inst getName] -> unit] || $unit ni $control_units} continue
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0}]
+    set nearest 1e18
+    foreach centre $centres {
+      set nearest [expr {min($nearest, hypot($x - [lindex $centre 0], $y - [lindex $centre 1]))}]
+    }
+    if {$nearest > $worst} {
+      set worst $nearest
+      set worst_name [$inst getName]
+    }
+    if {[um $nearest] > $control_reach} {
+      fault [format "%s is %.1f um from the nearest spare group" [$inst getName] [um $nearest]]
+    }
+  }
+  if {$worst_name eq ""} {
+    fault "no registers in $control_units"
+  }
+  puts [format "spares: the farthest control register, %s, is %.1f um from a group" $worst_name [um $worst]]
+
+  # a group in every tile of the region grid with enough rows outside the band
+  set columns [expr {max(1, round([$core dx] / ($region_pitch * $dbu)))}]
+  set lines [expr {max(1, round([$core dy] / ($region_pitch * $dbu)))}]
+  set tile_width [expr {double([$core dx]) / $columns}]
+  set tile_height [expr {double([$core dy]) / $lines}]
+  for {set column 0} {$column < $columns} {incr column} {
+    for {set line 0} {$line < $lines} {incr line} {
+      set row_area($column,$line) 0.0
+      set group_count($column,$line) 0
+    }
+  }
+  lassign $band band_x0 band_y0
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0}]
+    set line [expr {min($lines - 1, int(($y - [$core yMin]) / $tile_height))}]
+    for {set column 0} {$column < $columns} {incr column} {
+      set tile_x0 [expr {[$core xMin] + $column * $tile_width}]
+      set tile_x1 [expr {$tile_x0 + $tile_width}]
+      if {$y > [lindex $band 1] && $y < [lindex $band 3]} {
+        set tile_x1 [expr {min($tile_x1, [lindex $band 0])}]
+      }
+      set width [expr {min([$box xMax], $tile_x1) - max([$box xMin], $tile_x0)}]
+      if {$width > 0} {
+        set row_area($column,$line) [expr {$row_area($column,$line) + $width * [$box dy]}]
+      }
+    }
+  }
+  foreach centre $centres {
+    lassign $centre x y
+    incr group_count([expr {int(($x - [$core xMin]) / $tile_width)}],[expr {int(($y - [$core yMin]) / $tile_height)}])
+  }
+  puts "spares: groups in each region, north row first, - where a region has too few rows"
+  for {set line [expr {$lines - 1}]} {$line >= 0} {incr line -1} {
+    set counts {}
+    for {set column 0} {$column < $columns} {incr column} {
+      if {$row_area($column,$line) < $region_share * $tile_width * $tile_height} {
+        lappend counts -
+        continue
+      }
+      lappend counts $group_count($column,$line)
+      if {$group_count($column,$line) == 0} {
+        fault "no spare group in the region of column $column, line $line"
+      }
+    }
+    puts "  [join $counts { }]"
+  }
+}
+
+if {[llength $faults]} {
+  error "[llength $faults] floorplan, scan and spare faults"
+}
+puts "floorplan, scan and spare checks pass"

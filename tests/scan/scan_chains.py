@@ -317,12 +317,14 @@ def main():
             errors.append(f"synchronizer {path}: no first-stage flop in the netlist")
         first_stages.update(found)
 
+    # spare flops are on no chain, with every input tied low
     flops = set()
+    spares = set()
     for name, (cell, pins) in netlist.instances.items():
         cell_pins = set(directions.get(cell, {}))
         if cell_pins & {"CLK", "CLK_N"} and cell_pins & {"Q", "Q_N"}:
-            flops.add(name)
-    scan_flops = {name for name in flops if "SCD" in directions[netlist.instances[name][0]]}
+            (spares if name.startswith("spare_") else flops).add(name)
+    scan_flops = {name for name in flops | spares if "SCD" in directions[netlist.instances[name][0]]}
 
     lengths = []
     inversions = []
@@ -389,7 +391,9 @@ def main():
               f"{'inverting' if invert else 'non-inverting'}, last {members[-1]}")
 
     print(f"{len(flops)} flops, {len(scan_flops)} scan flops, {len(on_chain)} on chains, "
-          f"{len(first_stages)} synchronizer first stages")
+          f"{len(first_stages)} synchronizer first stages, {len(spares)} spare flops")
+    if on_chain & spares:
+        errors.append(f"spare flops on a chain: {', '.join(sorted(on_chain & spares)[:4])}")
     if not errors:
         missing = sorted(flops - on_chain)
         if missing:
