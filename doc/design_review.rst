@@ -6,7 +6,9 @@ The plan was reviewed against the requirements before design work began, by
 working concrete cases through it. Each row below gives the failing case, its
 severity, the fix now in the specification (or why there is none) and what
 covers it. Rows R1 to R15 come from that review. Rows R16 to R21 are further
-cases that hold for the plan and were fixed in the same way. Bench runs are
+cases that hold for the plan and were fixed in the same way. Rows R22 to R26
+come from the review of the release 1.1 plan (spare cells, decoupling and
+SRAM corners), and run R3 is that release's sign-off. Bench runs are
 named by their plusarg (``test=...``) and read cases from ``tests/cases``.
 
 .. list-table::
@@ -195,3 +197,57 @@ named by their plusarg (``test=...``) and read cases from ``tests/cases``.
      - COMMAND writes are refused until the core reports armed again in a
        fresh snapshot.
      - ``test=apb_reset``, control unit bench
+   * - R22
+     - Spare flops inserted as dont_touch stop the clock tree builder
+       (ODB-0370), so neither revision reaches routing.
+     - high
+     - Only the combinational spares and the tie cells are dont_touch. Spare
+       flops are left free, with clock, data, scan and reset tied, so the
+       tree builder and scan stitching leave them out.
+     - the base built to GDS by ``make signoff`` (run R3), and the clock
+       check's sink count, 9,844 on core_clk and 156 on pclk as in release
+       1.0
+   * - R23
+     - The floorplan and scan check requires every flop to be a scan flop on
+       a chain, so a plain or tied spare flop fails CI on every landing.
+     - high
+     - Full scan covers every functional flop. Spares carry the prefix
+       ``spare_``, which the check skips for the chain rules, and it asserts
+       that each spare's inputs are tied and its flops' clock is off the
+       tree.
+     - the floorplan and scan check in CI, seen to fail on an untied spare
+       flop, a spare in the band and a spare on a chain (record C1)
+   * - R24
+     - Decaps placed in the space that placement leaves fill the free site
+       beside and2_0, recreating the npc.2 notch of run S2 (decap_3 to
+       decap_8 beside a mirrored and2_0, decap_12 in either flip), and DRC
+       takes no waiver.
+     - high
+     - No decap abuts an and2_0 or a conb_1. Decap insertion keeps the
+       padded sites free, and the route stage stops if any decap touches
+       one.
+     - DRC in ``make signoff`` on both revisions (run R3), and the route
+       stage's decap report, which lists the neighbours of every and2_0 and
+       conb_1
+   * - R25
+     - At 5% droop the derived decap (about 10 nF, 2.7 mm2 of decap_12)
+       exceeds the 2.28 mm2 left outside the east band, and decaps that
+       enter the band are locked by the payload-east script, leaving it no
+       rows for its repeaters and 51 port buffers.
+     - medium
+     - Decaps stay out of the east band, and the amount is derived against
+       the area left outside it.
+     - the payload-east revision rebuilt on the new base (run R3): legal
+       placement, frozen check, change share and TREADY slack in record R3
+   * - R26
+     - The SRAM derate derivation used views that are out of family (the old
+       macro's 0 C and 100 C views) and understated the cells' ratios
+       (dfrtp_1 clock-to-output is 2.03 slow and 0.63 fast), so the read
+       budget would be wrong by about 0.5 ns.
+     - medium
+     - Temperature views dropped, macro process and voltage about 1.23, the
+       pessimistic figure (2.03 late, 0.63 early) on the macros' delays and
+       checks, the read budget restated with about 1.1 ns of macro delay.
+     - sign-off timing on both revisions with the new derates, and the SRAM
+       path check's worst read and input path of every macro at ss and ff,
+       before and after, in record R3
