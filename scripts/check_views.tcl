@@ -77,9 +77,10 @@ proc read_timed_netlist {corner spef} {
   }
 }
 
+# the timer warns of any derate over 2 (469), which the SRAM macros take by design
 proc read_mode {mode} {
   global dir name
-  set problems [messages_of { read_sdc $dir/${name}_$mode.sdc }]
+  set problems [lsearch -all -inline -not -regexp [messages_of { read_sdc $dir/${name}_$mode.sdc }] {^Warning 469: .*derating factor greater than 2\.0\.$}]
   finding [expr {[llength $problems] == 0}] "${name}_$mode.sdc reads with [llength $problems] warnings[expr {[llength $problems] ? ": [lindex $problems 0]" : ""}]"
   set clocks [lmap clock [all_clocks] { get_name $clock }]
   set propagated [llength [lsearch -all [lmap clock [all_clocks] { $clock is_propagated }] 1]]
