@@ -826,6 +826,8 @@ the nine, and the logic's power comes from the workload run's activity.
 
 .. include:: spec/spares.rst
 
+.. include:: spec/decoupling.rst
+
 Timing budgets
 ==============
 

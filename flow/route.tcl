@@ -60,6 +60,9 @@ repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
 check_placement -verbose
 global_connect
 
+# decaps take the space left once the diodes are in, and the router then routes round them
+source flow/decap.tcl
+
 # timing on the global routes
 estimate_parasitics -global_routing
 set summary $reports_dir/4_route.summary.rpt
