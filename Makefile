@@ -65,7 +65,7 @@ $(RESULTS_DIR)/3_cts.odb: $(RESULTS_DIR)/2_place.odb $(FLOW_COMMON) constraints/
 	$(LAYOUT_RUN) -log $(LOG_DIR)/3_cts.log flow/cts.tcl
 
 route: $(RESULTS_DIR)/4_route.odb
-$(RESULTS_DIR)/4_route.odb: $(RESULTS_DIR)/3_cts.odb $(FLOW_COMMON) flow/route.tcl flow/decap.tcl
+$(RESULTS_DIR)/4_route.odb: $(RESULTS_DIR)/3_cts.odb $(FLOW_COMMON) flow/route.tcl flow/decap.tcl flow/payload.tcl
 	$(LAYOUT_RUN) -log $(LOG_DIR)/4_route.log flow/route.tcl
 
 gds: $(RESULTS_DIR)/5_final.gds

@@ -132,36 +132,8 @@ report_payload $reports_dir/eco.moved.rpt
 
 # the payload paths: the gates from m_axis_tready to the registers, and the repeaters from the
 # output registers to the port buffers
-proc cone {net direction} {
-  set cells [dict create]
-  set nets [list $net]
-  while {[llength $nets]} {
-    set next {}
-    foreach net $nets {
-      foreach iterm [$net getITerms] {
-        set inst [$iterm getInst]
-        set master [$inst getMaster]
-        if {[dict exists $cells $inst] || [$master isBlock] || [$master isSequential]} continue
-        if {$direction eq "out" ? ![$iterm isInputSignal] : ![$iterm isOutputSignal]} continue
-        dict set cells $inst 1
-        foreach other [$inst getITerms] {
-          if {($direction eq "out" ? [$other isOutputSignal] : [$other isInputSignal]) && [$other getNet] ne "NULL"} {
-            lappend next [$other getNet]
-          }
-        }
-      }
-    }
-    set nets $next
-  }
-  return [dict keys $cells]
-}
-set payload_cells [dict create]
-foreach name $payload_order {
-  set net [[$block findBTerm $name] getNet]
-  foreach inst [cone $net [expr {$name eq "m_axis_tready" ? "out" : "in"}]] {
-    dict set payload_cells $inst 1
-  }
-}
+source flow/payload.tcl
+set payload_cells [payload_cells $block $payload_order]
 puts "eco: [dict size $payload_cells] cells on the payload paths"
 
 # The long payload nets get repeaters and the payload paths are repaired. Every other cell and

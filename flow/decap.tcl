@@ -20,37 +20,14 @@ if {$band eq "" || $keepout eq ""} {
 }
 
 # cells on the payload paths, as the late change finds them
-proc payload_cone {net direction} {
-  set cells [dict create]
-  set nets [list $net]
-  while {[llength $nets]} {
-    set next {}
-    foreach net $nets {
-      foreach iterm [$net getITerms] {
-        set inst [$iterm getInst]
-        set master [$inst getMaster]
-        if {[dict exists $cells $inst] || [$master isBlock] || [$master isSequential]} continue
-        if {$direction eq "out" ? ![$iterm isInputSignal] : ![$iterm isOutputSignal]} continue
-        dict set cells $inst 1
-        foreach other [$inst getITerms] {
-          if {($direction eq "out" ? [$other isOutputSignal] : [$other isInputSignal]) && [$other getNet] ne "NULL"} {
-            lappend next [$other getNet]
-          }
-        }
-      }
-    }
-    set nets $next
-  }
-  return [dict keys $cells]
-}
-set payload_cells [dict create]
+source flow/payload.tcl
+set payload_ports {}
 foreach bterm [$block getBTerms] {
-  set name [$bterm getName]
-  if {![string match m_axis_* $name]} continue
-  foreach inst [payload_cone [$bterm getNet] [expr {$name eq "m_axis_tready" ? "out" : "in"}]] {
-    dict set payload_cells $inst 1
+  if {[string match m_axis_* [$bterm getName]]} {
+    lappend payload_ports [$bterm getName]
   }
 }
+set payload_cells [payload_cells $block $payload_ports]
 if {[dict size $payload_cells] == 0} {
   error "decap: no cells on the payload paths"
 }

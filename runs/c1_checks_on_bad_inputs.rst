@@ -101,6 +101,16 @@ rows name their input.
        ``spare_05_inv_a`` moved by 10 sites and one decap_12 removed
      - four faults listed, the spare and the decap count each gone from the
        base and new in the revision, exit 1
+   * - route stage, decap rules
+     - a scratch route of release 1.0's clock tree database with one decap
+       pushed against an and2_0, one put in the band and one in a payload
+       cell's halo
+     - the stage stops, 1 abutting side and 2 decaps in a closed area
+       reported, exit 1
+   * - decap capacitance measurement
+     - ngspice missing, a missing kit file, a failing simulation, and an
+       output without the value
+     - exit 1 each time
 
 The trace also accepted a valid inverting link (a buffer on ``scan_in[3]``
 changed to an inverter) and the shift simulation then passed, as it should.
