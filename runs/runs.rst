@@ -233,3 +233,23 @@ taps and macros.
      - n/a
      - n/a
      - hold up from +0.039 ns, see record H1
+   * - R3
+     - 9898557
+     - release 1.1: ``make signoff`` on a clean clone, base with spares and decaps to sign-off
+     - +0.755
+     - 0
+     - +0.073
+     - 0
+     - 0
+     - 678,555
+     - SIGNOFF OPEN for ``prx`` on the macros' early check derate (tool row), own checks pass, see record R3
+   * - R3
+     - 9898557
+     - release 1.1: the payload-east revision rebuilt on the new base, to sign-off
+     - +0.755
+     - 0
+     - +0.073
+     - n/a
+     - 0
+     - 680,760
+     - SIGNOFF OPEN for ``prx_eco`` on the same item, 438 cells changed (share 0.0080), see record R3

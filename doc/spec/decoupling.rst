@@ -122,5 +122,8 @@ change. Gaps of one or two sites take no decap and are left to filler.
      - 133 mV (7.4% of 1.8 V)
 
 The target is rounded down from what the area holds, and the insertion puts
-the decaps where the static drop is highest first. At the target, 177,638
-cells cover 2.095 mm2, and 0.137 mm2 outside the band stays free.
+the decaps where the static drop is highest first. On the release 1.0 layout
+the target took 177,638 cells over 2.095 mm2. In release 1.1 (run R3) it
+takes 176,155 cells over 2.092 mm2 (108,458 decap_12, 27,552 decap_8, 6,909
+decap_6, 8,657 decap_4 and 24,579 decap_3), and 0.126 mm2 outside the band
+stays free.

@@ -3,8 +3,8 @@ SRAM corners
 
 The SRAM macros have timing views at ``TT_1p8V_25C`` only, so the timer reads
 the typical view at every corner. The constraints scale the macros' delays and
-their setup and hold checks to the signed-off corners by a derate on the two macro cells,
-derived below from the kit's other views. No factor comes from a
+their setup and hold checks to the signed-off corners by a derate on the two
+macro cells, derived below from the kit's other views. No factor comes from a
 characterization of the macros in use, so all timing through the macros
 remains an estimate.
 
