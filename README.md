@@ -56,7 +56,7 @@ rebuilt with `make signoff` from its commit 657d689.
 |---|---|---|---|
 | Burst latency, last symbol to last beat | 72,000 cycles | 64,213 cycles | 64,213 cycles |
 | Setup, every mode and corner, extracted (estimate) | met | +0.755 ns | +0.755 ns |
-| Hold, every mode and corner, extracted (estimate) | met | +0.073 ns | +0.073 ns |
+| Hold and removal, every mode and corner, extracted (estimate) | met | +0.073 ns (removal in shift mode; hold +0.081 ns) | +0.073 ns |
 | SRAM paths with the corner derate, worst read setup at ss and input hold at ff | met | +2.817 ns, +0.153 ns | +2.817 ns, +0.153 ns |
 | Sample input delay | 5.0 / 6.25 ns | met | met |
 | Payload output delay, `m_axis_tready` input | 5.0 / 6.8 ns | met, worst output +4.797 ns | met, worst output +1.336 ns |
