@@ -28,7 +28,7 @@ include tools/sim.mk
 
 FLOW_COMMON = flow/setup.tcl constraints/func.sdc
 
-.PHONY: sram-libs sram-lefs cts route gds check-clock readme-picture synth floorplan place picture check-floorplan equiv early ci-flow clean cases model-test signoff-ci ci signoff spare-table sram-derate sram-paths
+.PHONY: sram-libs sram-lefs cts route gds check-clock readme-picture synth floorplan place picture check-floorplan equiv early ci-flow clean cases model-test signoff-ci ci signoff spare-table sram-derate sram-derate-check sram-paths
 
 # the macro views without their 0.04 ns address slew limit, which no driver meets; the
 # constraints hold those pins to a limit of their own
@@ -109,7 +109,7 @@ model-test:
 signoff-ci:
 	signoff run signoff/prx.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci
 
-ci: model-test signoff-ci ci-flow fourstate scan-shift
+ci: model-test sram-derate-check signoff-ci ci-flow fourstate scan-shift
 
 # Both revisions from a clean checkout: the base and the payload-east revision to GDS, their
 # hand-off views, the project's own checks on each, and the sign-off command on each, the two
@@ -133,20 +133,28 @@ signoff: gds eco views
 	wait $$base || status=1 ; \
 	wait $$revision || status=1 ; \
 	tail -n 4 build/signoff/prx.log build/signoff/prx_eco.log ; \
-	$(MAKE) sram-paths || status=1 ; \
 	exit $$status
 
 # the spare groups of the final layout, tabled for the integration notes
 spare-table: $(RESULTS_DIR)/5_final.def scripts/spare_table.py
 	python3 scripts/spare_table.py $< $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef doc/spare_groups.inc
 
-# the SRAM macros' corner derates, from the kit's Liberty views
-sram-derate: scripts/sram_derate.py
-	python3 scripts/sram_derate.py doc/spec/sram_derate.inc
+# the SRAM macros' corner derates and their clock pins' hold margin, from the kit's Liberty views,
+# with the margin compared with each revision's SDC
+SDC_FILES = constraints/func.sdc constraints/shift.sdc constraints/prx_eco/func.sdc constraints/prx_eco/shift.sdc
+sram-derate: scripts/sram_derate.py $(SDC_FILES)
+	python3 scripts/sram_derate.py doc/spec/sram_derate.inc $(SDC_FILES)
+
+# the committed table against the kit's views, and every SDC's hold margin on the macros' clock
+# pins against the one derived there
+sram-derate-check:
+	mkdir -p build/checks
+	python3 scripts/sram_derate.py build/checks/sram_derate.inc $(SDC_FILES) > build/checks/sram_derate.log
+	cmp build/checks/sram_derate.inc doc/spec/sram_derate.inc
 
 # Worst read and input path of every macro at ss and ff, on sign-off's extraction of each revision
-# and with its own SDC. Sign-off cannot judge the macros' early check derate, so this stands in
-# for hold into the macros, and any negative slack fails.
+# and with its own SDC, tabled for the run records. Sign-off times every macro path; this judges
+# none, and runs after make signoff, which it does not belong to.
 SRAM_PATHS_DIR = build/checks/sram_paths
 sram-paths:
 	mkdir -p $(SRAM_PATHS_DIR)

@@ -54,12 +54,14 @@ $(2)/check.rpt: $(foreach corner,$(VIEW_CORNERS),$(2)/$(1)_$(corner).lib $(2)/$(
 $(2)/README: $(3)/5_final.odb $(4)/func.sdc flow/views.mk
 	mkdir -p $(2)
 	grep -q '^set_timing_derate.*sky130_sram' $(4)/func.sdc
+	grep -q '^set_clock_uncertainty -hold .*sram_clock_pins' $(4)/func.sdc
 	{ echo "Hand-off views of the revision $(1), built by make views from $(3)/5_final.odb" ; \
 	  echo "of $$$$(date -r $(3)/5_final.odb '+%F %T'), with the repository at $$$$(git rev-parse --short HEAD)$$$$(git diff --quiet HEAD -- flow/views.mk flow/views.tcl flow/views_spef.tcl scripts/check_views.tcl scripts/check_views.sh $(4) || echo ' and changes to the views scripts or constraints')." ; \
 	  echo "The SRAM macros have a typical view only (TT_1p8V_25C), which stands for them at every" ; \
-	  echo "corner scaled by the derate of $(4)/func.sdc below: the timing models and all timing" ; \
-	  echo "through the macros are an estimate." ; \
-	  grep '^set_timing_derate.*sky130_sram' $(4)/func.sdc | sed 's/^/  /' ; \
+	  echo "corner scaled by the derate of $(4)/func.sdc below, and with the hold margin on their" ; \
+	  echo "clock pins below in place of a derate on their hold checks: the timing models and all" ; \
+	  echo "timing through the macros are an estimate." ; \
+	  grep '^set_timing_derate.*sky130_sram\|^set_clock_uncertainty -hold .*sram_clock_pins' $(4)/func.sdc | sed 's/^/  /' ; \
 	  echo ; \
 	  echo "$(1).gds  the final GDS, a copy of 5_final.gds" ; \
 	  echo "$(1).lef  the abstract: signal pins on met1 to met4, supplies VDD and VSS on met5; every layer" ; \
@@ -92,7 +94,7 @@ $(2)/$(1)_$(4).lib: $(3)/5_final.odb $(2)/$(1)_$(4).spef $(2)/work/func_views.sd
 	VIEWS_STEP=corner VIEWS_CORNER=$(4) VIEWS_SDC=$(2)/work/func_views.sdc VIEWS_DB=$(3)/5_final.odb \
 	  VIEWS_OUT=$(2) VIEWS_NAME=$(1) $(LAYOUT_RUN) -log $(2)/logs/$(4).log flow/views.tcl > /dev/null || \
 	  (tail -20 $(2)/logs/$(4).log ; exit 1)
-	sed -i '0,/^  comment : "";/s//  comment : "$(1) at $(4), functional mode; the SRAM macros have a typical view only (TT_1p8V_25C), which stands for them at every corner scaled by the macro derate of the SDC, so arcs through them are an estimate";/' $(2)/$(1)_$(4).lib
+	sed -i '0,/^  comment : "";/s//  comment : "$(1) at $(4), functional mode; the SRAM macros have a typical view only (TT_1p8V_25C), which stands for them at every corner scaled by the macro derate of the SDC, with the SDC hold margin on their clock pins, so arcs through them are an estimate";/' $(2)/$(1)_$(4).lib
 	grep -q 'are an estimate' $(2)/$(1)_$(4).lib
 endef
 

@@ -2,10 +2,16 @@
 """Derive the SRAM macros' corner derates from the kit's Liberty views, print them and write
 their table as reStructuredText.
 
-usage: scripts/sram_derate.py OUTPUT.inc
+usage: scripts/sram_derate.py OUTPUT.inc SDC [SDC ...]
 
 The views are read from $PDK_ROOT (default /opt/pdk). A missing file, cell, pin, arc or
 table, or a table that does not parse, stops the script with an error.
+
+It also lists every setup and hold constraint of the macros in use and derives the hold margin
+on their clock pins: the clocks' hold uncertainty plus the most negative hold constraint, which
+takes that constraint as zero. It stops on a negative setup constraint, which the late check
+factor would ease, and on an SDC whose clocks' hold uncertainties differ, or whose hold
+uncertainty on the macros' clock pins is not the derived margin.
 """
 
 import bisect
@@ -21,6 +27,11 @@ CELL_DIR = f"{PDK_ROOT}/sky130A/libs.ref/sky130_fd_sc_hd/lib"
 CHARACTERIZED = "sram_1rw1r_32_256_8_sky130"
 CHARACTERIZED_BASE = "TT_1p8V_25C"
 USED = ["sky130_sram_2kbyte_1rw1r_32x512_8", "sky130_sram_1kbyte_1rw1r_32x256_8"]
+# every input pin with a check, and the clock pin that it is checked against
+CHECKED_PINS = [("csb0", "clk0"), ("web0", "clk0"), ("addr0", "clk0"), ("din0", "clk0"), ("wmask0", "clk0"),
+                ("csb1", "clk1"), ("addr1", "clk1")]
+CLOCK_HOLD_UNCERTAINTY = re.compile(r"^set_clock_uncertainty\s+-hold\s+(\S+)\s+\[get_clocks\s+(\S+)\]\s*$")
+PIN_HOLD_UNCERTAINTY = re.compile(r"^set_clock_uncertainty\s+-hold\s+(\S+)\s+\$sram_clock_pins\s*$")
 
 # view, what it varies, use
 MACRO_VIEWS = [
@@ -231,9 +242,9 @@ def macro_figures(library, point):
 
 
 def main():
-    if len(sys.argv) != 2:
+    if len(sys.argv) < 3:
         sys.exit(__doc__)
-    output = sys.argv[1]
+    output, sdcs = sys.argv[1], sys.argv[2:]
     rows = []
 
     # characterized macro against its own typical view
@@ -274,19 +285,58 @@ def main():
     late = math.ceil(round(late_ratio * 100, 6)) / 100
     early = math.floor(round(early_ratio * 100, 6)) / 100
 
-    # A hold check is scaled by the early factor, which is pessimistic only on a negative hold
-    # constraint, so stop on a positive one.
+    # Every setup and hold constraint of the macros in use. A setup constraint is scaled by the
+    # late check factor, which makes the check stricter only while the constraint is positive.
+    # The hold side has no check factor: the most negative hold constraint is taken as zero by a
+    # margin on the macros' clock pins, on top of the clocks' own hold uncertainty.
+    constraints = []
     for master in USED:
         library = Library(f"{MACRO_DIR}/{master}_{CHARACTERIZED_BASE}.lib")
         cell = library.cell(master)
-        holds = []
-        for pin in ("csb0", "web0", "addr0", "din0", "wmask0", "csb1", "addr1"):
-            arcs = table(library, cell, pin, f"clk{pin[-1]}", ("rise_constraint", "fall_constraint"), "hold_rising")
-            holds += [value for _, _, values in arcs.values() for value in values]
-        if max(holds) >= 0:
-            fail(f"{master}: a hold constraint of {max(holds):g} ns, which needs an early check derate over 1")
-        print(f"{master}: hold constraints {min(holds):g} to {max(holds):g} ns, "
-              f"{max(holds) * early:g} ns at the early factor, {max(holds) * (early - 1):g} ns stricter")
+        for pin, clock in CHECKED_PINS:
+            found = {}
+            for check in ("setup", "hold"):
+                arcs = table(library, cell, pin, clock, ("rise_constraint", "fall_constraint"), f"{check}_rising")
+                values = [value for _, _, each in arcs.values() for value in each]
+                found[check] = (min(values), max(values))
+            constraints.append((master, pin, clock, found))
+            print(f"{master} {pin} against {clock}: setup {found['setup'][0]:g} to {found['setup'][1]:g} ns, "
+                  f"hold {found['hold'][0]:g} to {found['hold'][1]:g} ns")
+    setup_least = min(found["setup"][0] for _, _, _, found in constraints)
+    if setup_least < 0:
+        fail(f"a setup constraint of {setup_least:g} ns, which the late check factor eases: it needs a setup margin")
+    hold_least = min(found["hold"][0] for _, _, _, found in constraints)
+    hold_most = max(found["hold"][1] for _, _, _, found in constraints)
+    extra = max(0.0, -hold_least)
+
+    clock_hold = None
+    for sdc in sdcs:
+        if not os.path.isfile(sdc):
+            fail(f"no file {sdc}")
+        clocks, pins = {}, []
+        for line in open(sdc):
+            if match := CLOCK_HOLD_UNCERTAINTY.match(line):
+                clocks[match.group(2)] = float(match.group(1))
+            elif match := PIN_HOLD_UNCERTAINTY.match(line):
+                pins.append(float(match.group(1)))
+        if not clocks or len(set(clocks.values())) != 1:
+            fail(f"{sdc}: the clocks' hold uncertainties are {clocks or 'not set'}, not one value")
+        if clock_hold is not None and clocks and set(clocks.values()) != {clock_hold}:
+            fail(f"{sdc}: a clock hold uncertainty of {set(clocks.values())}, where another SDC gives {clock_hold:g}")
+        clock_hold = next(iter(clocks.values()))
+        margin = round(clock_hold + extra, 3)
+        if pins != [margin]:
+            fail(f"{sdc}: hold uncertainty on the macros' clock pins {pins or 'not set'}, expected {margin:g} "
+                 f"({clock_hold:g} + {extra:g})")
+    margin = round(clock_hold + extra, 3)
+    # the 0.63 check factor made a constraint c into early * c; the margin makes it c + extra
+    stricter_by_factor = hold_least * (early - 1)
+    if extra < stricter_by_factor - 1e-9:
+        fail(f"the margin adds {extra:g} ns, less than the {stricter_by_factor:g} ns of the early factor")
+    print(f"setup constraints {setup_least:g} ns and over: all positive, so the late check factor makes each check stricter")
+    print(f"hold constraints {hold_least:g} to {hold_most:g} ns; taken as zero, {extra:g} ns stricter, against "
+          f"{stricter_by_factor:g} ns at the early factor {early:.2f}")
+    print(f"hold margin on the macros' clock pins: {clock_hold:g} + {extra:g} = {margin:g} ns, in {', '.join(sdcs)}")
 
     print(f"macro tables at slew {macro_point[0]:g} ns, load {macro_point[1]:g} pF (middle point)")
     for name, point in points.items():
@@ -308,6 +358,18 @@ def main():
               "     -", "     -",
               "   * - derate, early", "     -", "     - smallest fast ratio, rounded down", "     -", f"     - {early:.2f}",
               "     -", "     -"]
+    lines += ["", ".. list-table:: Setup and hold constraints of the macros in use, typical view", "   :header-rows: 1", "",
+              "   * - Macro", "     - Pin", "     - Against", "     - Setup (ns)", "     - Hold (ns)"]
+    span = lambda low, high: f"{low:g}" if low == high else f"{low:g} to {high:g}"
+    for master, pin, clock, found in constraints:
+        lines += [f"   * - {master}", f"     - {pin}", f"     - {clock}", f"     - {span(*found['setup'])}",
+                  f"     - {span(*found['hold'])}"]
+    lines += ["", ".. list-table:: Hold margin on the macros' clock pins", "   :header-rows: 1", "",
+              "   * - Term", "     - ns",
+              "   * - clocks' hold uncertainty", f"     - {clock_hold:g}",
+              "   * - most negative hold constraint, taken as zero", f"     - {extra:g}",
+              "   * - margin on the macros' clock pins", f"     - {margin:g}",
+              f"   * - for comparison: the early factor {early:.2f} on the checks, stricter by", f"     - {stricter_by_factor:.4f}"]
     with open(output, "w") as file:
         file.write("\n".join(lines) + "\n")
 

@@ -7,8 +7,9 @@ usage: scripts/sram_paths.py OUTPUT.inc TITLE SLOW FAST [TITLE SLOW FAST ...]
 Each TITLE names a column, and SLOW and FAST are the reports of one layout and SDC at
 ss_100C_1v60 and ff_n40C_1v95. The table gives setup slack at ss and hold slack at ff, and
 the worst of every corner and check is printed. Two to six columns are taken. A missing
-report, macro, side or check, an unparsed line, a report without its end line or a negative
-slack in any column stops the script with an error.
+report, macro, side or check, an unparsed line or a report without its end line stops the
+script with an error. It judges no slack: sign-off times every macro path, and a negative
+slack is only printed.
 """
 
 import sys
@@ -97,13 +98,11 @@ def main():
                     slack, start, end = min(value for key, value in slacks.items() if key[1:] == (side, check))
                     print(f"{title} {CORNERS[corner]} {side} {check}: {slack:+.3f} ns, {start} to {end}")
 
-    missed = [(title, key, value) for title, reports in runs for _, slacks in reports.values()
-              for key, value in slacks.items() if value[0] < 0]
-    for title, (macro, side, check), (slack, start, end) in missed:
-        print(f"missed: {title} {macro} {side} {check} {slack:+.3f} ns, {start} to {end}")
-    if missed:
-        fail(f"{len(missed)} macro paths miss")
-
+    for title, reports in runs:
+        for _, slacks in reports.values():
+            for (macro, side, check), (slack, start, end) in sorted(slacks.items()):
+                if slack < 0:
+                    print(f"negative: {title} {macro} {side} {check} {slack:+.3f} ns, {start} to {end}")
 
 if __name__ == "__main__":
     main()

@@ -12,13 +12,21 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
-# The SRAM macros have a typical view only, so their delays and their setup and hold checks are
-# scaled to the corners by the factors of the specification's section SRAM corners. Their hold
-# constraints are negative, so the early factor below 1 makes the hold check stricter.
+# The SRAM macros have a typical view only, which the timer reads at every corner. By the
+# specification's section SRAM corners, their delays on early paths take the fast corner's factor,
 set_timing_derate -early 0.63 -cell_delay [get_lib_cells */sky130_sram_*]
+# their delays on late paths take the slow corner's factor,
 set_timing_derate -late 2.03 -cell_delay [get_lib_cells */sky130_sram_*]
-set_timing_derate -early 0.63 -cell_check [get_lib_cells */sky130_sram_*]
+# and their setup constraints take the slow corner's factor too, which makes each setup check
+# stricter, since every setup constraint in the macros' views is positive (0.103 ns).
 set_timing_derate -late 2.03 -cell_check [get_lib_cells */sky130_sram_*]
+# The views' hold constraints are negative (-0.056 ns) and have no corner dependence, so a hold
+# check into a macro takes its constraint as zero: the macros' clock pins carry the clocks' hold
+# uncertainty of 0.05 ns plus 0.056 ns. A pin's uncertainty replaces its clock's in the timer.
+set sram_clock_pins [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ sky130_sram_*" *] -filter "is_register_clock == 1"]
+# the 0.106 ns hold margin on those pins (clk0 and clk1 of every macro), in place of an early
+# factor on the checks, which would make them only 21 ps stricter
+set_clock_uncertainty -hold 0.106 $sram_clock_pins
 
 # held to the macros' own input limit, as in the functional mode
 set_max_transition 0.5 [current_design]
