@@ -251,3 +251,33 @@ named by their plusarg (``test=...``) and read cases from ``tests/cases``.
      - sign-off timing on both revisions with the new derates, and the SRAM
        path check's worst read and input path of every macro at ss and ff,
        before and after, in record R3
+   * - R27
+     - Release 1.1 is not signed off: the sign-off command reads the macros'
+       early check derate of 0.63 as easing their hold checks, because it
+       takes any check derate under 1 as easing, although the -0.056 ns
+       constraint makes the factor 21 ps stricter. The cause is the form of
+       one constraint, not the layout.
+     - high
+     - The hold pessimism is written as a hold uncertainty of 0.106 ns on
+       the macros' clock pins, which takes the constraint as zero and is
+       56 ps stricter than the view, and the early check derate is removed.
+     - sign-off's sdc and timing groups on run R3's layout with the new SDC,
+       then ``make signoff`` on both revisions (run R4); the worst macro
+       hold check before and after in record R4
+   * - R28
+     - The late check factor would ease a negative setup constraint as the
+       early one eased nothing on a positive hold constraint, and nothing
+       showed whether every macro setup constraint is positive.
+     - medium
+     - The derate script lists every setup and hold constraint of both
+       macros on both ports (all setup +0.103 ns, all hold -0.056 ns) and
+       stops on a negative setup constraint; the late factor stays.
+     - ``make sram-derate-check`` in CI, seen to stop on a copy of the views
+       with a negative setup constraint (record C1)
+   * - R29
+     - The SRAM path check repeated sign-off's own timing of the macro paths
+       as a pass/fail gate once it no longer stood in for an open item.
+     - low
+     - It is removed from ``make signoff``; its scripts only table the worst
+       path of each macro for the run records and judge no slack.
+     - ``make signoff`` (run R4), and the per-macro table in record R4

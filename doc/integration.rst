@@ -265,10 +265,14 @@ revision's name, shown as ``REV`` below; the cell in every view is ``prx``.
 
 The SRAM macros have a typical view only (``TT_1p8V_25C``), which stands for
 them at every corner with the SDC's corner derate on the macros, 0.63 early
-and 2.03 late on their delays and on their setup and hold checks. The factors come from an older kit
-macro and the standard cells, as the Powellite-RX specification derives them
-in section SRAM corners, so the timing models and all timing through the
-macros remain an estimate, and each model says so in its comment.
+and 2.03 late on their delays and 2.03 on their setup checks. Their hold
+checks take no derate: the macros' clock pins carry a hold uncertainty of
+0.106 ns, which takes the views' -0.056 ns hold constraint as zero on top of
+the clocks' 0.05 ns, and each mode's SDC names those pins. The factors come
+from an older kit macro and the standard cells, as the Powellite-RX
+specification derives them in section SRAM corners, so the timing models and
+all timing through the macros remain an estimate, and each model says so in
+its comment.
 
 The flow's own ``5_final.spef`` uses the platform's single rules file and no
 corner, and is not a hand-off view. The views' SPEF is not extracted by the

@@ -111,6 +111,18 @@ rows name their input.
      - ngspice missing, a missing kit file, a failing simulation, and an
        output without the value
      - exit 1 each time
+   * - SRAM hold margin (``make sram-derate-check``)
+     - the functional SDC with the macros' clock-pin margin at 0.1 ns, and a
+       scratch copy of the kit's 512x32 view with every setup constraint made
+       negative (``PDK_ROOT`` pointed at the copy)
+     - exit 1 each time, naming the expected 0.106 ns, and the -0.103 ns
+       setup constraint that would need a setup margin
+   * - hold endpoints, one layout under two SDCs
+     - run R3's functional report at ff with one endpoint away from the
+       macros (``u_turbo.u_siso.g_alpha_row[14].row[9]``, pin SCD) set from
+       +0.0806 to +0.0700 ns, a report without its end line, and the sta
+       script given a netlist that is not there
+     - exit 1 each time, the first naming the endpoint and both slacks
 
 The trace also accepted a valid inverting link (a buffer on ``scan_in[3]``
 changed to an inverter) and the shift simulation then passed, as it should.

@@ -3,8 +3,9 @@ SRAM corners
 
 The SRAM macros have timing views at ``TT_1p8V_25C`` only, so the timer reads
 the typical view at every corner. The constraints scale the macros' delays and
-their setup and hold checks to the signed-off corners by a derate on the two
-macro cells, derived below from the kit's other views. No factor comes from a
+their setup checks to the signed-off corners by a derate on the two macro
+cells, derived below from the kit's other views, and make their hold checks
+stricter by a margin on their clock pins. No figure comes from a
 characterization of the macros in use, so all timing through the macros
 remains an estimate.
 
@@ -45,24 +46,48 @@ Derates in use
      - Late (setup)
      - Early (hold)
    * - clock to dout
-     - 2.03
-     - 0.63
+     - derate 2.03
+     - derate 0.63
    * - setup and hold constraints
-     - 2.03
-     - 0.63
+     - derate 2.03
+     - none; a hold margin of 0.106 ns on the macros' clock pins
 
 The derates replace the 5% on-chip variation on the macros, since a derate on
 a library cell is not multiplied by the design's. The timer warns of any
 derate over 2, and the flow accepts that one warning while reading the
 constraints.
 
-The timer scales a hold check by the early derate. Both macros have a hold
-constraint of -0.056 ns, which the early factor makes -0.035 ns, so the check
-is 21 ps stricter than the view. Sign-off reads any early check derate under 1
-as easing the check, whatever the sign of the constraint, and fails it. That
-item stays open with the reason, and the worst path into every macro input is
-checked at ff with these derates by the project's own SRAM path check, which
-fails on a negative slack.
+Every setup constraint in the macros' views is positive (0.103 ns), so the
+late factor makes each setup check stricter and the setup side needs no margin
+of its own.
+
+Hold margin
+-----------
+
+The hold constraints of both macros are -0.056 ns on every input, and the
+kit's views give them no corner dependence at all: the older macro's views at
+SS, FF, 1.7 V and 1.9 V hold the same constraints as its typical view. A
+factor on a negative constraint scales it towards zero, so the early factor
+0.63 would make each check only 21 ps stricter, and only because the
+constraint happens to be negative. The constraints therefore take no early
+factor. Instead, a hold check into a macro takes its constraint as zero: the
+macros' clock pins (``clk0`` and ``clk1`` of every macro, found by a query on
+the cells' reference names and their register clock pins) carry a hold
+uncertainty of 0.106 ns, the clocks' 0.05 ns plus the 0.056 ns by which the
+constraint lies below zero. In the timer, an uncertainty on a pin replaces the
+clock's at that pin rather than adding to it, as the report of the worst macro
+hold check in run record R4 shows, so the margin includes the clock's own
+0.05 ns. Each check into a macro is then 56 ps stricter than the
+view, against 21 ps with the factor. The tables of constraints and of the
+margin above are written by ``scripts/sram_derate.py`` from the kit's views.
+It stops on a negative setup constraint, which the late factor would ease, and
+on an SDC whose margin on the macros' clock pins differs from the derived one;
+``make sram-derate-check`` runs it in CI against every SDC of both revisions.
+
+Timing through the macros still rests on their typical view, the older
+macro's ratios and the standard cells' temperature dependence: it remains an
+estimate, and no figure here comes from a characterization of the macros in
+use.
 
 Read budget
 -----------
