@@ -28,7 +28,7 @@ include tools/sim.mk
 
 FLOW_COMMON = flow/setup.tcl constraints/func.sdc
 
-.PHONY: sram-libs sram-lefs cts route gds check-clock readme-picture synth floorplan place picture check-floorplan equiv early ci-flow clean cases model-test signoff-ci ci signoff spare-table sram-derate sram-derate-check sram-paths
+.PHONY: sram-libs sram-lefs cts route gds check-clock readme-picture synth floorplan place picture check-floorplan equiv early ci-flow clean cases model-test signoff-ci ci signoff spare-table sram-derate sram-derate-check sram-paths hold-endpoints
 
 # the macro views without their 0.04 ns address slew limit, which no driver meets; the
 # constraints hold those pins to a limit of their own
@@ -171,6 +171,25 @@ sram-paths:
 	python3 scripts/sram_paths.py $(SRAM_PATHS_DIR)/sram_paths.inc \
 	  prx $(SRAM_PATHS_DIR)/prx_ss_100C_1v60.tsv $(SRAM_PATHS_DIR)/prx_ff_n40C_1v95.tsv \
 	  prx_eco $(SRAM_PATHS_DIR)/prx_eco_ss_100C_1v60.tsv $(SRAM_PATHS_DIR)/prx_eco_ff_n40C_1v95.tsv
+
+# Every hold, removal and output-hold endpoint of each revision at ff in both modes, on sign-off's
+# extraction and with the revision's SDC, listed for the run records; scripts/hold_endpoints.py
+# compares two such lists.
+HOLD_ENDPOINTS_DIR = build/checks/hold_endpoints
+HOLD_SIGNOFF_DIR ?= build/signoff
+hold-endpoints:
+	mkdir -p $(HOLD_ENDPOINTS_DIR)
+	for revision in prx prx_eco ; do \
+	  netlist=$$([ $$revision = prx ] && echo $(RESULTS_DIR) || echo $(ECO_DIR))/5_final.v ; \
+	  sdc_dir=$$([ $$revision = prx ] && echo constraints || echo constraints/prx_eco) ; \
+	  for mode in func shift ; do \
+	    ENDPOINTS_NETLIST=$$netlist ENDPOINTS_SPEF=$(HOLD_SIGNOFF_DIR)/$$revision/parasitics/ff_n40C_1v95.spef \
+	      ENDPOINTS_SDC=$$sdc_dir/$$mode.sdc ENDPOINTS_CORNER=ff_n40C_1v95 \
+	      ENDPOINTS_OUT=$(HOLD_ENDPOINTS_DIR)/$${revision}_$$mode.tsv \
+	      sta -no_splash -exit scripts/hold_endpoints.tcl > $(HOLD_ENDPOINTS_DIR)/$${revision}_$$mode.log 2>&1 || \
+	      { tail -5 $(HOLD_ENDPOINTS_DIR)/$${revision}_$$mode.log ; exit 1 ; } ; \
+	  done ; \
+	done
 
 clean:
 	rm -rf $(RESULTS_DIR) $(SRAM_LIB_DIR)
