@@ -253,3 +253,33 @@ taps and macros.
      - 0
      - 680,760
      - SIGNOFF OPEN for ``prx_eco`` on the same item, 438 cells changed (share 0.0080), see record R3
+   * - S4
+     - 9951407 on R3's layouts
+     - sign-off's sdc and timing groups only, R3's layouts rebuilt from 9898557, with R3's SDC and with the margin SDC
+     - +0.755
+     - 0
+     - +0.073
+     - n/a
+     - not run
+     - 678,555 / 680,760
+     - with R3's SDC sdc is still open on the early check derate; with the margin SDC sdc passes 21 of 21 for both revisions, see record R4
+   * - R4
+     - 181067d
+     - release 1.1 with the macros' hold margin: ``make signoff`` on a clean clone, base to sign-off
+     - +0.598
+     - 0
+     - +0.068
+     - 0
+     - 0
+     - 677,315
+     - SIGNOFF PASS for ``prx``, own checks pass, see record R4
+   * - R4
+     - 181067d
+     - release 1.1: the payload-east revision rebuilt on the new base, to sign-off
+     - +0.599
+     - 0
+     - +0.069
+     - n/a
+     - 0
+     - 679,639
+     - SIGNOFF PASS for ``prx_eco``, 468 cells changed (share 0.0089), see record R4

@@ -1,32 +1,32 @@
 name,figure,value
 prx,bench_burst_cycles,64213
 prx,bench_cycles,307171
-prx,cell_area_um2,678555
+prx,cell_area_um2,677315
 prx,core_area_um2,6.65869e+06
 prx,die_area_um2,6.71209e+06
 prx,excepted_endpoints,648
 prx,exceptions,14
-prx,hold_slack_ns,0.073426
+prx,hold_slack_ns,0.068297
 prx,max_delays_ns,52.5
 prx,period_ns,12.5
-prx,power_mw,131.94
-prx,setup_slack_ns,0.755021
+prx,power_mw,131.975
+prx,setup_slack_ns,0.598269
 prx,synth_cells,44489
 prx,timed_endpoints,48027
-prx,wire_length_um,2.84917e+06
+prx,wire_length_um,2.84384e+06
 prx_eco,bench_burst_cycles,64213
 prx_eco,bench_cycles,307171
-prx_eco,cell_area_um2,680760
-prx_eco,changed_cells_share,0.0079949
+prx_eco,cell_area_um2,679639
+prx_eco,changed_cells_share,0.00885011
 prx_eco,core_area_um2,6.65869e+06
 prx_eco,die_area_um2,6.71209e+06
 prx_eco,excepted_endpoints,648
 prx_eco,exceptions,14
-prx_eco,hold_slack_ns,0.073426
+prx_eco,hold_slack_ns,0.068559
 prx_eco,max_delays_ns,52.5
 prx_eco,period_ns,12.5
-prx_eco,power_mw,131.946
-prx_eco,setup_slack_ns,0.755131
+prx_eco,power_mw,131.986
+prx_eco,setup_slack_ns,0.598562
 prx_eco,synth_cells,44489
 prx_eco,timed_endpoints,48027
-prx_eco,wire_length_um,2.95639e+06
+prx_eco,wire_length_um,2.9521e+06
