@@ -8,7 +8,8 @@ severity, the fix now in the specification (or why there is none) and what
 covers it. Rows R1 to R15 come from that review. Rows R16 to R21 are further
 cases that hold for the plan and were fixed in the same way. Rows R22 to R26
 come from the review of the release 1.1 plan (spare cells, decoupling and
-SRAM corners), and run R3 is that release's sign-off. Bench runs are
+SRAM corners), and rows R27 to R29 from the review of its first sign-off
+run, R3. Run R4 is that release's sign-off. Bench runs are
 named by their plusarg (``test=...``) and read cases from ``tests/cases``.
 
 .. list-table::
@@ -265,8 +266,8 @@ named by their plusarg (``test=...``) and read cases from ``tests/cases``.
        then ``make signoff`` on both revisions (run R4); the worst macro
        hold check before and after in record R4
    * - R28
-     - The late check factor would ease a negative setup constraint as the
-       early one eased nothing on a positive hold constraint, and nothing
+     - A check factor on a negative constraint works backwards, so the late
+       factor of 2.03 would ease a negative setup constraint, and nothing
        showed whether every macro setup constraint is positive.
      - medium
      - The derate script lists every setup and hold constraint of both

@@ -61,12 +61,12 @@ of its own, and its only clock cells are the clock gates of its units.
 The block's tree starts at the ``core_clk`` pin near the middle of the south
 edge. The top's port budgets assume an insertion delay of at most 3.5 ns and
 a skew of at most 0.6 ns to every register and macro clock pin. In the release
-run R3 the base measured 3.133 ns mean and 3.329 ns latest insertion at
-ss_100C_1v60, with 0.398 ns of skew, and the east-pin revision the same,
-since its change leaves the tree alone. Port budgets are counted from the mean
-arrival. At tt_025C_1v80 the latest register is at 1.913 ns and at
-ff_n40C_1v95 at 1.321 ns. ``pclk`` reaches its 156 registers at 0.800 ns at
-ss.
+run R4 the base measured 3.154 ns mean and 3.355 ns latest insertion at
+ss_100C_1v60, with 0.395 ns of skew, and the east-pin revision 3.157 ns,
+3.356 ns and 0.396 ns, since its change leaves the tree alone. Port budgets
+are counted from the mean arrival. At tt_025C_1v80 the latest register is at
+1.927 ns and at ff_n40C_1v95 at 1.329 ns. ``pclk`` reaches its 156 registers
+at 0.799 ns at ss.
 
 Port budgets
 ============
@@ -141,14 +141,14 @@ drop of at most 2.5% of the supply on each rail from those pins, counting
 activity. The drop in the chip's grid up to the block's pins adds to that, so
 the top budgets its share of the chip's IR limit separately.
 
-Both revisions draw 131.9 mW at tt_025C_1v80 over the workload run (run R3):
+Both revisions draw 132.0 mW at tt_025C_1v80 over the workload run (run R4):
 92.6 mW in the macros, 14.2 mW in the clock tree and the rest in the logic.
 The macros' figure comes from their typical view, so the total is an
 estimate. The static drop is 0.085% (1.5 mV) on each rail in both revisions,
 with the supply fed over every met5 strap, the sign-off command's default.
 
-The block carries 6.9 nF of decap cells (176,155 cells over 2.09 mm2 in run
-R3), placed outside the east band, which the Powellite-RX specification
+The block carries 6.9 nF of decap cells (176,129 cells over 2.09 mm2 in run
+R4), placed outside the east band, which the Powellite-RX specification
 derives in section Decoupling from the charge that the workload switches in
 each core_clk cycle. Taken alone, with no charge from the grid within the
 cycle, they hold the droop to 133 mV (7.4%). The decaps of the chip's own grid
@@ -167,7 +167,7 @@ and every input of a group is tied to the low output of the group's tie cell
 (``spare_NN_tie``, net ``spare_NN_low``). A change that takes a spare cuts its
 inputs from that net, and one that takes a spare flop also stitches it into a
 scan chain of its clock domain. The table gives the centre of each group in
-um from the die's lower left corner, and its cells, in run R3's layout. The
+um from the die's lower left corner, and its cells, in run R4's layout. The
 payload-east revision uses no spare and moves none.
 
 .. include:: spare_groups.inc
@@ -200,10 +200,10 @@ payload pins.
 Use the base revision until the link-layer block's owner approves the east
 placement, and the east-pin revision from then on. The change is a script on
 the base's routed database (``eco/``), so both revisions share every cell
-except the ones that the change added, removed, resized or moved: 438 of the
-base's 63,645 placed standard cells by the script's own count, which leaves
-the spare cells out (0.69%), and a share of 0.0080 by the sign-off command's
-count, against at most 3%. The change uses no spare cell and no decap. Run R3
+except the ones that the change added, removed, resized or moved: 468 of the
+base's 63,534 placed standard cells by the script's own count, which leaves
+the spare cells out (0.74%), and a share of 0.0089 by the sign-off command's
+count, against at most 3%. The change uses no spare cell and no decap. Run R4
 gives both revisions' figures in release 1.1, and record E1 describes the
 change.
 
@@ -285,8 +285,9 @@ the date line. The table gives the total wire capacitance (the sum of the
 ``*D_NET`` totals) and the worst slacks in sta on each revision's views, with
 the netlist ``REV.v`` and ``REV_func.sdc``, against run R1's sign-off. The
 table was made on release 1.0's layouts. On release 1.1's base the views' ss
-and ff SPEF files again equal sign-off's but for the date line (the layout of
-run R3), and the table's other columns were not repeated.
+and ff SPEF files again equal sign-off's but for the date line (the layouts of
+run R3, and of run R4 at all three corners and in both revisions), and the
+table's other columns were not repeated.
 
 ===========  =========================  ============  ============  =============
 Revision     Figure                     Layout tool   OpenRCX       Sign-off (R1)
@@ -343,20 +344,20 @@ after measurement.
      - 3,065.44 x 2,189.60 um, frozen at commit bb7bff2
    * - utilization over the core rectangle
      - 46%
-     - 46.03% at the floorplan (run R3)
+     - 46.03% at the floorplan (run R4)
    * - clock insertion, skew
      - at most 3.5 ns, 0.6 ns
-     - 3.329 ns latest and 0.398 ns at ss (run R3)
+     - 3.355 ns latest and 0.395 ns at ss (run R4)
    * - worst burst
      - 65,123 cycles planned, limit 72,000
      - 64,213 cycles (run B2)
    * - static IR drop
      - at most 2.5% per rail
-     - 0.085% on each rail (run R3)
+     - 0.085% on each rail (run R4)
    * - power
      - 54 mW for the macros, logic from the workload's activity
-     - 131.9 mW in all at tt (run R3), an estimate since the SRAM views are
+     - 132.0 mW in all at tt (run R4), an estimate since the SRAM views are
        typical only
    * - cells changed by the east-pin revision
      - at most 3% (about 1,140)
-     - 438 of 63,645 placed cells (0.69%), sign-off share 0.0080 (run R3)
+     - 468 of 63,534 placed cells (0.74%), sign-off share 0.0089 (run R4)

@@ -123,7 +123,7 @@ change. Gaps of one or two sites take no decap and are left to filler.
 
 The target is rounded down from what the area holds, and the insertion puts
 the decaps where the static drop is highest first. On the release 1.0 layout
-the target took 177,638 cells over 2.095 mm2. In release 1.1 (run R3) it
-takes 176,155 cells over 2.092 mm2 (108,458 decap_12, 27,552 decap_8, 6,909
-decap_6, 8,657 decap_4 and 24,579 decap_3), and 0.126 mm2 outside the band
-stays free.
+the target took 177,638 cells over 2.095 mm2. In release 1.1 (run R4) it
+takes 176,129 cells over 2.092 mm2 (108,512 decap_12, 27,496 decap_8, 6,821
+decap_6, 8,750 decap_4 and 24,550 decap_3), and 0.128 mm2 outside the band
+and the halos stays free (run R3: 176,155 cells and 0.126 mm2).

@@ -70,7 +70,7 @@ its cells' centres. The groups are of two kinds:
 
 No spare cell lies in the east band, in the keep-out or over a macro.
 
-.. list-table:: Spare cells of release 1.1 (run R3)
+.. list-table:: Spare cells of release 1.1 (runs R3 and R4, whose placements are the same)
    :header-rows: 1
 
    * - Figure
