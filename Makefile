@@ -28,7 +28,7 @@ include tools/sim.mk
 
 FLOW_COMMON = flow/setup.tcl constraints/func.sdc
 
-.PHONY: sram-libs sram-lefs cts route gds check-clock readme-picture synth floorplan place picture check-floorplan equiv early ci-flow clean cases model-test signoff-ci ci signoff spare-table sram-derate sram-derate-check sram-paths hold-endpoints
+.PHONY: sram-libs sram-lefs cts route gds check-clock readme-picture synth floorplan place picture check-floorplan equiv early ci-flow clean cases model-test signoff-ci signoff-ci-m1 ci signoff spare-table sram-derate sram-derate-check sram-paths hold-endpoints
 
 # the macro views without their 0.04 ns address slew limit, which no driver meets; the
 # constraints hold those pins to a limit of their own
@@ -109,30 +109,45 @@ model-test:
 signoff-ci:
 	signoff run signoff/prx.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci
 
-ci: model-test sram-derate-check signoff-ci ci-flow fourstate scan-shift
+# the patched RTL and testbench of metal revision 1, so that the patches cannot rot
+signoff-ci-m1: m1-src
+	signoff run signoff/prx_m1.toml --only lock,design,bench --out build/signoff/ci_m1
 
-# Both revisions from a clean checkout: the base and the payload-east revision to GDS, their
-# hand-off views, the project's own checks on each, and the sign-off command on each, the two
-# side by side. Every check runs even when an earlier one fails, and any failure fails the
-# target. Each run records its own figures in runs/signoff.csv as it ends, and the revision
-# starts a minute later so that the two do not write the file at the same moment.
-SIGNOFF_CORES ?= 6
-signoff: gds eco views
+ci: model-test sram-derate-check signoff-ci signoff-ci-m1 ci-flow fourstate scan-shift
+
+# Every level from a clean checkout: both release 1.1 revisions (the base and the payload-east
+# revision) and their metal revisions to GDS, their hand-off views, the project's own checks on
+# each, and the sign-off command on each, the four side by side. Every check runs even when an
+# earlier one fails, and any failure fails the target. Each run records its own figures in
+# runs/signoff.csv as it ends, and the runs start two minutes apart so that no two write the
+# file at the same moment.
+SIGNOFF_CORES ?= 4
+signoff: gds eco m1 m1-synth views
 	status=0 ; \
 	$(MAKE) check-clock || status=1 ; \
 	$(MAKE) check-floorplan || status=1 ; \
 	$(MAKE) fourstate || status=1 ; \
 	$(MAKE) scan-shift SCAN_NETLIST=$(RESULTS_DIR)/5_final.v SCAN_DIR=build/checks/scan_final || status=1 ; \
 	$(MAKE) eco-check || status=1 ; \
+	for level in $(M1_LEVELS) ; do $(MAKE) m1-check-$$level || status=1 ; done ; \
+	$(MAKE) fourstate RTL_SOURCES="$(M1_RTL)" FOURSTATE_DIR=build/checks/fourstate_m1 || status=1 ; \
 	mkdir -p build/signoff ; \
 	signoff run signoff/prx.toml -j $(SIGNOFF_CORES) --record -D results=$(RESULTS_DIR) \
 	  --out build/signoff/prx > build/signoff/prx.log 2>&1 & base=$$! ; \
-	sleep 60 ; \
+	sleep 120 ; \
 	signoff run signoff/prx_eco.toml -j $(SIGNOFF_CORES) --record -D base=$(BASE_DIR) -D results=$(ECO_DIR) \
 	  --out build/signoff/prx_eco > build/signoff/prx_eco.log 2>&1 & revision=$$! ; \
+	sleep 120 ; \
+	signoff run signoff/prx_m1.toml -j $(SIGNOFF_CORES) --record -D start=$(RESULTS_DIR) \
+	  --out build/signoff/prx_m1 > build/signoff/prx_m1.log 2>&1 & base_m1=$$! ; \
+	sleep 120 ; \
+	signoff run signoff/prx_eco_m1.toml -j $(SIGNOFF_CORES) --record -D start=$(ECO_DIR) \
+	  --out build/signoff/prx_eco_m1 > build/signoff/prx_eco_m1.log 2>&1 & revision_m1=$$! ; \
 	wait $$base || status=1 ; \
 	wait $$revision || status=1 ; \
-	tail -n 4 build/signoff/prx.log build/signoff/prx_eco.log ; \
+	wait $$base_m1 || status=1 ; \
+	wait $$revision_m1 || status=1 ; \
+	tail -n 4 build/signoff/prx.log build/signoff/prx_eco.log build/signoff/prx_m1.log build/signoff/prx_eco_m1.log ; \
 	exit $$status
 
 # the spare groups of the final layout, tabled for the integration notes
@@ -194,5 +209,11 @@ hold-endpoints:
 clean:
 	rm -rf $(RESULTS_DIR) $(SRAM_LIB_DIR)
 
+REVISIONS = prx prx_eco prx_m1 prx_eco_m1
+VIEWS_RESULTS_prx_m1 = build/prx_m1
+VIEWS_SDC_DIR_prx_m1 = constraints
+VIEWS_RESULTS_prx_eco_m1 = build/prx_eco_m1
+VIEWS_SDC_DIR_prx_eco_m1 = constraints/prx_eco
 include flow/views.mk
 include eco/eco.mk
+include eco/m1/m1.mk

@@ -317,13 +317,16 @@ def main():
             errors.append(f"synchronizer {path}: no first-stage flop in the netlist")
         first_stages.update(found)
 
-    # spare flops are on no chain, with every input tied low
+    # Spare flops are on no chain, with every input tied low. A metal revision takes some into
+    # service: one clocked from a clock port is a flop of the design, and must be on a chain.
     flops = set()
     spares = set()
     for name, (cell, pins) in netlist.instances.items():
         cell_pins = set(directions.get(cell, {}))
         if cell_pins & {"CLK", "CLK_N"} and cell_pins & {"Q", "Q_N"}:
-            (spares if name.startswith("spare_") else flops).add(name)
+            clocked = name.startswith("spare_") and netlist.pin_net(name, "CLK") is not None and \
+                netlist.backward(netlist.pin_net(name, "CLK"), True)[0] in CHAIN_CLOCKS
+            (spares if name.startswith("spare_") and not clocked else flops).add(name)
     scan_flops = {name for name in flops | spares if "SCD" in directions[netlist.instances[name][0]]}
 
     lengths = []
@@ -398,6 +401,9 @@ def main():
         missing = sorted(flops - on_chain)
         if missing:
             errors.append(f"{len(missing)} flops on no chain, such as {', '.join(missing[:4])}")
+        core_lengths = [length for length, clock in zip(lengths, CHAIN_CLOCKS) if clock == "core_clk"]
+        if max(core_lengths) - min(core_lengths) > 1:
+            errors.append(f"core_clk chains differ by more than one flop: {core_lengths}")
 
     if errors:
         for error in errors:
