@@ -9,8 +9,11 @@ covers it. Rows R1 to R15 come from that review. Rows R16 to R21 are further
 cases that hold for the plan and were fixed in the same way. Rows R22 to R26
 come from the review of the release 1.1 plan (spare cells, decoupling and
 SRAM corners), and rows R27 to R29 from the review of its first sign-off
-run, R3. Run R4 is that release's sign-off. Bench runs are
-named by their plusarg (``test=...``) and read cases from ``tests/cases``.
+run, R3. Run R4 is that release's sign-off. Rows R30 to R35 come from the
+review of the release 1.2 plan, the change in the metal layers alone, and run
+R5 (``make signoff`` on all four levels) is that release's sign-off. Bench
+runs are named by their plusarg (``test=...``) and read cases from
+``tests/cases``.
 
 .. list-table::
    :header-rows: 1
@@ -282,3 +285,69 @@ named by their plusarg (``test=...``) and read cases from ``tests/cases``.
      - It is removed from ``make signoff``; its scripts only table the worst
        path of each macro for the run records and judge no slack.
      - ``make signoff`` (run R4), and the per-macro table in record R4
+   * - R30
+     - A one-sample burst that starts while another burst is open, with the
+       core enabled, discards both bursts in one cycle. Release 1.1 raises one
+       discard event for the two, so DROP_COUNT[31:16] rises by 1 instead
+       of 2.
+     - high
+     - Ingest flags the second discard in a spare flop, and the sequencer
+       adds it a cycle later through a second spare flop. The undercount is
+       listed as an erratum of release 1.1.
+     - ``test=double_discard`` (the three reachable forms, the core
+       disabled, CLEAR_COUNTERS at offsets -3 to +3, a core reset after the
+       discard, two double discards one cycle apart, the ID read), seen to
+       fail 10 checks on the RTL of release 1.1 and passing on the patched
+       RTL, and run R5 on both new levels
+   * - R31
+     - Rerouting a touched net whole removes its via3 and met4 shapes. A net
+       that spans ingest and the sequencer (about 1,000 um) normally uses
+       met4, so the check of the held layers fails.
+     - high
+     - Every touched net keeps its existing wiring. New branches attach on
+       met1 to met3, and a removed load is cut at its pin. The ECO stage
+       stops on any edit to a held layer.
+     - the layers item of the frozen table in sign-off for ``prx_m1`` and
+       ``prx_eco_m1``, the per-layer mask table, and the ECO stage's own
+       wiring check
+   * - R32
+     - No existing net carries the increment. The discard event feeds both
+       the clear arm and the count arm of the counter, and the discard flags
+       also feed the interrupt events. Gating the flags changes MALFORMED and
+       OVERRUN, and an RTL patch that differs from the gates in one arm fails
+       equivalence.
+     - medium
+     - The patched RTL uses one increment signal in both arms, and the cone
+       is cut only at the counter's own loads.
+     - sign-off's equiv and rtl items on both new levels, the bench's
+       interrupt checks
+   * - R33
+     - Reusing an existing net can close a loop, because the incrementer's
+       carry depends on the event input that the patch replaces.
+     - medium
+     - An existing net stands in for a gate only when a proof on the patched
+       netlist shows its function and it lies outside the fan-out of every
+       cut.
+     - the ECO stage's net proof (``scripts/eco_nets.py prove``), and
+       sign-off's structure and equiv items on both new levels
+   * - R34
+     - The frozen start is a rebuild, not the taped-out layout. If a change
+       of tool or setting moves one cell on rebuild, the frozen check
+       compares against the moved start and passes.
+     - medium
+     - A digest of each revision's base and held layers, taken from the
+       release 1.1 layout, is committed with its generator
+       (``scripts/layout_digest.py``, ``eco/m1/prx.digest`` and
+       ``eco/m1/prx_eco.digest``). The ECO stage stops when the rebuilt start
+       differs from it.
+     - the ECO stage in ``make signoff``, seen to stop on a start with one
+       cell moved
+   * - R35
+     - ID differs in bit 4 only, and ``apb_prdata`` loads only on a decoded
+       read. An identifier term ORed at the register's input sets bit 4 on an
+       idle bus and fails equivalence.
+     - low
+     - Bit 4 takes the identifier's read decode, ORed in ahead of the
+       register's hold, as one function with the RTL.
+     - sign-off's equiv and rtl items, and the bench's ID read, on both new
+       levels

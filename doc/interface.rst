@@ -185,6 +185,9 @@ well-formed burst has exactly L(K) samples for the configured K.
 A discarded burst sends nothing on the payload stream. It adds 1 to
 DROP_COUNT[31:16] and raises MALFORMED or OVERRUN. Dropped samples add to
 DROP_COUNT[15:0]. A discarded burst frees the words it had written.
+When a one-sample burst starts while another burst is open and the core is
+enabled, both bursts are discarded in one cycle and each adds 1 to
+DROP_COUNT[31:16]. Release 1.1 adds only 1 for the pair (see Metal revision).
 
 The sample buffer holds 2,048 words, one a sample, and the descriptor queue
 holds at least four complete bursts. A burst's words are freed when its output
@@ -326,8 +329,8 @@ take no wait state, except while the register file is in reset (see Resets).
    * - 0x028
      - ID
      - RO
-     - 0x5052_0001
-     - identification
+     - 0x5052_0011 (release 1.2), 0x5052_0001 (release 1.1)
+     - identification, [7:4] metal revision (see Metal revision)
    * - 0x02C to 0xFFC
      -
      -
@@ -562,6 +565,14 @@ fixed as below, or the order is free and both outcomes are correct.
      - refused until CORE_READY = 1, so it cannot be accepted and lost
    * - counter event in the core cycle in which CLEAR_COUNTERS is performed
      - order free: the event is counted before or after the clear
+   * - double discard (release 1.2) within a few core cycles of
+       CLEAR_COUNTERS
+     - the clear sets DROP_COUNT[31:16] to the increment of its own cycle,
+       and the second discard is added in the next cycle. With the clear's
+       cycle in the core as 0 and the cycle of the discard events in the
+       sequencer as d, the pair adds 0 to the cleared count for d <= -2,
+       1 for d = -1 (the first discard is cleared and the second is counted)
+       and 2 for d >= 0.
    * - IRQ_STATUS clear in the cycle its event arrives
      - the event wins and the bit stays set
    * - event shortly before or during ``presetn``
@@ -804,3 +815,68 @@ each pin's centre. Every centre lies at x = 3,065.04 um, and each pin is
      - east
      - 51
      - 1,556.18
+
+Metal revision
+==============
+
+Release 1.2 is metal revision 1 of both release 1.1 revisions. It corrects the
+count of a double discard and changes the metal revision field of ID. The
+level ``prx_m1`` is made from the base ``prx``, and ``prx_eco_m1`` from the
+payload-east revision ``prx_eco``. Ports, pins, registers, timing budgets,
+clocks and the decoder do not change, and each level keeps the pins and
+budgets of the revision it is made from.
+
+The change is made in the metal layers alone. Every cell, fill included, and
+the layers li1, via3, met4, via4 and met5 are those of release 1.1. Only the
+six masks mcon, met1, via, met2, via2 and met3 are made again.
+
+Double discard
+--------------
+
+A one-sample burst (``smp_sob`` and ``smp_eob`` on one valid sample) that
+arrives while another burst is open, with the core enabled, discards two
+bursts in one cycle. The open burst is discarded as malformed, or as an
+overrun when it was dropping samples. The one-sample burst is discarded as
+malformed, or as an overrun when the descriptor queue is full. Each discard
+adds 1 to DROP_COUNT[31:16]. The second is added one core_clk cycle after the
+first, or in the first later cycle without a discard, which is within the few
+cycles that any count takes to reach the APB side. MALFORMED, OVERRUN,
+``irq``, DROP_COUNT[15:0] and every other behaviour are as in release 1.1.
+Where the pair meets CLEAR_COUNTERS, the outcome is given under Concurrent
+requests.
+
+While the core is not enabled, the start of the one-sample burst is ignored.
+Only the open burst is then discarded, and 1 is counted, as in release 1.1.
+
+Erratum of release 1.1
+----------------------
+
+Both revisions of release 1.1 (``prx`` and ``prx_eco``) raise one discard
+event for the two bursts of a double discard, and DROP_COUNT[31:16] rises by 1
+instead of 2. The field is then one short for each double discard. Both bursts are still discarded, and the
+IRQ_STATUS bits are set as in release 1.2. Three forms occur:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Open burst
+     - One-sample burst
+   * - malformed
+     - malformed
+   * - overrun
+     - overrun
+   * - overrun
+     - malformed
+
+The fourth form, an open burst discarded as malformed with a one-sample burst
+that overruns, cannot occur. The descriptor queue fills only when a burst
+closes, and an open burst that is not dropping holds at least one word of the
+sample buffer, which its discard frees for the one-sample burst.
+
+Identification
+--------------
+
+ID reads 0x5052_0011 in both levels of release 1.2 and 0x5052_0001 in
+release 1.1. Bits [7:4] count metal revisions, and the two values differ in
+bit 4 alone.

@@ -124,10 +124,10 @@ The register file is an APB4 slave in the ``pclk`` domain. Only ``apb_paddr[11:2
    0x01C   BURST_COUNT   RO      [15:0] bursts delivered
    0x020   DROP_COUNT    RO      [15:0] samples dropped, [31:16] bursts discarded
    0x024   LAST_STATUS   RO      [15:0] ``m_axis_tuser`` of the last TLAST beat
-   0x028   ID            RO      0x5052_0001
+   0x028   ID            RO      0x5052_0011 in metal revision 1 (release 1.2), 0x5052_0001 in release 1.1
    ======  ============  ======  ===============================================================
 
-Every register resets to 0 on ``presetn``, ID aside.
+Every register resets to 0 on ``presetn``, ID aside. ID is a constant whose bits [7:4] count metal revisions. Metal revision 1 (release 1.2) reads 0x5052_0011 and release 1.1 reads 0x5052_0001, so the two differ in bit 4 alone.
 
 Write rules
 ~~~~~~~~~~~
@@ -167,6 +167,29 @@ Interrupt
    ===========  =============================================================
 
 BURST_COUNT counts transferred TLAST beats, and DROP_COUNT[31:16] counts every burst that ingest discards, malformed or overrun. DROP_COUNT[15:0] counts the samples that ingest dropped for lack of buffer space. Events and counts reach the register file with the next status snapshot, a few ``pclk`` cycles after they occur in the core.
+
+Double discard count
+~~~~~~~~~~~~~~~~~~~~
+
+This applies to metal revision 1 (release 1.2). A sample with both ``smp_sob`` and ``smp_eob`` that arrives while a burst is open, with the core enabled, discards two bursts in one cycle, the open burst and the one-sample burst itself. Ingest sets ``event_malformed`` or ``event_overrun`` for both at once, so the two discards arrive at the sequencer as one event. Ingest therefore flags the second discard in a register of its own, ``event_double``, which it sets from the same registered sample and in the same cycle as the other event registers. The flag is the AND of that sample's valid, start and end with the open burst and the core's enable. No term for the one-sample burst's own outcome is needed, because such a burst is always discarded (L is 0 until it is derived and always more than 1 after).
+
+The flag enters the sequencer as ``burst_double``, and the sequencer adds the second discard one cycle after the first through a pending bit, ``drop_pending``. The discard event ``burst_discard`` is the OR of the malformed and overrun flags, and the increment of DROP_COUNT[31:16] is one signal, ``drop_increment``, the OR of ``burst_discard`` and ``drop_pending``. The clear arm of the counter loads it and the count arm adds it, so a pending count is added in the same way whether or not the counter is being cleared. The outcome of a double discard near CLEAR_COUNTERS is given in the interface manual under concurrent requests.
+
+.. table:: Increment and pending bit
+
+   =================  ================  ================  ==================  =====================
+   ``burst_discard``  ``burst_double``  ``drop_pending``  ``drop_increment``  next ``drop_pending``
+   =================  ================  ================  ==================  =====================
+   0                  0                 0                 0                   0
+   0                  0                 1                 1                   0
+   1                  0                 0                 1                   0
+   1                  1                 0                 1                   1
+   1                  0                 1                 1                   1
+   =================  ================  ================  ==================  =====================
+
+A pending count that meets another discard is not added in that cycle, because the increment is a single bit, and it stays pending until the first cycle without a discard. At most one count is ever pending. A double discard needs an open burst. After a double discard no burst is open, and the start that opens the next one causes no discard, so the pending count has been added before another double discard can arrive. ``core_rst_n`` clears ``drop_pending`` together with the counter.
+
+``burst_double`` reaches only the pending bit. The events of the status snapshot (MALFORMED and OVERRUN), ``irq`` and DROP_COUNT[15:0] are those of release 1.1.
 
 Clock domain crossings
 ----------------------
