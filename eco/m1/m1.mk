@@ -6,6 +6,7 @@ M1_RTL = $(addprefix $(M1_SRC)/,$(RTL_SOURCES))
 M1_SYNTH_DIR = $(M1_DIR)/synth
 M1_LEVELS = prx_m1 prx_eco_m1
 M1_ROUNDS = 4
+PYTHON_EXE ?= python3
 CELL_LEF = $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef
 # li1, via3, met4, via4 and met5
 M1_HELD_MASKS = 67/20,70/44,71/20,71/44,72/20
