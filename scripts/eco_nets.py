@@ -337,6 +337,16 @@ def bind(design):
             counter_loads = own
     if flag is None:
         raise NetlistError("no net carries the counter's increment alone")
+    # Past a lone buffer the cut lies at the counter's gates, and the buffer, not the weaker
+    # gate ahead of it, drives the branch to the spares.
+    while len(counter_loads) == 1:
+        name, pin = counter_loads[0]
+        cell, connections = design.instances[name]
+        function = design.functions.get(cell, {})
+        if list(function.values()) != ["(A)"] or "X" not in connections:
+            break
+        flag = net_name(connections["X"])
+        counter_loads = list(design.loads[flag])
     put("no_discard", flag)
     put("counter_loads", " ".join(f"{name}/{pin}" for name, pin in counter_loads))
 

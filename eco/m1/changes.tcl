@@ -7,11 +7,15 @@
 #   near sequencer  the counter's increment loads
 #   near apb        the read data register's bit 4
 #   near between    midway from the entry before to the sequencer's group
+#
+# The event runs about 1,100 um from ingest to the sequencer. The spare flop's own drive
+# cannot take it within the slew limit, so two buffers split it.
 set eco_changes {
   {double_end    nand2   ingest     {A start_open B in_eob}}
   {double_next   nor2    ingest     {A double_end B start_enabled_n}}
   {u_ingest.event_double  sdfrtp  ingest  {D double_next}}
-  {double_far    buf     between    {A u_ingest.event_double}}
+  {double_near   buf     ingest     {A u_ingest.event_double}}
+  {double_far    buf     between    {A double_near}}
   {pending_hold  nor2    sequencer  {A double_far B u_sequencer.drop_pending}}
   {pending_next  nor2    sequencer  {A no_discard B pending_hold}}
   {u_sequencer.drop_pending  sdfrtp  sequencer  {D pending_next}}
