@@ -175,13 +175,14 @@ class Design:
                     frontier.extend(self.loads[net_name(connections[output])])
         return found
 
-    def copies(self, net):
-        """The net and every net that buffers and pairs of inverters derive from it."""
+    def copies(self, net, inverse=False):
+        """The net and every net that buffers and pairs of inverters derive from it, or with
+        inverse, every net that an odd count of inverters derives from it."""
         found = []
         frontier = [(net, 0)]
         while frontier:
             current, inverted = frontier.pop()
-            if not inverted:
+            if inverted == inverse:
                 found.append(current)
             for name, pin in self.loads[current]:
                 cell, connections = self.instances[name]
@@ -296,6 +297,14 @@ def bind(design):
         raise NetlistError("the framing's start terms are not found")
     put("start_open", " ".join(start_open))
     put("start_enabled_n", " ".join(start_enabled_n))
+
+    # the discard events' inverted copies, which the new increment is made from
+    for signal, register in [("malformed_n", "u_ingest.event_malformed"), ("overrun_n", "u_ingest.event_overrun")]:
+        net, cell = design.register_output(register)
+        inverted = design.copies(net, inverse=True)
+        if not inverted:
+            raise NetlistError(f"{register} has no inverted copy")
+        put(signal, " ".join(inverted))
 
     # the burst-drop counter's increment and the loads that serve the counter alone
     overrun, _ = design.register_output("u_ingest.event_overrun")
@@ -414,6 +423,10 @@ def main():
     for net in bindings["start_enabled_n"].split():
         rows += prove(design, net, no_start_enabled, FRAMING)
     rows += prove(design, bindings["no_discard"], no_discard, ["u_ingest.event_overrun", "u_ingest.event_malformed"])
+    for net in bindings["malformed_n"].split():
+        rows += prove(design, net, lambda values: 1 - values["u_ingest.event_malformed"], ["u_ingest.event_malformed"])
+    for net in bindings["overrun_n"].split():
+        rows += prove(design, net, lambda values: 1 - values["u_ingest.event_overrun"], ["u_ingest.event_overrun"])
     reused = check_cuts(design, bindings)
     print(f"eco nets: {reused} reused nets outside the cuts' fan-out, {rows} rows of their functions proved")
     return 0

@@ -9,17 +9,20 @@
 #   near between    midway from the entry before to the sequencer's group
 #
 # The event runs about 1,100 um from ingest to the sequencer. The spare flop's own drive
-# cannot take it within the slew limit, so two buffers split it.
+# cannot take it within the slew limit, so two buffers split it. The counter's old increment
+# comes from a one-size gate that cannot drive a branch to the spares either, so the discard
+# is made again there from the events' stronger inverted copies.
 set eco_changes {
   {double_end    nand2   ingest     {A start_open B in_eob}}
   {double_next   nor2    ingest     {A double_end B start_enabled_n}}
   {u_ingest.event_double  sdfrtp  ingest  {D double_next}}
   {double_near   buf     ingest     {A u_ingest.event_double}}
   {double_far    buf     between    {A double_near}}
+  {discard       o21ai   sequencer  {A1 malformed_n A2 malformed_n B1 overrun_n}}
   {pending_hold  nor2    sequencer  {A double_far B u_sequencer.drop_pending}}
-  {pending_next  nor2    sequencer  {A no_discard B pending_hold}}
+  {pending_next  mux2    sequencer  {S pending_hold A0 discard}}
   {u_sequencer.drop_pending  sdfrtp  sequencer  {D pending_next}}
-  {increment_n   mux2    sequencer  {S u_sequencer.drop_pending A0 no_discard}}
+  {increment_n   nor2    sequencer  {A discard B u_sequencer.drop_pending}}
   {id_hold_n     inv     apb        {A prdata4_next}}
   {id_next       o21ai   apb        {A1 not_id_index A2 not_read_decode B1 id_hold_n}}
 }
