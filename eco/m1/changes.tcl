@@ -4,7 +4,7 @@
 # left out stay on the group's tie-low net, which makes the mux2 an AND.
 #
 #   near ingest     the ingest's open register
-#   near sequencer  the counter's increment loads
+#   near sequencer  the driver of the counter's old increment
 #   near apb        the read data register's bit 4
 #   near between    midway from the entry before to the sequencer's group
 #

@@ -228,7 +228,12 @@ proc stitch {flop} {
 set core_reset_root [reset_root [[instance $eco_bind(open_register)] findITerm RESET_B]]
 if {$core_reset_root eq ""} { error "eco: the ingest registers' reset has no root" }
 set anchor(ingest) [centre [instance $eco_bind(open_register)]]
-set anchor(sequencer) [centre [[iterm [lindex $eco_bind(counter_loads) 0]] getInst]]
+# the sequencer's spares go beside the counter's old increment driver, which the new one replaces
+foreach candidate [[net $eco_bind(no_discard)] getITerms] {
+  if {[$candidate isOutputSignal]} {
+    set anchor(sequencer) [centre [$candidate getInst]]
+  }
+}
 set anchor(apb) [centre [instance $eco_bind(prdata4_register)]]
 set prdata4_d [[instance $eco_bind(prdata4_register)] findITerm D]
 
