@@ -245,6 +245,11 @@ def cut(edit_def, cuts_path, tech_lef, cells_lef, out_def):
         for inst, pin in by_net[name]:
             points |= via_points_on_pin(items, placements, lef, inst, pin, layers_of)
         kept, taken = cut_net(items, points, layers_of)
+        if len([pin for pin in block_pins(block) if pin[0] != "PIN"]) + block.count("( PIN ") <= 1:
+            # a net left with its driver alone keeps no wire, not even the via on that pin,
+            # whose met1 alone is under the minimum area
+            taken = taken + [item for item in kept]
+            kept = []
         blocks[position] = join_block(head, kept)
         report.append(f"{name}: {len(by_net[name])} pins cut, {len(taken)} wire elements removed")
     missing = set(by_net) - seen
