@@ -117,11 +117,12 @@ ci: model-test sram-derate-check signoff-ci signoff-ci-m1 ci-flow fourstate scan
 
 # Every level from a clean checkout: both release 1.1 revisions (the base and the payload-east
 # revision) and their metal revisions to GDS, their hand-off views, the project's own checks on
-# each, and the sign-off command on each, the four side by side. Every check runs even when an
-# earlier one fails, and any failure fails the target. Each run records its own figures in
-# runs/signoff.csv as it ends, and the runs start two minutes apart so that no two write the
-# file at the same moment.
-SIGNOFF_CORES ?= 4
+# each, and the sign-off command on each. Every check runs even when an earlier one fails, and
+# any failure fails the target. Each run records its own figures in runs/signoff.csv as it ends,
+# and the runs start two minutes apart so that no two write the file at the same moment. Three
+# run side by side and the fourth starts when the first ends, since four at once ran the machine
+# out of its 47 GB of memory (run R5).
+SIGNOFF_CORES ?= 5
 signoff: gds eco m1 m1-synth views
 	status=0 ; \
 	$(MAKE) check-clock || status=1 ; \
@@ -140,10 +141,9 @@ signoff: gds eco m1 m1-synth views
 	sleep 120 ; \
 	signoff run signoff/prx_m1.toml -j $(SIGNOFF_CORES) --record -D start=$(RESULTS_DIR) \
 	  --out build/signoff/prx_m1 > build/signoff/prx_m1.log 2>&1 & base_m1=$$! ; \
-	sleep 120 ; \
+	wait $$base || status=1 ; \
 	signoff run signoff/prx_eco_m1.toml -j $(SIGNOFF_CORES) --record -D start=$(ECO_DIR) \
 	  --out build/signoff/prx_eco_m1 > build/signoff/prx_eco_m1.log 2>&1 & revision_m1=$$! ; \
-	wait $$base || status=1 ; \
 	wait $$revision || status=1 ; \
 	wait $$base_m1 || status=1 ; \
 	wait $$revision_m1 || status=1 ; \
