@@ -283,3 +283,53 @@ taps and macros.
      - 0
      - 679,639
      - SIGNOFF PASS for ``prx_eco``, 468 cells changed (share 0.0089), see record R4
+   * - Q1 to Q3
+     - 67f4828 to ab58168
+     - release 1.2: the ECO stage's layout of ``prx_m1`` put to sign-off's electrical, timing and layout groups only (``--only``), three times
+     - +0.598
+     - 0
+     - +0.068
+     - n/a
+     - not run
+     - 677,315
+     - Q1 and Q2 fail electrical on the slew of the new event net (1.3 ns) and of the branch of the counter's old increment (0.567 and 0.577 ns); Q3 passes electrical and slack; frozen open on li1 only, see record R5
+   * - R5
+     - 13cd397
+     - releases 1.1 and 1.2: ``make signoff`` on a clean clone, all four levels, base to sign-off
+     - +0.598
+     - 0
+     - +0.068
+     - 0
+     - 0
+     - 677,315
+     - SIGNOFF PASS for ``prx``, R4's layout (its digest matches), see record R5
+   * - R5
+     - 13cd397
+     - release 1.1: the payload-east revision, to sign-off
+     - +0.599
+     - 0
+     - +0.069
+     - n/a
+     - 0
+     - 679,639
+     - SIGNOFF PASS for ``prx_eco`` (30 checks) in the run made again on R5's build; in R5's own run the kernel ended a router process of the routing check for lack of memory, and it failed with exit -9; 468 cells changed against the base, as in R4
+   * - R5
+     - 13cd397
+     - release 1.2: ``prx_m1``, the ECO stage on ``prx``, to sign-off
+     - +0.598
+     - 0
+     - +0.068
+     - n/a
+     - 0
+     - 677,315
+     - SIGNOFF OPEN for ``prx_m1``, 29 checks passed, frozen open on li1 ('tool:' row), no cell added, removed, resized or moved, 33 nets rerouted; the run made again on R5's build, since the kernel ended R5's own run after nine checks for lack of memory, see record R5
+   * - R5
+     - 13cd397
+     - release 1.2: ``prx_eco_m1``, the ECO stage on ``prx_eco``, to sign-off
+     - +0.599
+     - 0
+     - +0.069
+     - n/a
+     - 0
+     - 679,639
+     - SIGNOFF OPEN for ``prx_eco_m1``, 29 checks passed, frozen open on li1 ('tool:' row), no cell added, removed, resized or moved, 33 nets rerouted, see record R5

@@ -30,3 +30,34 @@ prx_eco,setup_slack_ns,0.598562
 prx_eco,synth_cells,44489
 prx_eco,timed_endpoints,48027
 prx_eco,wire_length_um,2.9521e+06
+prx_eco_m1,bench_burst_cycles,64213
+prx_eco_m1,bench_cycles,307171
+prx_eco_m1,cell_area_um2,679639
+prx_eco_m1,changed_cells_share,0
+prx_eco_m1,core_area_um2,6.65869e+06
+prx_eco_m1,die_area_um2,6.71209e+06
+prx_eco_m1,excepted_endpoints,648
+prx_eco_m1,exceptions,14
+prx_eco_m1,hold_slack_ns,0.068739
+prx_eco_m1,max_delays_ns,52.5
+prx_eco_m1,period_ns,12.5
+prx_eco_m1,power_mw,131.999
+prx_eco_m1,setup_slack_ns,0.59856
+prx_eco_m1,synth_cells,44305
+prx_eco_m1,timed_endpoints,48039
+prx_eco_m1,wire_length_um,2.95433e+06
+prx_m1,bench_burst_cycles,64213
+prx_m1,bench_cycles,307171
+prx_m1,cell_area_um2,677315
+prx_m1,core_area_um2,6.65869e+06
+prx_m1,die_area_um2,6.71209e+06
+prx_m1,excepted_endpoints,648
+prx_m1,exceptions,14
+prx_m1,hold_slack_ns,0.068472
+prx_m1,max_delays_ns,52.5
+prx_m1,period_ns,12.5
+prx_m1,power_mw,131.988
+prx_m1,setup_slack_ns,0.598269
+prx_m1,synth_cells,44305
+prx_m1,timed_endpoints,48039
+prx_m1,wire_length_um,2.84608e+06
