@@ -308,8 +308,11 @@ runs are named by their plusarg (``test=...``) and read cases from
        met1 to met3, and a removed load is cut at its pin. The ECO stage
        stops on any edit to a held layer.
      - the layers item of the frozen table in sign-off for ``prx_m1`` and
-       ``prx_eco_m1``, the per-layer mask table, and the ECO stage's own
-       wiring check
+       ``prx_eco_m1`` (via3, met4, via4 and met5 pass in run R5; li1 stays
+       open as a 'tool:' row, because the item counts each new contact's li1
+       square), the ECO stage's wiring check and its held-mask check, which
+       finds the flat XOR of li1, via3, met4, via4 and met5 empty, and the
+       per-layer mask table
    * - R32
      - No existing net carries the increment. The discard event feeds both
        the clear arm and the count arm of the counter, and the discard flags

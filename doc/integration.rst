@@ -168,7 +168,8 @@ and every input of a group is tied to the low output of the group's tie cell
 inputs from that net, and one that takes a spare flop also stitches it into a
 scan chain of its clock domain. The table gives the centre of each group in
 um from the die's lower left corner, and its cells, in run R4's layout. The
-payload-east revision uses no spare and moves none.
+payload-east revision uses no spare and moves none. Metal revision 1 takes
+twelve of them in four groups, as the section Metal revision 1 tables.
 
 .. include:: spare_groups.inc
 
@@ -217,14 +218,47 @@ corner. Every other pin is at the same place in both.
 The build produces these views for each revision: GDS, LEF abstract, Liberty
 timing models, gate netlist, SPEF and SDC, as the next section describes.
 
+Metal revision 1
+================
+
+Release 1.2 is metal revision 1 of both revisions: ``prx_m1`` is made from
+``prx`` and ``prx_eco_m1`` from ``prx_eco``, each from its revision's routed
+release 1.1 database, as the interface manual's section Metal revision
+describes. Each level keeps its revision's pins, budgets, cells and clock tree,
+so it replaces that revision in the chip with no change at the top, and the
+top's views of it differ only in the timing of the changed paths.
+
+Only six masks are made again for each level: mcon, met1, via, met2, via2 and
+met3. The base layers, li1, via3, met4, via4 and met5 are release 1.1's, and
+the flat XOR of each of those masks between the new GDS and its start is
+empty. A level's base layers must be those of the revision that was taped
+out, which ``eco/m1/prx.digest`` and ``eco/m1/prx_eco.digest`` record, and the
+build stops when a rebuilt start differs from them.
+
+Both levels use the same twelve spares: four in group ``spare_03`` beside
+ingest, one buffer in ``spare_27`` midway to the sequencer, five in
+``spare_07`` beside the sequencer and two in ``spare_02`` beside the register
+file. The two spare flops are clocked from ungated core_clk leaves beside
+them and join scan chains 0 and 3, which then hold 1,404 flops like the other
+five. In run R5 both levels keep every cell of their start (no cell added, removed, resized or moved) and reroute 33 nets, and their setup, hold and clock figures are those of their revision within a picosecond: +0.598 and +0.599 ns of setup, +0.068 and +0.069 ns of hold, and 3.356 ns of core_clk insertion at ss with 0.395 ns of skew over 9,846 sinks. The worst path through the changed logic has +0.730 ns of setup and +0.144 ns of hold in the functional mode.
+
+The tables below are those of each level's build (``make m1-tables``, on run
+R5's extraction): the spares used and left, the changed nets, the worst slack
+through them in each mode, and the masks that differ from the start.
+
+.. include:: eco/prx_m1.inc
+
+.. include:: eco/prx_eco_m1.inc
+
 Hand-off views
 ==============
 
-``make views`` writes each revision's views to ``build/views/prx/`` and
-``build/views/prx_eco/``, from the final database of its results folder and the
-constraints of its own folder (``constraints/`` and ``constraints/prx_eco/``).
-``REVISIONS`` chooses the revisions, and ``VIEWS_RESULTS_prx`` and
-``VIEWS_RESULTS_prx_eco`` name other results folders. The files carry the
+``make views`` writes each level's views to ``build/views/prx/``,
+``build/views/prx_eco/``, ``build/views/prx_m1/`` and ``build/views/prx_eco_m1/``,
+from the final database of its results folder and the constraints of its
+revision (``constraints/`` for ``prx`` and ``prx_m1``, ``constraints/prx_eco/``
+for the others). ``REVISIONS`` chooses the levels, and ``VIEWS_RESULTS_LEVEL``
+names another results folder. The files carry the
 revision's name, shown as ``REV`` below; the cell in every view is ``prx``.
 
 .. list-table::
