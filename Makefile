@@ -113,42 +113,38 @@ signoff-ci:
 signoff-ci-m1: m1-src
 	signoff run signoff/prx_m1.toml --only lock,design,bench --out build/signoff/ci_m1
 
-ci: model-test sram-derate-check signoff-ci signoff-ci-m1 ci-flow fourstate scan-shift
+ci: model-test sram-derate-check signoff-ci signoff-ci-m1 ci-flow compact-ci-flow fourstate scan-shift
 
 # Every level from a clean checkout: both release 1.1 revisions (the base and the payload-east
-# revision) and their metal revisions to GDS, their hand-off views, the project's own checks on
-# each, and the sign-off command on each. Every check runs even when an earlier one fails, and
-# any failure fails the target. Each run records its own figures in runs/signoff.csv as it ends,
-# and the runs start two minutes apart so that no two write the file at the same moment. Three
-# run side by side and the fourth starts when the first ends, since four at once ran the machine
-# out of its 47 GB of memory (run R5).
+# revision), their metal revisions and both forms of the compact derivative to GDS, their
+# hand-off views, the project's own checks on each, and the sign-off command on each. Make runs
+# three jobs side by side and keeps going past a failure, so every check runs and any failure
+# fails the target. A level's sign-off starts as soon as its layout is built, and each run records
+# its own figures in runs/signoff.csv as it ends. Four sign-off runs at once took the machine's
+# 47 GB of memory in run R5, so no more than three run together.
 SIGNOFF_CORES ?= 5
-signoff: gds eco m1 m1-synth views
-	status=0 ; \
-	$(MAKE) check-clock || status=1 ; \
-	$(MAKE) check-floorplan || status=1 ; \
-	$(MAKE) fourstate || status=1 ; \
-	$(MAKE) scan-shift SCAN_NETLIST=$(RESULTS_DIR)/5_final.v SCAN_DIR=build/checks/scan_final || status=1 ; \
-	$(MAKE) eco-check || status=1 ; \
-	for level in $(M1_LEVELS) ; do $(MAKE) m1-check-$$level || status=1 ; done ; \
-	$(MAKE) fourstate RTL_SOURCES="$(M1_RTL)" FOURSTATE_DIR=build/checks/fourstate_m1 || status=1 ; \
-	mkdir -p build/signoff ; \
-	signoff run signoff/prx.toml -j $(SIGNOFF_CORES) --record -D results=$(RESULTS_DIR) \
-	  --out build/signoff/prx > build/signoff/prx.log 2>&1 & base=$$! ; \
-	sleep 120 ; \
-	signoff run signoff/prx_eco.toml -j $(SIGNOFF_CORES) --record -D base=$(BASE_DIR) -D results=$(ECO_DIR) \
-	  --out build/signoff/prx_eco > build/signoff/prx_eco.log 2>&1 & revision=$$! ; \
-	sleep 120 ; \
-	signoff run signoff/prx_m1.toml -j $(SIGNOFF_CORES) --record -D start=$(RESULTS_DIR) \
-	  --out build/signoff/prx_m1 > build/signoff/prx_m1.log 2>&1 & base_m1=$$! ; \
-	wait $$base || status=1 ; \
-	signoff run signoff/prx_eco_m1.toml -j $(SIGNOFF_CORES) --record -D start=$(ECO_DIR) \
-	  --out build/signoff/prx_eco_m1 > build/signoff/prx_eco_m1.log 2>&1 & revision_m1=$$! ; \
-	wait $$revision || status=1 ; \
-	wait $$base_m1 || status=1 ; \
-	wait $$revision_m1 || status=1 ; \
-	tail -n 4 build/signoff/prx.log build/signoff/prx_eco.log build/signoff/prx_m1.log build/signoff/prx_eco_m1.log ; \
+SIGNOFF_LEVELS = prx prx_compact prx_eco prx_m1 prx_compact_east prx_eco_m1
+SIGNOFF_CHECKS = check-clock check-floorplan fourstate scan-shift-final eco-check m1-check compact-check compact-east-check
+SIGNOFF_RUN = signoff run -j $(SIGNOFF_CORES) --record
+
+.PHONY: $(addprefix signoff-,$(SIGNOFF_LEVELS)) scan-shift-final
+
+signoff:
+	mkdir -p build/signoff
+	$(MAKE) -k -j 3 $(addprefix signoff-,$(SIGNOFF_LEVELS)) views $(SIGNOFF_CHECKS) ; \
+	status=$$? ; \
+	tail -n 4 $(foreach level,$(SIGNOFF_LEVELS),build/signoff/$(level).log) ; \
 	exit $$status
+
+# $(1) level, $(2) its final GDS, $(3) its command line's settings
+define signoff_level
+signoff-$(1): $(2)
+	mkdir -p build/signoff
+	$(SIGNOFF_RUN) signoff/$(1).toml $(3) --out build/signoff/$(1) > build/signoff/$(1).log 2>&1 ; \
+	status=$$$$? ; tail -n 2 build/signoff/$(1).log ; exit $$$$status
+endef
+scan-shift-final: $(RESULTS_DIR)/5_final.gds
+	$(MAKE) scan-shift SCAN_NETLIST=$(RESULTS_DIR)/5_final.v SCAN_DIR=build/checks/scan_final
 
 # the spare groups of the final layout, tabled for the integration notes
 spare-table: $(RESULTS_DIR)/5_final.def scripts/spare_table.py
@@ -209,11 +205,24 @@ hold-endpoints:
 clean:
 	rm -rf $(RESULTS_DIR) $(SRAM_LIB_DIR)
 
-REVISIONS = prx prx_eco prx_m1 prx_eco_m1
+REVISIONS = prx prx_eco prx_m1 prx_eco_m1 prx_compact prx_compact_east
 VIEWS_RESULTS_prx_m1 = build/prx_m1
 VIEWS_SDC_DIR_prx_m1 = constraints
 VIEWS_RESULTS_prx_eco_m1 = build/prx_eco_m1
 VIEWS_SDC_DIR_prx_eco_m1 = constraints/prx_eco
+VIEWS_RESULTS_prx_compact = build/prx_compact
+VIEWS_SDC_DIR_prx_compact = constraints
+VIEWS_RESULTS_prx_compact_east = build/prx_compact_east
+VIEWS_SDC_DIR_prx_compact_east = constraints/prx_eco
 include flow/views.mk
 include eco/eco.mk
 include eco/m1/m1.mk
+include flow/compact/compact.mk
+
+# each level's sign-off, once every include has set its folders
+$(eval $(call signoff_level,prx,$(RESULTS_DIR)/5_final.gds,-D results=$(RESULTS_DIR)))
+$(eval $(call signoff_level,prx_eco,$(ECO_DIR)/5_final.gds,-D base=$(BASE_DIR) -D results=$(ECO_DIR)))
+$(eval $(call signoff_level,prx_m1,build/prx_m1/5_final.gds,-D start=$(RESULTS_DIR)))
+$(eval $(call signoff_level,prx_eco_m1,build/prx_eco_m1/5_final.gds,-D start=$(ECO_DIR)))
+$(eval $(call signoff_level,prx_compact,$(COMPACT_DIR)/5_final.gds,-D results=$(COMPACT_DIR)))
+$(eval $(call signoff_level,prx_compact_east,$(COMPACT_EAST_DIR)/5_final.gds,-D base=$(COMPACT_DIR) -D results=$(COMPACT_EAST_DIR)))

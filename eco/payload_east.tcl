@@ -75,7 +75,7 @@ if {[$band yMax] != [$keepout yMin]} {
 }
 
 # The bus hangs from the north end of the band, nearest the payload registers, at ten met3
-# tracks a pin. m_axis_tready goes last, beside the keep-out, because its path into the load
+# tracks a pin, or at the pitch that a level with a floorplan of its own gives. m_axis_tready goes last, beside the keep-out, because its path into the load
 # enables of the output and skid registers is the longest of the bus.
 set payload_order {}
 for {set bit 0} {$bit < 16} {incr bit} {
@@ -87,6 +87,9 @@ for {set bit 0} {$bit < 32} {incr bit} {
 }
 lappend payload_order m_axis_tready
 set pin_pitch 6.8
+if {[info exists ::env(EAST_PIN_PITCH)]} {
+  set pin_pitch [expr {double($::env(EAST_PIN_PITCH))}]
+}
 set band_margin 20.0
 set die_east [expr {[$die xMax] / double($dbu)}]
 set top_y [expr {[$band yMax] / double($dbu) - $band_margin}]

@@ -126,8 +126,12 @@ set_placement_padding -instances $reserved_cells -right 2
 # soft one that keeps the band for the late change.
 set holds [lmap area [concat [list $band] $halos] { odb::dbBlockage_create $block {*}$area }]
 
-# the droop bound of the specification, section Decoupling, rests on this many pF
+# the droop bound of the specification, section Decoupling, rests on this many pF; a level
+# with a floorplan of its own gives its amount
 set decap_target 6900.0
+if {[info exists ::env(DECAP_TARGET_PF)]} {
+  set decap_target [expr {double($::env(DECAP_TARGET_PF))}]
+}
 insert_decap -target_cap $decap_target -cells $decap_cells
 foreach hold $holds {
   odb::dbBlockage_destroy $hold

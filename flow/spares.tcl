@@ -19,6 +19,9 @@ set control_units {u_sequencer u_apb_regs u_payload u_ingest}
 # because legalization moves a group's cells up to a few rows and sites from where they are put.
 set control_reach [expr {120.0 * $dbu}]
 set region_pitch 350.0
+if {[info exists ::env(SPARE_REGION_PITCH)]} {
+  set region_pitch [expr {double($::env(SPARE_REGION_PITCH))}]
+}
 set region_share 0.25
 set clearance [expr {12.0 * $dbu}]
 

@@ -1,0 +1,109 @@
+# Compact derivative (release 1.3): metal revision 1's synthesized netlist laid out at 60%
+# starting utilization by the base's stages with a floorplan of its own, in both pin forms.
+COMPACT_DIR ?= build/prx_compact
+COMPACT_EAST_DIR ?= build/prx_compact_east
+COMPACT_NETLIST = $(M1_SYNTH_DIR)/prx.v
+
+# The decap amount of the compact (specification, section Compact floorplan: decoupling) and
+# the east form's pin pitch (section Compact floorplan: east form)
+COMPACT_DECAP_PF = 3000
+COMPACT_EAST_PIN_PITCH = 5.44
+
+# the tile of the spare groups in the datapath, so that spares stay about 1% of the cells on
+# the smaller core (specification, section Compact floorplan: spares)
+COMPACT_SPARE_PITCH = 270
+
+COMPACT_LAYOUT = RESULTS_DIR=$(COMPACT_DIR) REPORTS_DIR=$(COMPACT_DIR)/reports NETLIST=$(COMPACT_NETLIST) \
+  DECAP_TARGET_PF=$(COMPACT_DECAP_PF) SPARE_REGION_PITCH=$(COMPACT_SPARE_PITCH) $(LAYOUT_RUN)
+
+.PHONY: compact compact-floorplan compact-place compact-route compact-east compact-check-clock \
+  compact-check-floorplan compact-picture compact-early compact-ci-flow compact-check compact-east-check \
+  compact-pin-table
+
+compact: $(COMPACT_DIR)/5_final.gds
+compact-floorplan: $(COMPACT_DIR)/1_floorplan.odb
+compact-place: $(COMPACT_DIR)/2_place.odb
+compact-route: $(COMPACT_DIR)/4_route.odb
+
+$(COMPACT_DIR)/1_floorplan.odb: $(COMPACT_NETLIST) $(SRAM_LEFS) $(FLOW_COMMON) flow/compact/floorplan.tcl flow/pdn.tcl flow/pins.tcl flow/scan.tcl
+	mkdir -p $(COMPACT_DIR)/logs
+	$(COMPACT_LAYOUT) -log $(COMPACT_DIR)/logs/1_floorplan.log flow/compact/floorplan.tcl
+
+$(COMPACT_DIR)/2_place.odb: $(COMPACT_DIR)/1_floorplan.odb $(FLOW_COMMON) flow/place.tcl flow/pins.tcl flow/scan.tcl flow/spares.tcl
+	$(COMPACT_LAYOUT) -log $(COMPACT_DIR)/logs/2_place.log flow/place.tcl
+
+$(COMPACT_DIR)/3_cts.odb: $(COMPACT_DIR)/2_place.odb $(FLOW_COMMON) constraints/shift.sdc flow/compact/cts.tcl flow/clock_trunk.tcl
+	$(COMPACT_LAYOUT) -log $(COMPACT_DIR)/logs/3_cts.log flow/compact/cts.tcl
+
+$(COMPACT_DIR)/4_route.odb: $(COMPACT_DIR)/3_cts.odb $(FLOW_COMMON) flow/route.tcl flow/decap.tcl flow/payload.tcl
+	$(COMPACT_LAYOUT) -log $(COMPACT_DIR)/logs/4_route.log flow/route.tcl
+
+$(COMPACT_DIR)/5_final.gds: $(COMPACT_DIR)/4_route.odb $(FLOW_COMMON) flow/finish.tcl $(SRAM_LEFS)
+	$(COMPACT_LAYOUT) -log $(COMPACT_DIR)/logs/5_final.log flow/finish.tcl
+
+compact-picture: $(COMPACT_DIR)/2_place.odb flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen RESULTS_DIR=$(COMPACT_DIR) REPORTS_DIR=$(COMPACT_DIR)/reports STAGE=$(or $(STAGE),2_place) \
+	  openroad -no_splash -exit flow/picture.tcl > $(COMPACT_DIR)/logs/picture.log 2>&1
+
+compact-check-clock: $(COMPACT_DIR)/5_final.gds scripts/clock_check.tcl
+	CHECK_DB=$(COMPACT_DIR)/5_final.odb $(COMPACT_LAYOUT) -log $(COMPACT_DIR)/logs/clock_check.log scripts/clock_check.tcl
+
+# the compact's own floorplan, scan and spare targets at the floorplan and after placement
+COMPACT_CHECK = CHECK_LEVEL=prx_compact EAST_PIN_PITCH=$(COMPACT_EAST_PIN_PITCH) SPARE_REGION_PITCH=$(COMPACT_SPARE_PITCH) \
+  $(LAYOUT_RUN)
+compact-check-floorplan: $(COMPACT_DIR)/2_place.odb scripts/check_floorplan.tcl
+	CHECK_STAGE=floorplan CHECK_DB=$(COMPACT_DIR)/1_floorplan.odb \
+	  $(COMPACT_CHECK) -log $(COMPACT_DIR)/logs/check_floorplan.log scripts/check_floorplan.tcl
+	CHECK_STAGE=place CHECK_DB=$(COMPACT_DIR)/2_place.odb \
+	  $(COMPACT_CHECK) -log $(COMPACT_DIR)/logs/check_place.log scripts/check_floorplan.tcl
+
+# the final layout's clock tree and scan chains, with the floorplan targets; every check runs
+# even when an earlier one fails
+compact-check: $(COMPACT_DIR)/5_final.gds
+	status=0 ; \
+	$(MAKE) compact-check-clock || status=1 ; \
+	$(MAKE) compact-check-floorplan || status=1 ; \
+	$(MAKE) scan-shift SCAN_NETLIST=$(COMPACT_DIR)/5_final.v SCAN_DIR=build/checks/scan_prx_compact || status=1 ; \
+	exit $$status
+
+compact-early: $(COMPACT_DIR)/2_place.odb
+	signoff run signoff/prx_compact.toml --early $(COMPACT_DIR)/2_place.def --out build/signoff/prx_compact_early
+
+# the east form: the payload-east script on the compact's routed database
+COMPACT_EAST_LAYOUT = RESULTS_DIR=$(COMPACT_EAST_DIR) REPORTS_DIR=$(COMPACT_EAST_DIR)/reports SDC=$(ECO_SDC) \
+  SHIFT_SDC=$(ECO_SHIFT_SDC) EAST_PIN_PITCH=$(COMPACT_EAST_PIN_PITCH) $(LAYOUT_RUN)
+
+compact-east: $(COMPACT_EAST_DIR)/5_final.gds
+
+$(COMPACT_EAST_DIR)/4_route.odb: $(COMPACT_DIR)/5_final.gds eco/payload_east.tcl flow/payload.tcl flow/setup.tcl $(ECO_SDC) $(ECO_SHIFT_SDC) $(SRAM_LIBS) $(SRAM_LEFS)
+	mkdir -p $(COMPACT_EAST_DIR)/logs
+	BASE_DIR=$(COMPACT_DIR) $(COMPACT_EAST_LAYOUT) -log $(COMPACT_EAST_DIR)/logs/4_route.log eco/payload_east.tcl
+
+$(COMPACT_EAST_DIR)/5_final.gds: $(COMPACT_EAST_DIR)/4_route.odb flow/finish.tcl eco/payload_timing.tcl
+	$(COMPACT_EAST_LAYOUT) -log $(COMPACT_EAST_DIR)/logs/5_final.log flow/finish.tcl
+	CHECK_DB=$(COMPACT_EAST_DIR)/5_final.odb CHECK_SPEF=$(COMPACT_EAST_DIR)/5_final.spef \
+	  CHECK_REPORT=$(COMPACT_EAST_DIR)/reports/eco.payload.rpt \
+	  $(COMPACT_EAST_LAYOUT) -log $(COMPACT_EAST_DIR)/logs/payload_timing.log eco/payload_timing.tcl
+
+# the east form's limits and description, its pins, macros, keep-out, spares and decaps against
+# the compact, its clock tree and its scan chains; every check runs even when an earlier one fails
+compact-east-check: $(COMPACT_EAST_DIR)/5_final.gds scripts/check_eco_limits.sh eco/check_eco.tcl scripts/clock_check.tcl
+	status=0 ; \
+	scripts/check_eco_limits.sh signoff/prx_compact.limits.toml signoff/prx_compact_east.limits.toml \
+	  signoff/prx_compact.design.json signoff/prx_compact_east.design.json || status=1 ; \
+	CHECK_DB=$(COMPACT_DIR)/5_final.odb CHECK_FACTS=$(COMPACT_EAST_DIR)/reports/base.facts \
+	  $(LAYOUT_RUN) -log $(COMPACT_EAST_DIR)/logs/base_facts.log eco/check_eco.tcl || status=1 ; \
+	CHECK_DB=$(COMPACT_EAST_DIR)/5_final.odb CHECK_FACTS=$(COMPACT_EAST_DIR)/reports/eco.facts \
+	  BASE_FACTS=$(COMPACT_EAST_DIR)/reports/base.facts CHECK_PIN_TABLE=doc/compact_payload_pins.inc \
+	  $(LAYOUT_RUN) -log $(COMPACT_EAST_DIR)/logs/check_eco.log eco/check_eco.tcl || status=1 ; \
+	CHECK_DB=$(COMPACT_EAST_DIR)/5_final.odb $(COMPACT_EAST_LAYOUT) -log $(COMPACT_EAST_DIR)/logs/clock_check.log \
+	  scripts/clock_check.tcl || status=1 ; \
+	$(MAKE) scan-shift SCAN_NETLIST=$(COMPACT_EAST_DIR)/5_final.v SCAN_DIR=build/checks/scan_prx_compact_east || status=1 ; \
+	exit $$status
+
+# the east pins' table for the interface manual, from the compact's floorplan
+compact-pin-table: $(COMPACT_DIR)/1_floorplan.odb scripts/payload_pins.py
+	python3 scripts/payload_pins.py --pitch $(COMPACT_EAST_PIN_PITCH) $(COMPACT_DIR)/1_floorplan.def > doc/compact_payload_pins.inc
+
+# CI: the compact placed, its floorplan and scan targets, and its early sign-off run
+compact-ci-flow: compact-place compact-check-floorplan compact-early

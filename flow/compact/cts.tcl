@@ -1,0 +1,102 @@
+set stage_input $::env(RESULTS_DIR)/2_place.odb
+source flow/setup.tcl
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set_routing_layers -signal met1-met4 -clock met3-met4
+set_placement_padding -masters $padded_masters -left 1 -right 1
+
+# core_clk: taps at the centres of small clusters of registers, the clock gates among them,
+# and a trunk of inverters over them by script (flow/clock_trunk.tcl, record K2); the tree
+# builder builds the leaf level below each tap and the pclk tree
+source flow/clock_trunk.tcl
+set tap_nets [build_clock_trunk core_clk {24 100} {2 2 4 4} sky130_fd_sc_hd__clkinv_16]
+global_connect
+detailed_placement
+clock_tree_synthesis -clk_nets [concat $tap_nets pclk] \
+  -root_buf sky130_fd_sc_hd__clkbuf_16 \
+  -buf_list {sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16} \
+  -max_skew 0.5 \
+  -apply_ndr half
+report_cts -out_file $reports_dir/3_cts.cts.rpt
+detailed_placement
+
+# branches that reach their registers early wait in delay cells, to within 0.4 ns of the latest
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+balance_clock_trunk $trunk_top $clock_taps 0.4 {
+  sky130_fd_sc_hd__clkbuf_16 0.27 1.1 sky130_fd_sc_hd__clkbuf_8 0.27 1.9
+  sky130_fd_sc_hd__clkbuf_4 0.28 3.9 sky130_fd_sc_hd__clkbuf_2 0.24 6.1
+  sky130_fd_sc_hd__clkbuf_1 0.2 13
+} 5
+global_connect
+detailed_placement
+
+# the trunk and the tree builder's rule on its upper levels become double width and spacing on
+# met3 and met4
+create_ndr -name clock_trunk -width {met3:met4 *2} -spacing {met3:met4 *2}
+set trunk_rule [$block findNonDefaultRule clock_trunk]
+set ruled_nets 0
+set trunk_net_names [dict create {*}[concat {*}[lmap net $trunk_nets { list [$net getName] 1 }]]]
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] ne "NULL" || [dict exists $trunk_net_names [$net getName]]} {
+    $net setNonDefaultRule $trunk_rule
+    incr ruled_nets
+  }
+}
+puts "cts: $ruled_nets nets on the trunk rule"
+
+# the repairs leave the hand-built levels and the taps as they are
+foreach inst [concat $trunk_insts $clock_taps] {
+  set_dont_touch [$inst getName]
+}
+foreach net $trunk_nets {
+  set_dont_touch [$net getName]
+}
+
+# port budgets follow the tree, so the constraints are read again
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# setup at the slow corner
+repair_timing -setup -setup_margin 0.05 -skip_pin_swap
+
+# The timer gives no slew to a net that case analysis holds, such as the test enable that every
+# gate copy loads, so the electrical repair runs with the test inputs free.
+unset_case_analysis [get_ports {test_mode scan_en}]
+estimate_parasitics -placement
+repair_design
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+
+# Hold at the fast corner. Sign-off's extraction at ff_n40C_1v95 makes the trunk's inverters,
+# which drive long wires, about twice as fast as the placement estimate does, while the delay
+# cells that balance the trunk change little; two branches that meet at ss can then lie 0.1 ns
+# further apart there (record K2), so the repair keeps 0.15 ns in hand.
+repair_timing -hold -hold_margin 0.15
+
+# Shift mode times the scan inputs and the reset ports against a 40 ns clock with no input
+# delay, so its hold and removal paths into the chain heads and reset synchronizers are
+# repaired under its own constraints, and the functional ones are read back after.
+read_sdc $::env(SHIFT_SDC)
+set_propagated_clock [all_clocks]
+repair_timing -hold -hold_margin 0.15
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+detailed_placement
+check_placement -verbose
+global_connect
+write_stage 3_cts
+
+estimate_parasitics -placement
+set summary $reports_dir/3_cts.summary.rpt
+report_clock_latency -digits 3 > $summary
+report_clock_skew -digits 3 >> $summary
+report_worst_slack -max -digits 3 >> $summary
+report_tns -max -digits 3 >> $summary
+report_worst_slack -min -digits 3 >> $summary
+report_tns -min -digits 3 >> $summary
+report_checks -scenes ss -path_delay max -group_path_count 5 > $reports_dir/3_cts.timing.rpt
+report_checks -scenes ff -path_delay min -group_path_count 5 >> $reports_dir/3_cts.timing.rpt
