@@ -70,11 +70,16 @@ foreach fact $facts {
   }
 }
 
-# payload pins as the interface manual tables them, each in the band below the keep-out
-set file [open doc/interface.rst]
+# Payload pins as the interface manual tables them, each in the band below the keep-out. A
+# level with a band of its own has its table in a file of its own, without the section heading.
+set pin_table doc/interface.rst
+if {[info exists ::env(CHECK_PIN_TABLE)]} {
+  set pin_table $::env(CHECK_PIN_TABLE)
+}
+set file [open $pin_table]
 set manual [read $file]
 close $file
-set section [string range $manual [string first "\nPayload-east revision\n" $manual] end]
+set section [string range $manual [expr {max(0, [string first "\nPayload-east revision\n" $manual])}] end]
 set rows [regexp -all -inline {\* - ``(m_axis_[^`]+)``\s+- (\w+)\s+- (\d+)\s+- ([0-9,.]+)} $section]
 if {[llength $rows] != 5 * 51} {
   fault "the interface manual tables [expr {[llength $rows] / 5}] payload pins, not 51"

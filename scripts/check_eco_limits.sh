@@ -1,7 +1,9 @@
 #!/bin/sh
 # The payload-east limits must be the locked limits with the two revision budgets and the goal on
 # changed cells, and nothing else: the diff without line numbers must be exactly the one below.
-# The revision's design description must be the base's with its own functional SDC.
+# The goal's context is the last two lines of the locked limits, since the base and the compact
+# end on different die-area lines. The revision's design description must be the base's with its
+# own functional SDC.
 set -eu
 locked=${1:-signoff/prx.limits.toml}
 copy=${2:-signoff/prx_eco.limits.toml}
@@ -20,7 +22,7 @@ if base != revision:
 print(f"eco limits: {sys.argv[2]} is {sys.argv[1]} with the revision's functional SDC")
 PYTHON
 
-expected=$(cat <<'DIFF'
+budgets=$(cat <<'DIFF'
 @@
  name = "smp_*"
  modes = ["func"]
@@ -37,8 +39,10 @@ expected=$(cat <<'DIFF'
  
  [[timing.port]]
 @@
- min = 6712000
- max = 6712100
+DIFF
+)
+ending=$(tail -n 2 "$locked" | sed 's/^/ /')
+goal=$(cat <<'DIFF'
 +
 +# at most 3% of the base's standard cells added, removed, resized or moved
 +[[goal]]
@@ -47,6 +51,7 @@ expected=$(cat <<'DIFF'
 +max = 0.03
 DIFF
 )
+expected=$(printf '%s\n%s\n%s' "$budgets" "$ending" "$goal")
 
 actual=$(diff -U2 "$locked" "$copy" | tail -n +3 | sed 's/^@@ .* @@$/@@/') || true
 if [ "$actual" != "$expected" ]; then

@@ -4,6 +4,13 @@ set tech [$db getTech]
 set block [ord::get_db_block]
 set dbu [expr {double([$block getDbUnitsPerMicron])}]
 set faults {}
+set level prx
+if {[info exists ::env(CHECK_LEVEL)]} {
+  set level $::env(CHECK_LEVEL)
+}
+if {$level ni {prx prx_compact}} {
+  error "no floorplan targets for the level $level"
+}
 
 proc fault {text} {
   global faults
@@ -32,6 +39,7 @@ if {abs($aspect - 1.4) > 0.005} {
 }
 
 # utilization over the whole core rectangle, at the floorplan only
+lassign [dict get {prx {46 1} prx_compact {60 0.25}} $level] target tolerance
 set core [$block getCoreArea]
 set filled 0.0
 foreach inst [$block getInsts] {
@@ -40,8 +48,8 @@ foreach inst [$block getInsts] {
 }
 set utilization [expr {100 * $filled / (double([$core dx]) * [$core dy])}]
 puts [format "utilization %.2f%%" $utilization]
-if {$::env(CHECK_STAGE) eq "floorplan" && abs($utilization - 46) > 1} {
-  fault [format "utilization %.2f%% is outside 46%% +- 1" $utilization]
+if {$::env(CHECK_STAGE) eq "floorplan" && abs($utilization - $target) > $tolerance} {
+  fault [format "utilization %.2f%% is outside %s%% +- %s" $utilization $target $tolerance]
 }
 
 # keep-out: a fifth of the die width on a side at the north-east corner
@@ -53,6 +61,7 @@ foreach blockage [$block getBlockages] {
   if {![$blockage isSoft] && abs([$box xMin] - [lindex $keepout 0]) <= $dbu && abs([$box yMin] - [lindex $keepout 1]) <= $dbu
       && [$box xMax] == [$die xMax] && [$box yMax] == [$die yMax]} {
     set blocked 1
+    set keepout_south [$box yMin]
   }
 }
 if {!$blocked} {
@@ -178,6 +187,64 @@ foreach bterm [$block getBTerms] {
     }
   } elseif {$side ne "S" || $x < [$sb0 xMax] || $x > [$llr_sys xMin]} {
     fault "$name is not on the south edge between the sample column and the decoder group"
+  }
+}
+
+# compact only: the sample column's gaps and strip, and the east form's band
+if {$level eq "prx_compact"} {
+  set edges [list [$die yMin]]
+  foreach wrapper {u_sb0 u_sb1 u_sb2 u_sb3} {
+    set box [[dict get $macros $wrapper] getBBox]
+    lappend edges [$box yMin] [$box yMax]
+  }
+  lappend edges [$die yMax]
+  set gaps [lmap {low high} $edges { format %.1f [um [expr {$high - $low}]] }]
+  puts "column gaps bottom to top [join $gaps {, }] um"
+
+  # no rows in the gaps or the west channel
+  set row_limit [expr {[$sb0 xMax] + round(2.0 * $dbu)}]
+  set early_rows [lsort -integer -index 1 [lmap row [$block getRows] {
+    if {[[$row getBBox] xMin] >= $row_limit} continue
+    list [$row getName] [[$row getBBox] xMin]
+  }]]
+  if {[llength $early_rows]} {
+    lassign [lindex $early_rows 0] name x
+    fault [format "%d rows start west of the sample column's edge and halo (x = %.2f um), the westmost %s at %.2f um" \
+      [llength $early_rows] [um $row_limit] $name [um $x]]
+  }
+
+  # The east form's pins hang from 20 um below the band's top at the pitch that the payload-east
+  # script takes from the same variable, with the same default.
+  set east_pitch 6.8
+  if {[info exists ::env(EAST_PIN_PITCH)]} {
+    set east_pitch $::env(EAST_PIN_PITCH)
+  }
+  set east_pins [llength [lsearch -all [lmap bterm [$block getBTerms] { $bterm getName }] m_axis_*]]
+  set east_band ""
+  foreach blockage [$block getBlockages] {
+    if {[$blockage isSoft] && [[$blockage getBBox] xMax] == [$die xMax]} {
+      set east_band [$blockage getBBox]
+    }
+  }
+  if {$east_band eq ""} {
+    fault "no east band"
+  } else {
+    set ext2 [[dict get $macros u_ext2] getBBox]
+    set needed [expr {($east_pins - 1) * $east_pitch + 2 * 20.0}]
+    puts [format "east band: %.2f to %.2f um, %.2f um high, %.2f um needed for %d pins at %s um" \
+      [um [$east_band yMin]] [um [$east_band yMax]] [um [$east_band dy]] $needed $east_pins $east_pitch]
+    if {[info exists keepout_south] && [$east_band yMax] != $keepout_south} {
+      fault [format "the east band ends at y = %.2f um, not at the keep-out's south edge, %.2f um" \
+        [um [$east_band yMax]] [um $keepout_south]]
+    }
+    if {[$east_band xMin] != [$ext2 xMin]} {
+      fault [format "the east band starts at x = %.2f um, not at u_ext2's west edge, %.2f um" \
+        [um [$east_band xMin]] [um [$ext2 xMin]]]
+    }
+    if {[um [$east_band dy]] < $needed - 0.001} {
+      fault [format "the east band is %.2f um high, too low for %d pins at %s um with 20 um at both ends" \
+        [um [$east_band dy]] $east_pins $east_pitch]
+    }
   }
 }
 
@@ -324,6 +391,9 @@ set spare_mix {
 set control_units {u_sequencer u_apb_regs u_payload u_ingest}
 set control_reach 150.0
 set region_pitch 350.0
+if {[info exists ::env(SPARE_REGION_PITCH)]} {
+  set region_pitch [expr {double($::env(SPARE_REGION_PITCH))}]
+}
 set region_share 0.25
 
 proc tied {iterm} {
