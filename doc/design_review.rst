@@ -354,3 +354,58 @@ runs are named by their plusarg (``test=...``) and read cases from
        register's hold, as one function with the RTL.
      - sign-off's equiv and rtl items, and the bench's ID read, on both new
        levels
+   * - R36
+     - The derivative was planned with the payload on the north edge only,
+       while the top's move of the link-layer block east is not approved
+       either way. If the next spin keeps it east, no compact level is
+       signed to the east budgets, and a later change cannot add one, because
+       the compact leaves no free band below the keep-out for 51 pins (347 um
+       at 6.8 um) and their buffers.
+     - high
+     - The derivative ships in both forms. ``prx_compact_east`` is made by
+       the payload-east script from the compact's routed database with the
+       east budgets and the 3% cell limit, and the compact keeps a band of
+       742.9 x 330.4 um below the keep-out, sized for 51 pins at 5.44 um and
+       their buffers.
+     - sign-off of ``prx_compact_east`` (frozen table, changed-cell share,
+       east budgets) in run R6, the east form's pin and limit check, and the
+       interface manual's pin table of section Compact derivative
+   * - R37
+     - The sample column has no slack. The die-area limit allows at most
+       1,914 um of height, so the five gaps share about 245 um, and turning
+       the macros does not fit. About 360 nets leave the column eastwards,
+       which would fill met3's tracks in the gaps alone.
+     - medium
+     - The gaps carry no rows, so met1 and met3 both run through them, and
+       the read-capture registers stand at each read channel's mouth east of
+       the column. The specification gives each gap's width and the wiring
+       of each layer in it. A macro would leave the column if global route
+       overflowed there.
+     - global route of the compact at placement and at routing (records D1
+       and D2), the gap table from the routed layout, and routing, DRC and
+       the SRAM read setup in sign-off (run R6)
+   * - R38
+     - Release 1.1's spare and decap rules keep everything out of an east
+       band sized for the base. Applied unchanged to the compact, about
+       0.41 mm2 of its free rows takes no decap, and a control register under
+       the keep-out's shadow lies more than 250 um from any allowed spare
+       place, so the 150 um rule fails.
+     - low
+     - The compact's band is sized for the east form alone and kept free of
+       spares and decaps. Spare groups stand everywhere else, within 150 um
+       of every control register, and the decap amount (3.0 nF) is derived
+       against the remaining free area with its droop bound.
+     - the floorplan, scan and spare check on the compact (farthest control
+       register from a group), and the decap figures and droop bound of the
+       specification's section Compact derivative
+   * - R39
+     - ID 0x5052_0011 means metal revision 1 on a new mask set that has had
+       none, and a first metal fix of the compact would read the same as a
+       second one of the base.
+     - low
+     - ID identifies the function release, not the layout, and the
+       interface manual says so. The chip tells a compact instance from a
+       base one by its own identification.
+     - the interface manual's ID row and section Compact derivative, and the
+       testbench's ID reads (``test=small_k`` and ``test=double_discard``) in
+       sign-off's bench and gate-level runs on both compact forms, run R6

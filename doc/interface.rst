@@ -329,8 +329,9 @@ take no wait state, except while the register file is in reset (see Resets).
    * - 0x028
      - ID
      - RO
-     - 0x5052_0011 (release 1.2), 0x5052_0001 (release 1.1)
-     - identification, [7:4] metal revision (see Metal revision)
+     - 0x5052_0011 (releases 1.2 and 1.3), 0x5052_0001 (release 1.1)
+     - identification of the function release, [7:4] metal revision (see
+       Metal revision and Compact derivative)
    * - 0x02C to 0xFFC
      -
      -
@@ -880,3 +881,26 @@ Identification
 ID reads 0x5052_0011 in both levels of release 1.2 and 0x5052_0001 in
 release 1.1. Bits [7:4] count metal revisions, and the two values differ in
 bit 4 alone.
+
+Compact derivative
+==================
+
+Release 1.3 adds a compact derivative of release 1.2 in two levels, laid out
+in 5.10 mm2 instead of 6.71 mm2. ``prx_compact`` has the base's pin sides and
+budgets, with its pins where the compact's own ranges put them.
+``prx_compact_east`` has the payload-east revision's budgets, and its 51
+payload pins lie on the east edge south of the keep-out, on met3 at a pitch of
+5.44 um. Ports, function, registers and timing budgets are release 1.2's, so
+the double discard is counted twice.
+
+ID reads 0x5052_0011 in both compact levels, as in release 1.2, because ID
+identifies the function release and not the layout. Bits [7:4] count
+revisions of the function, whichever layout carries them, so a later fix made
+in both layouts reads the same value in both. The chip tells a compact instance
+from a base one by its own identification, not by this register.
+
+The east form's pins are numbered from south to north, in the order of the
+payload-east revision. Every centre lies at x = 2,672.66 um, and each pin is
+0.8 um long and 0.3 um wide.
+
+.. include:: compact_payload_pins.inc

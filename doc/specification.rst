@@ -901,3 +901,5 @@ the frozen RTL. The clock tree, macros, keep-out and other pins stay
 where they are. At most 3% of the standard cells may be added, resized or
 moved, about 1,140 at the planned 38,000 cells. The revision has a separate
 sign-off configuration with the same limits and the tighter port targets.
+
+.. include:: spec/compact.rst
