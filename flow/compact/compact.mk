@@ -18,7 +18,7 @@ COMPACT_LAYOUT = RESULTS_DIR=$(COMPACT_DIR) REPORTS_DIR=$(COMPACT_DIR)/reports N
 
 .PHONY: compact compact-floorplan compact-place compact-route compact-east compact-check-clock \
   compact-check-floorplan compact-picture compact-early compact-ci-flow compact-check compact-east-check \
-  compact-pin-table
+  compact-pin-table compact-readme-picture
 
 compact: $(COMPACT_DIR)/5_final.gds
 compact-floorplan: $(COMPACT_DIR)/1_floorplan.odb
@@ -44,6 +44,13 @@ $(COMPACT_DIR)/5_final.gds: $(COMPACT_DIR)/4_route.odb $(FLOW_COMMON) flow/finis
 compact-picture: $(COMPACT_DIR)/2_place.odb flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen RESULTS_DIR=$(COMPACT_DIR) REPORTS_DIR=$(COMPACT_DIR)/reports STAGE=$(or $(STAGE),2_place) \
 	  openroad -no_splash -exit flow/picture.tcl > $(COMPACT_DIR)/logs/picture.log 2>&1
+
+# the small picture of the routed compact beside the base's in the README
+compact-readme-picture: $(COMPACT_DIR)/5_final.gds flow/picture.tcl
+	mkdir -p doc/images
+	QT_QPA_PLATFORM=offscreen RESULTS_DIR=$(COMPACT_DIR) REPORTS_DIR=$(COMPACT_DIR)/reports STAGE=5_final \
+	  openroad -no_splash -exit flow/picture.tcl > $(COMPACT_DIR)/logs/readme_picture.log 2>&1
+	magick $(COMPACT_DIR)/reports/5_final.png -resize 640x -strip doc/images/prx_compact_layout.png
 
 compact-check-clock: $(COMPACT_DIR)/5_final.gds scripts/clock_check.tcl
 	CHECK_DB=$(COMPACT_DIR)/5_final.odb $(COMPACT_LAYOUT) -log $(COMPACT_DIR)/logs/clock_check.log scripts/clock_check.tcl
