@@ -201,16 +201,41 @@ if {$level eq "prx_compact"} {
   set gaps [lmap {low high} $edges { format %.1f [um [expr {$high - $low}]] }]
   puts "column gaps bottom to top [join $gaps {, }] um"
 
-  # no rows in the gaps or the west channel
+  # No rows in the gaps or the west channel, but for the buffer strips: two rows across each read
+  # data channel and four in the west channel beside the sample pins.
   set row_limit [expr {[$sb0 xMax] + round(2.0 * $dbu)}]
-  set early_rows [lsort -integer -index 1 [lmap row [$block getRows] {
-    if {[[$row getBBox] xMin] >= $row_limit} continue
-    list [$row getName] [[$row getBBox] xMin]
-  }]]
+  set strip_rows [dict create]
+  set early_rows {}
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box xMin] >= $row_limit} continue
+    set gap ""
+    foreach {lower upper} {u_sb0 u_sb1 u_sb1 u_sb2 u_sb2 u_sb3} {
+      if {[$box yMin] >= [[[dict get $macros $lower] getBBox] yMax] + round(2.0 * $dbu)
+          && [$box yMax] <= [[[dict get $macros $upper] getBBox] yMin] - round(2.0 * $dbu)} {
+        set gap "$lower to $upper"
+      }
+    }
+    if {$gap eq ""} {
+      lappend early_rows [list [$row getName] [$box xMin]]
+    } else {
+      dict lappend strip_rows $gap [$row getName]
+      if {$gap eq "u_sb1 to u_sb2" && [$box xMax] > [$sb0 xMin] - round(2.0 * $dbu)} {
+        fault "row [$row getName] of the port 0 channel reaches past the west channel"
+      }
+    }
+  }
   if {[llength $early_rows]} {
-    lassign [lindex $early_rows 0] name x
-    fault [format "%d rows start west of the sample column's edge and halo (x = %.2f um), the westmost %s at %.2f um" \
+    lassign [lindex [lsort -integer -index 1 $early_rows] 0] name x
+    fault [format "%d rows start west of the sample column's edge and halo (x = %.2f um) outside the inner gaps' strips, the westmost %s at %.2f um" \
       [llength $early_rows] [um $row_limit] $name [um $x]]
+  }
+  foreach {gap expected} {{u_sb0 to u_sb1} 2 {u_sb1 to u_sb2} 4 {u_sb2 to u_sb3} 2} {
+    set count [expr {[dict exists $strip_rows $gap] ? [llength [dict get $strip_rows $gap]] : 0}]
+    puts "strip rows in the gap $gap: $count"
+    if {$count != $expected} {
+      fault "$count rows in the gap $gap, not the strip's $expected"
+    }
   }
 
   # The east form's pins hang from 20 um below the band's top at the pitch that the payload-east

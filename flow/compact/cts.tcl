@@ -65,9 +65,12 @@ repair_timing -setup -setup_margin 0.05 -skip_pin_swap
 
 # The timer gives no slew to a net that case analysis holds, such as the test enable that every
 # gate copy loads, so the electrical repair runs with the test inputs free.
+# Sign-off's extraction read up to 24% more slew than the placement estimate on the long runs
+# through the decoder group's cross and on the test enable's tree (records D5 and D6), so this
+# repair keeps 30% in hand.
 unset_case_analysis [get_ports {test_mode scan_en}]
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin 30 -cap_margin 15
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 

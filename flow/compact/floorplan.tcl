@@ -174,8 +174,22 @@ foreach layer {met1 met2 met3 met4} {
 
 # Rows start at the sample column's east edge, so that its gaps and its west channel carry no
 # rows and met1 joins met3 for the nets that leave the column eastwards; rows end at the
-# keep-out's west edge where they reach it.
+# keep-out's west edge where they reach it. Two exceptions hold the buffers of nets that cannot
+# drive the 700 um to the column's mouth. The two read data channels keep two rows along their
+# middle across the whole column, for the macros' read data outputs (27.56 fF at most). The port
+# 0 channel keeps four rows in the west channel only, beside the sample pins (0.5 ns at most).
+# Soft blockages leave these strips to repair buffers, because registers drawn into them
+# stretched the reset tree by over 10 ns.
 set row_start [expr {[[$block getCoreArea] xMin] + int(ceil(($column_east + 2.0 - $margin_x) / $site_width)) * round($site_width * $dbu)}]
+set west_end [expr {[[$block getCoreArea] xMin] + int(floor(($column_x - 2.0 - $margin_x) / $site_width)) * round($site_width * $dbu)}]
+set row_step [expr {round($row_height * $dbu)}]
+set strips {}
+foreach {lower upper rows reach} {u_sb0 u_sb1 2 column u_sb1 u_sb2 4 west u_sb2 u_sb3 2 column} {
+  set low [[[dict get $macros $lower] getBBox] yMax]
+  set high [[[dict get $macros $upper] getBBox] yMin]
+  set first [expr {[$core yMin] + round((($low + $high) / 2.0 - [$core yMin]) / $row_step - $rows / 2.0) * $row_step}]
+  lappend strips [list $first [expr {$first + $rows * $row_step}] $reach]
+}
 foreach row [$block getRows] {
   set box [$row getBBox]
   set name [$row getName]
@@ -184,6 +198,17 @@ foreach row [$block getRows] {
   set row_site [$row getSite]
   set spacing [$row getSpacing]
   set x0 [expr {max([lindex $origin 0], $row_start)}]
+  set west_piece 0
+  foreach strip $strips {
+    lassign $strip strip_low strip_high reach
+    if {[$box yMin] >= $strip_low && [$box yMax] <= $strip_high} {
+      if {$reach eq "column"} {
+        set x0 [lindex $origin 0]
+      } else {
+        set west_piece 1
+      }
+    }
+  }
   set x1 [$box xMax]
   if {[$box yMax] > [lindex $keepout 1]} {
     set x1 [expr {min($x1, [lindex $keepout 0])}]
@@ -193,6 +218,15 @@ foreach row [$block getRows] {
   if {$site_count > 0} {
     odb::dbRow_create $block $name $row_site $x0 [lindex $origin 1] $orient HORIZONTAL $site_count $spacing
   }
+  if {$west_piece} {
+    odb::dbRow_create $block ${name}_west $row_site [lindex $origin 0] [lindex $origin 1] $orient HORIZONTAL \
+      [expr {($west_end - [lindex $origin 0]) / $spacing}] $spacing
+  }
+}
+foreach strip $strips {
+  lassign $strip strip_low strip_high reach
+  set strip_east [expr {$reach eq "column" ? $row_start : $west_end}]
+  [odb::dbBlockage_create $block [$core xMin] $strip_low $strip_east $strip_high] setSoft
 }
 
 # The east form's band, under the keep-out and east of the decoder group's west half, takes
