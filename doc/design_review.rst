@@ -409,3 +409,16 @@ runs are named by their plusarg (``test=...``) and read cases from
      - the interface manual's ID row and section Compact derivative, and the
        testbench's ID reads (``test=small_k`` and ``test=double_discard``) in
        sign-off's bench and gate-level runs on both compact forms, run R6
+   * - R40
+     - Gaps without rows (R37) leave no place for a buffer between a macro's
+       read data pin and the column's mouth. dout1 may drive at most
+       27.56 fF, and the farthest pin lies about 650 um from the mouth: on the
+       first routed compact, 127 read data pins drove up to 98.6 fF, and the
+       sample inputs, whose ports are held to 0.5 ns, reached 1.09 ns.
+     - high
+     - Each read data channel keeps two rows along its middle across the
+       column, and the west channel four rows beside the sample pins, under
+       soft blockages that leave them to repair buffers, so met1 and met3
+       still run through the rest of each gap.
+     - sign-off's electrical check on both compact forms (run R6), the
+       floorplan check's count of strip rows, records D3 to D5

@@ -87,16 +87,23 @@ degrees the four stack to 2,732 um.
      - Reason for the change against the base
    * - column gaps, bottom to top
      - 46.6, 45.8, 59.6, 45.8 and 45.6 um, with no rows in the gaps or the
-       column's west channel
+       column's west channel but for the buffer strips below
      - The end gaps face the write port alone and keep the 40 um die-edge
        rule on the 6.9 um grid. Of the rest, the port 0 channel takes 40%
        because it faces 144 macro pins and the 23 sample pins, and each read
        data channel 30%. Without rows, met1 carries the nets that leave the
        column beside met3, and the column's own cells cannot crowd the gaps.
    * - rows
-     - start 2 um east of the column
+     - start 2 um east of the column, except for buffer strips: two rows
+       along the middle of each read data channel across the column, and four
+       rows in the west channel beside the sample pins, each under a soft
+       blockage that leaves it to repair buffers
      - The read-capture registers are placed at the mouth of each read
-       channel, east of the column.
+       channel, east of the column. The macros' read data outputs may drive
+       at most 27.56 fF and the sample inputs must keep to 0.5 ns of slew, and
+       neither reaches the mouth 700 um away unbuffered (record D3). Registers
+       drawn into open strips stretched the reset tree by over 10 ns (record
+       D4).
    * - ``u_seg``
      - at the north end of the front-end band beside ``u_sb3``, 100 um east
        of the column, over the decoder group's west half
