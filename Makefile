@@ -127,22 +127,30 @@ SIGNOFF_LEVELS = prx prx_compact prx_eco prx_m1 prx_compact_east prx_eco_m1
 SIGNOFF_CHECKS = check-clock check-floorplan fourstate scan-shift-final eco-check m1-check compact-check compact-east-check
 SIGNOFF_RUN = signoff run -j $(SIGNOFF_CORES) --record
 
-.PHONY: $(addprefix signoff-,$(SIGNOFF_LEVELS)) scan-shift-final
+.PHONY: $(addprefix signoff-,$(SIGNOFF_LEVELS)) $(addprefix signoff-views-,$(SIGNOFF_LEVELS)) scan-shift-final
 
 signoff:
 	mkdir -p build/signoff
-	$(MAKE) -k -j 3 $(addprefix signoff-,$(SIGNOFF_LEVELS)) views $(SIGNOFF_CHECKS) ; \
+	$(MAKE) -k -j 3 $(addprefix signoff-,$(SIGNOFF_LEVELS)) $(addprefix signoff-views-,$(SIGNOFF_LEVELS)) \
+	  $(SIGNOFF_CHECKS) ; \
 	status=$$? ; \
 	tail -n 4 $(foreach level,$(SIGNOFF_LEVELS),build/signoff/$(level).log) ; \
 	exit $$status
 
-# $(1) level, $(2) its final GDS, $(3) its command line's settings
+# $(1) level, $(2) its final GDS, $(3) its command line's settings; the views wait for the layout
 define signoff_level
+signoff-views-$(1): $(2)
+	$(MAKE) views-$(1)
+
 signoff-$(1): $(2)
 	mkdir -p build/signoff
 	$(SIGNOFF_RUN) signoff/$(1).toml $(3) --out build/signoff/$(1) > build/signoff/$(1).log 2>&1 ; \
 	status=$$$$? ; tail -n 2 build/signoff/$(1).log ; exit $$$$status
 endef
+# the final stage writes the database, DEF and netlist beside the GDS, which the later levels start from
+$(RESULTS_DIR)/5_final.odb $(RESULTS_DIR)/5_final.def $(RESULTS_DIR)/5_final.v: $(RESULTS_DIR)/5_final.gds
+	test -f $@
+
 scan-shift-final: $(RESULTS_DIR)/5_final.gds
 	$(MAKE) scan-shift SCAN_NETLIST=$(RESULTS_DIR)/5_final.v SCAN_DIR=build/checks/scan_final
 

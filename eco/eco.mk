@@ -9,6 +9,10 @@ ECO_LAYOUT = RESULTS_DIR=$(ECO_DIR) REPORTS_DIR=$(ECO_DIR)/reports SDC=$(ECO_SDC
 
 eco: $(ECO_DIR)/5_final.gds
 
+# the final stage writes the database, DEF and netlist beside the GDS
+$(ECO_DIR)/5_final.odb $(ECO_DIR)/5_final.def $(ECO_DIR)/5_final.v: $(ECO_DIR)/5_final.gds
+	test -f $@
+
 eco-route: $(ECO_DIR)/4_route.odb
 $(ECO_DIR)/4_route.odb: $(BASE_DIR)/5_final.gds eco/payload_east.tcl flow/payload.tcl flow/setup.tcl $(ECO_SDC) $(ECO_SHIFT_SDC) $(SRAM_LIBS) $(SRAM_LEFS)
 	mkdir -p $(ECO_DIR)/logs
