@@ -333,3 +333,63 @@ taps and macros.
      - 0
      - 679,639
      - SIGNOFF OPEN for ``prx_eco_m1``, 29 checks passed, frozen open on li1 ('tool:' row), no cell added, removed, resized or moved, 33 nets rerouted, see record R5
+   * - D1
+     - before e112e71
+     - release 1.3: ``prx_compact`` to GDS with the tree builder's tree, and its east form
+     - +0.211 (layout tool)
+     - 0
+     - +0.101 (layout tool)
+     - 1
+     - 0
+     - n/a
+     - core_clk insertion 3.832 ns at ss, over 3.5 ns; decap 3,051 of 3,300 pF; rows inside the column's halo; spares 0.68%, see record D1
+   * - D2
+     - before e112e71
+     - release 1.3: ``prx_compact`` to GDS with the clock trunk
+     - +0.208 (layout tool)
+     - 0
+     - +0.132 (layout tool)
+     - 1
+     - 0
+     - n/a
+     - insertion 2.968 ns, skew 0.383 ns; the floorplan check fails on seven spare regions (tiles read as integers), see record D2
+   * - D3
+     - e112e71
+     - release 1.3: both compact forms to sign-off
+     - +0.384
+     - 0
+     - +0.069
+     - 2
+     - 0
+     - 689,230
+     - SIGNOFF FAIL on electrical alone (127 read data pins up to 98.6 fF, 56 pins up to 1.093 ns) besides the figures file's record; east form 382 of 63,399 cells changed, see record D3
+   * - D4
+     - before ef89349
+     - release 1.3: ``prx_compact`` with open buffer strips, to placement (two tries)
+     - -11.271 and -13.145
+     - n/a
+     - +0.082 and +0.144
+     - n/a
+     - not run
+     - n/a
+     - reset recovery through a chain of repair buffers; ingest registers in the port 0 strip, 538 um from a spare group, see record D4
+   * - D5
+     - before ef89349
+     - release 1.3: ``prx_compact`` with soft-blocked strips, to parasitics, slack, electrical and clocks of sign-off
+     - +0.467
+     - 0
+     - +0.057
+     - 1
+     - 0 (router)
+     - n/a
+     - electrical 4 pins over, worst 0.5468 ns; a side try with the sample port buffers moved failed hold and electrical, see record D5
+   * - D6
+     - ef89349
+     - release 1.3: ``prx_compact`` with the 30% repair margin, to parasitics, slack, electrical and clocks of sign-off
+     - +0.442
+     - 0
+     - +0.089
+     - 1
+     - 0 (router)
+     - n/a
+     - the four checks pass (at 15%, 6 pins over, worst 0.5252 ns), see record D6

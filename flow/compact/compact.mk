@@ -18,7 +18,7 @@ COMPACT_LAYOUT = RESULTS_DIR=$(COMPACT_DIR) REPORTS_DIR=$(COMPACT_DIR)/reports N
 
 .PHONY: compact compact-floorplan compact-place compact-route compact-east compact-check-clock \
   compact-check-floorplan compact-picture compact-early compact-ci-flow compact-check compact-east-check \
-  compact-pin-table compact-readme-picture
+  compact-pin-table compact-readme-picture compact-gap-table
 
 compact: $(COMPACT_DIR)/5_final.gds
 compact-floorplan: $(COMPACT_DIR)/1_floorplan.odb
@@ -107,6 +107,11 @@ compact-east-check: $(COMPACT_EAST_DIR)/5_final.gds scripts/check_eco_limits.sh 
 	  scripts/clock_check.tcl || status=1 ; \
 	$(MAKE) scan-shift SCAN_NETLIST=$(COMPACT_EAST_DIR)/5_final.v SCAN_DIR=build/checks/scan_prx_compact_east || status=1 ; \
 	exit $$status
+
+# the sample column's gaps and their wiring for the specification, from the routed compact
+compact-gap-table: $(COMPACT_DIR)/5_final.gds scripts/gap_table.py
+	python3 scripts/gap_table.py $(COMPACT_DIR)/5_final.def \
+	  $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lef/sky130_sram_2kbyte_1rw1r_32x512_8.lef doc/spec/compact_gaps.inc
 
 # the east pins' table for the interface manual, from the compact's floorplan
 compact-pin-table: $(COMPACT_DIR)/1_floorplan.odb scripts/payload_pins.py
