@@ -136,27 +136,33 @@ degrees the four stack to 2,732 um.
      - The tree builder's own tree gave 3.832 ns of insertion at ss on the
        first routed compact (record D1), over the 3.5 ns target.
 
-The placer puts the logic by timing. In the placement of run D3 the ingest
+The placer puts the logic by timing. In the placement of run R6 the ingest
 and equalizer stand east of the column, the soft mapper around the decoder
 group's west macros, the estimator and the payload north of the decoder group
 beside ``u_seg``, and the sequencer beside the APB registers near the south
 pins, as in the base. The SISO's centre lies north of the decoder group, about
-870 um from the cross, as it lay in the front-end band in the base; its
+890 um from the cross, as it lay in the front-end band in the base; its
 recursions and the reads from the decoder memories meet their budgets there
-(record D3). A placement region that holds the SISO in the cross was not
+(record D6). A placement region that holds the SISO in the cross was not
 tried.
 
 Each read of the sample buffer has half a period. With the capture registers
-at the channel mouths the worst read of the column has 2.46 ns of slack at
-placement in run D3 (u_sb1), and ``u_seg``'s read reaches the equalizer
-through the front-end band.
+at the channel mouths and the read data buffered in the strips, the worst
+read of the column has 1.51 ns of slack at placement in run R6 (``u_sb1``),
+and ``u_seg``'s read reaches the equalizer through the front-end band.
+
+The gaps and their wiring in the routed compact of run R6 are as follows.
+A pin in use is on a net that reaches another pin, so the read data of port 0
+(dout0), which the block does not use, is left out.
+
+.. include:: compact_gaps.inc
 
 Spares and decaps
 -----------------
 
 Spare groups follow section Spare cells. The datapath's groups stand on a
-grid of 270 um tiles instead of 350 um, so that the 43 groups (602 cells with
-their tie cells) come to about 1% of the placed cells on the smaller core.
+grid of 270 um tiles instead of 350 um, so that the 41 groups (574 cells with
+their tie cells) come to 0.9% of the placed cells on the smaller core (run R6).
 Every control register, those beside the band included, lies within 150 um of
 a group, and no spare lies in the band or the keep-out.
 
