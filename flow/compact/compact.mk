@@ -18,7 +18,7 @@ COMPACT_LAYOUT = RESULTS_DIR=$(COMPACT_DIR) REPORTS_DIR=$(COMPACT_DIR)/reports N
 
 .PHONY: compact compact-floorplan compact-place compact-route compact-east compact-check-clock \
   compact-check-floorplan compact-picture compact-early compact-ci-flow compact-check compact-east-check \
-  compact-pin-table compact-readme-picture compact-gap-table
+  compact-pin-table compact-readme-picture compact-gap-table layout-figures
 
 compact: $(COMPACT_DIR)/5_final.gds
 compact-floorplan: $(COMPACT_DIR)/1_floorplan.odb
@@ -112,6 +112,14 @@ compact-east-check: $(COMPACT_EAST_DIR)/5_final.gds scripts/check_eco_limits.sh 
 compact-gap-table: $(COMPACT_DIR)/5_final.gds scripts/gap_table.py
 	python3 scripts/gap_table.py $(COMPACT_DIR)/5_final.def \
 	  $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lef/sky130_sram_2kbyte_1rw1r_32x512_8.lef doc/spec/compact_gaps.inc
+
+# area and signal wire by layer of the routed base and both compact forms, for the run records
+layout-figures: $(RESULTS_DIR)/5_final.def $(COMPACT_DIR)/5_final.gds $(COMPACT_EAST_DIR)/5_final.gds scripts/layout_figures.py
+	python3 scripts/layout_figures.py --title "Area and signal wire of the routed base and compact forms" \
+	  --lef $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef $(addprefix --lef ,$(SRAM_LEFS)) \
+	  prx=$(RESULTS_DIR)/5_final.def prx_compact=$(COMPACT_DIR)/5_final.def \
+	  prx_compact_east=$(COMPACT_EAST_DIR)/5_final.def > build/layout_figures.inc
+	mv build/layout_figures.inc runs/layout_figures.inc
 
 # the east pins' table for the interface manual, from the compact's floorplan
 compact-pin-table: $(COMPACT_DIR)/1_floorplan.odb scripts/payload_pins.py
