@@ -1,25 +1,21 @@
 #!/usr/bin/env python3
-"""Write the area and wiring figures of routed levels as a reStructuredText table.
+"""Write the area figures of routed levels as a reStructuredText table.
 
 usage: scripts/layout_figures.py --lef CELLS.lef [--lef MACRO.lef ...] --title TITLE
        LEVEL=FINAL.def [LEVEL=FINAL.def ...] > OUTPUT.inc
 
 For each level, from its routed DEF: the die and core areas (the core is the rectangle that
-the rows span), the area of the cells by kind, the utilization of the core by every cell and
-macro with filler left out, and the signal wire length on each routing layer (the NETS
-section's segments; the supply nets of SPECIALNETS are not counted). Any line of the
-sections read that the script does not understand stops it.
+the rows span), the area of the cells by kind, and the utilization of the core by every cell
+and macro with filler left out, and by the macros and logic alone. Any statement of the
+COMPONENTS section that the script does not understand, or a master that no LEF gives, stops
+it. Wire length by layer is the sign-off command's figure and is not counted here.
 """
 
 import argparse
 import re
 import sys
 
-ROUTES = {"ROUTED", "FIXED", "COVER", "NOSHIELD"}
-FLAGS = {"NONDEFAULTRULE", "SOURCE", "WEIGHT", "PATTERN"}
 INTEGER = re.compile(r"-?\d+")
-NAME = re.compile(r"[A-Za-z_][\w.\-\[\]]*")
-LAYERS = ["li1", "met1", "met2", "met3", "met4", "met5"]
 KINDS = [
     ("fill", re.compile(r"sky130_fd_sc_hd__fill_\d+$")),
     ("tap", re.compile(r"sky130_fd_sc_hd__tapvpwrvgnd_\d+$")),
@@ -77,8 +73,7 @@ def read_def(path, sizes, classes):
     scale = die = None
     rows = []
     area = {}
-    wire = dict.fromkeys(LAYERS, 0)
-    finished = nets_read = False
+    finished = False
     with open(path) as stream:
         lines = enumerate(stream, 1)
         for number, line in lines:
@@ -100,19 +95,15 @@ def read_def(path, sizes, classes):
                     kind = kind_of(master, classes)
                     width, height = sizes[master]
                     area[kind] = area.get(kind, 0.0) + width * height
-            elif words[:1] == ["NETS"]:
-                for first, statement in statements(lines, "NETS"):
-                    add_wires(path, first, statement, wire)
-                nets_read = True
             elif words[:2] == ["END", "DESIGN"]:
                 finished = True
     if not finished:
         raise Fault(f"{path}: no END DESIGN, the file is truncated")
-    if not (scale and die and rows and area and nets_read):
-        raise Fault(f"{path}: units, die area, rows, components or nets missing")
+    if not (scale and die and rows and area):
+        raise Fault(f"{path}: units, die area, rows or components missing")
     core = (min(row[0] for row in rows), min(row[1] for row in rows),
             max(row[2] for row in rows), max(row[3] for row in rows))
-    return scale, die, core, area, wire
+    return scale, die, core, area
 
 
 def row_box(path, number, words, sizes):
@@ -134,59 +125,6 @@ def row_box(path, number, words, sizes):
 SITE_HEIGHT = {"unithd": 2720}
 
 
-def add_wires(path, number, words, wire):
-    if words[0] != "-":
-        raise Fault(f"{path}:{number}: cannot parse NETS statement")
-    index = 2
-    layer = last = None
-    route = False
-    while index < len(words):
-        word = words[index]
-        if word == ";":
-            return
-        if word == "+" and words[index + 1] in ROUTES:
-            layer, last, route = words[index + 2], None, True
-            index += 3
-        elif word == "+" and words[index + 1] in FLAGS | {"USE"}:
-            index += 3
-        elif word == "(" and not route:
-            if words[index + 3] != ")":
-                raise Fault(f"{path}:{number}: cannot parse a pin of net {words[1]}")
-            index += 4
-        elif not route:
-            raise Fault(f"{path}:{number}: cannot parse '{word}' in net {words[1]}")
-        elif word == "NEW":
-            layer, last = words[index + 1], None
-            index += 2
-        elif word == "RECT":
-            index += 7
-        elif word in ("MASK", "TAPERRULE", "STYLE"):
-            index += 2
-        elif word == "TAPER":
-            index += 1
-        elif word == "(":
-            end = words.index(")", index)
-            values = words[index + 1:end]
-            if len(values) not in (2, 3):
-                raise Fault(f"{path}:{number}: cannot parse a point of net {words[1]}")
-            x = last[0] if values[0] == "*" else int(values[0])
-            y = last[1] if values[1] == "*" else int(values[1])
-            if last is not None:
-                if layer not in wire:
-                    raise Fault(f"{path}:{number}: wire on unknown layer {layer}")
-                wire[layer] += abs(x - last[0]) + abs(y - last[1])
-            last = (x, y)
-            index = end + 1
-        elif NAME.fullmatch(word) and last is not None:
-            # a via at the last point; a point after it would sit on another layer
-            if index + 1 < len(words) and words[index + 1] == "(":
-                raise Fault(f"{path}:{number}: a wire continues after via {word} in net {words[1]}")
-            index += 1
-        else:
-            raise Fault(f"{path}:{number}: cannot parse '{word}' in net {words[1]}")
-    raise Fault(f"{path}:{number}: net {words[1]} has no closing ;")
-
-
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--lef", action="append", required=True)
@@ -202,10 +140,10 @@ def main():
             name, _, path = level.partition("=")
             if not path:
                 raise Fault(f"'{level}' is not LEVEL=FINAL.def")
-            scale, die, core, area, wire = read_def(path, sizes, classes)
+            scale, die, core, area = read_def(path, sizes, classes)
             if scale != 1000:
                 raise Fault(f"{path}: {scale} units per um, the site heights are for 1000")
-            figures.append((name, scale, die, core, area, wire))
+            figures.append((name, scale, die, core, area))
     except (Fault, OSError) as fault:
         sys.exit(f"layout_figures: {fault}")
 
@@ -215,23 +153,18 @@ def main():
     rows = []
     rows.append(["Die, um (mm2)"] + [
         f"{(d[2] - d[0]) / s:,.2f} x {(d[3] - d[1]) / s:,.2f} ({um2(d, s) / 1e6:.3f})"
-        for _, s, d, _, _, _ in figures])
-    rows.append(["Core rectangle, mm2"] + [f"{um2(c, s) / 1e6:.4f}" for _, s, _, c, _, _ in figures])
+        for _, s, d, _, _ in figures])
+    rows.append(["Core rectangle, mm2"] + [f"{um2(c, s) / 1e6:.4f}" for _, s, _, c, _ in figures])
     for kind in ["macro", "logic", "spare tie", "tap", "decap", "fill"]:
         rows.append([f"Area of {kind} cells, um2" if kind != "macro" else "Area of macros, um2"]
-                    + [f"{a.get(kind, 0.0):,.0f}" for _, _, _, _, a, _ in figures])
+                    + [f"{a.get(kind, 0.0):,.0f}" for _, _, _, _, a in figures])
     rows.append(["Utilization of the core, routed, filler left out"] + [
         f"{100 * sum(v for k, v in a.items() if k != 'fill') / um2(c, s):.2f}%"
-        for _, s, _, c, a, _ in figures])
+        for _, s, _, c, a in figures])
     rows.append(["Utilization of the core, routed, macros and logic only"] + [
         f"{100 * (a.get('macro', 0.0) + a.get('logic', 0.0) + a.get('spare tie', 0.0)) / um2(c, s):.2f}%"
-        for _, s, _, c, a, _ in figures])
-    for layer in LAYERS:
-        if any(w[layer] for *_, w in figures):
-            rows.append([f"Signal wire on {layer}, mm"] + [f"{w[layer] / s / 1000:,.1f}" for _, s, _, _, _, w in figures])
-    rows.append(["Signal wire in all, mm"] + [f"{sum(w.values()) / s / 1000:,.1f}" for _, s, _, _, _, w in figures])
-
-    print(".. Generated by scripts/layout_figures.py from the routed DEF of each level; do not edit.")
+        for _, s, _, c, a in figures])
+    print(".. Generated by scripts/layout_figures.py (make layout-figures) from the routed DEF of each level; do not edit.")
     print()
     print(f".. list-table:: {options.title}")
     print("   :header-rows: 1")

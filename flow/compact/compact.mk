@@ -113,9 +113,9 @@ compact-gap-table: $(COMPACT_DIR)/5_final.gds scripts/gap_table.py
 	python3 scripts/gap_table.py $(COMPACT_DIR)/5_final.def \
 	  $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lef/sky130_sram_2kbyte_1rw1r_32x512_8.lef doc/spec/compact_gaps.inc
 
-# area and signal wire by layer of the routed base and both compact forms, for the run records
+# area by kind of cell and utilization after routing of the base and both compact forms, for the run records
 layout-figures: $(RESULTS_DIR)/5_final.def $(COMPACT_DIR)/5_final.gds $(COMPACT_EAST_DIR)/5_final.gds scripts/layout_figures.py
-	python3 scripts/layout_figures.py --title "Area and signal wire of the routed base and compact forms" \
+	python3 scripts/layout_figures.py --title "Area of the routed base and compact forms" \
 	  --lef $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef $(addprefix --lef ,$(SRAM_LEFS)) \
 	  prx=$(RESULTS_DIR)/5_final.def prx_compact=$(COMPACT_DIR)/5_final.def \
 	  prx_compact_east=$(COMPACT_EAST_DIR)/5_final.def > build/layout_figures.inc
