@@ -126,6 +126,9 @@ switch [lindex $part 0] {
     # corner (doc/integration.rst), less a micron at its inner edges for the floorplan's rounding
     set side [expr {$width / 5}]
     set keepout [list [expr {$width - $side + 1}] [expr {$height - $side + 1}] $width $height]
+    # the same corner grown by that micron: grid points in the two-micron band round the
+    # keep-out's inner edges may lie on either side of it, and are not sampled
+    set keepout_band [list [expr {$width - $side - 1}] [expr {$height - $side - 1}] $width $height]
 
     set routing {met1 met2 met3 met4}
     set signal_layers {}
@@ -191,7 +194,7 @@ switch [lindex $part 0] {
         for {set j 1} {$j < 40} {incr j} {
           set x [expr {20 + ($width - 40) * $i / 40.0}]
           set y [expr {20 + ($height - 40) * $j / 40.0}]
-          if {[inside $x $y $keepout]} continue
+          if {[inside $x $y $keepout_band]} continue
           incr points
           foreach rect $rects {
             if {[inside $x $y $rect]} {
