@@ -31,7 +31,7 @@ foreach obstruction [$block getObstructions] {
   lappend facts "obstruction [[$box getTechLayer] getName] [box_um $box]"
 }
 
-# spares in place and decaps whole, since the revision may consume neither
+# spares in place, since the revision may not consume them, and the decap count
 set decaps 0
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
@@ -59,13 +59,33 @@ if {![info exists ::env(BASE_FACTS)]} {
 set file [open $::env(BASE_FACTS)]
 set base_facts [split [string trim [read $file]] \n]
 close $file
+# The decap count matches the base's, except where CHECK_DECAP_LOSS allows the revision to
+# remove that share of the base's decaps (the compact's east form makes room for its grown
+# cells so); it never adds any.
+set loss 0.0
+if {[info exists ::env(CHECK_DECAP_LOSS)]} {
+  set loss [expr {double($::env(CHECK_DECAP_LOSS))}]
+}
+set base_decaps [lsearch -inline -glob $base_facts "decaps *"]
+set decap_facts [list $base_decaps "decaps $decaps"]
+if {$base_decaps eq ""} {
+  fault "the base's facts have no decap count"
+} else {
+  set before [lindex $base_decaps 1]
+  if {$decaps > $before || $decaps < $before * (1.0 - $loss)} {
+    fault [format "%d decaps against the base's %d: more than the base's, or fewer by more than %.1f%%" $decaps $before [expr {100 * $loss}]]
+  } else {
+    puts [format "eco check: %d decaps against the base's %d (%d removed, %.2f%%, at most %.1f%% allowed)" \
+      $decaps $before [expr {$before - $decaps}] [expr {100.0 * ($before - $decaps) / $before}] [expr {100 * $loss}]]
+  }
+}
 foreach fact $base_facts {
-  if {$fact ni $facts} {
+  if {$fact ni $facts && $fact ni $decap_facts} {
     fault "the base's $fact is gone"
   }
 }
 foreach fact $facts {
-  if {$fact ni $base_facts} {
+  if {$fact ni $base_facts && $fact ni $decap_facts} {
     fault "$fact is new"
   }
 }
@@ -132,4 +152,4 @@ foreach pin [lsort -real -index 0 $placed] {
 if {[llength $faults]} {
   error "[llength $faults] faults of the payload-east revision"
 }
-puts "eco check: macros, blockages, obstructions, spares and decaps as in the base, 51 payload pins as the interface manual tables them"
+puts "eco check: macros, blockages, obstructions and spares as in the base, decaps within their allowance, 51 payload pins as the interface manual tables them"

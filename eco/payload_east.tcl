@@ -173,6 +173,13 @@ set connections [dict create]
 foreach net [dict keys $payload_nets] {
   dict set connections [$net getName] [pins_of $net]
 }
+if {[info exists ::env(DECAP_ROOM_DISTANCE)]} {
+  source eco/decap_room.tcl
+  set before_repair [dict create]
+  foreach inst [$block getInsts] {
+    dict set before_repair [$inst getName] [$inst getLocation]
+  }
+}
 global_route -start_incremental
 repair_design
 estimate_parasitics -global_routing
@@ -184,6 +191,17 @@ foreach inst [$block getInsts] {
   }
 }
 detailed_placement
+# On the compact's east form the repair finds no free site beside many of the cells that it
+# grows, and puts them hundreds of um away along their rows. Those cells go back with room made
+# beside them (eco/decap_room.tcl), and the repair runs once more from there.
+if {[info exists ::env(DECAP_ROOM_DISTANCE)]} {
+  keep_cells_near $::env(DECAP_ROOM_DISTANCE)
+  estimate_parasitics -global_routing
+  repair_timing -setup -setup_margin 0.0 -skip_pin_swap -skip_last_gasp
+  # with the compact's tree stage's margins, since routing adds to the long payload nets
+  repair_design -slew_margin 30 -cap_margin 15
+  detailed_placement
+}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $base_cells $name]} {
@@ -191,7 +209,9 @@ foreach inst [$block getInsts] {
   }
 }
 foreach object $held {
-  $object setDoNotTouch 0
+  if {![info exists destroyed_decaps] || ![dict exists $destroyed_decaps $object]} {
+    $object setDoNotTouch 0
+  }
 }
 check_placement -verbose
 

@@ -9,6 +9,13 @@ COMPACT_NETLIST = $(M1_SYNTH_DIR)/prx.v
 COMPACT_DECAP_PF = 3000
 COMPACT_EAST_PIN_PITCH = 5.44
 
+# The east form's change finds the rows round the payload paths packed with decaps: a cell that
+# it grows and that stands more than this far (um) from its place goes back with decaps removed
+# beside it (eco/decap_room.tcl), and the east form's check allows this share of the compact's
+# decaps to go (specification, section Compact floorplan: east form)
+COMPACT_DECAP_ROOM_DISTANCE = 30
+COMPACT_EAST_DECAP_LOSS = 0.01
+
 # the tile of the spare groups in the datapath, so that spares stay about 1% of the cells on
 # the smaller core (specification, section Compact floorplan: spares)
 COMPACT_SPARE_PITCH = 270
@@ -78,11 +85,12 @@ compact-early: $(COMPACT_DIR)/2_place.odb
 
 # the east form: the payload-east script on the compact's routed database
 COMPACT_EAST_LAYOUT = RESULTS_DIR=$(COMPACT_EAST_DIR) REPORTS_DIR=$(COMPACT_EAST_DIR)/reports SDC=$(ECO_SDC) \
-  SHIFT_SDC=$(ECO_SHIFT_SDC) EAST_PIN_PITCH=$(COMPACT_EAST_PIN_PITCH) $(LAYOUT_RUN)
+  SHIFT_SDC=$(ECO_SHIFT_SDC) EAST_PIN_PITCH=$(COMPACT_EAST_PIN_PITCH) DECAP_ROOM_DISTANCE=$(COMPACT_DECAP_ROOM_DISTANCE) \
+  $(LAYOUT_RUN)
 
 compact-east: $(COMPACT_EAST_DIR)/5_final.gds
 
-$(COMPACT_EAST_DIR)/4_route.odb: $(COMPACT_DIR)/5_final.gds eco/payload_east.tcl flow/payload.tcl flow/setup.tcl $(ECO_SDC) $(ECO_SHIFT_SDC) $(SRAM_LIBS) $(SRAM_LEFS)
+$(COMPACT_EAST_DIR)/4_route.odb: $(COMPACT_DIR)/5_final.gds eco/payload_east.tcl eco/decap_room.tcl flow/payload.tcl flow/setup.tcl $(ECO_SDC) $(ECO_SHIFT_SDC) $(SRAM_LIBS) $(SRAM_LEFS)
 	mkdir -p $(COMPACT_EAST_DIR)/logs
 	BASE_DIR=$(COMPACT_DIR) $(COMPACT_EAST_LAYOUT) -log $(COMPACT_EAST_DIR)/logs/4_route.log eco/payload_east.tcl
 
@@ -102,6 +110,7 @@ compact-east-check: $(COMPACT_EAST_DIR)/5_final.gds scripts/check_eco_limits.sh 
 	  $(LAYOUT_RUN) -log $(COMPACT_EAST_DIR)/logs/base_facts.log eco/check_eco.tcl || status=1 ; \
 	CHECK_DB=$(COMPACT_EAST_DIR)/5_final.odb CHECK_FACTS=$(COMPACT_EAST_DIR)/reports/eco.facts \
 	  BASE_FACTS=$(COMPACT_EAST_DIR)/reports/base.facts CHECK_PIN_TABLE=doc/compact_payload_pins.inc \
+	  CHECK_DECAP_LOSS=$(COMPACT_EAST_DECAP_LOSS) \
 	  $(LAYOUT_RUN) -log $(COMPACT_EAST_DIR)/logs/check_eco.log eco/check_eco.tcl || status=1 ; \
 	CHECK_DB=$(COMPACT_EAST_DIR)/5_final.odb $(COMPACT_EAST_LAYOUT) -log $(COMPACT_EAST_DIR)/logs/clock_check.log \
 	  scripts/clock_check.tcl || status=1 ; \
