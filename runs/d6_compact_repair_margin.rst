@@ -28,4 +28,4 @@ own tree stage (``flow/compact/cts.tcl``) runs.
 At 15% the test enable's tree still read up to 24% more slew at sign-off than
 the estimate that the repair sees, so the margin is 30%. Sign-off's
 parasitics, slack and electrical checks passed on the 30% layout, and the
-flow keeps that margin. Run R6 signs both forms off from it.
+flow keeps that margin. Run R6 signed the compact off with it, and run R7 both forms (records R6 and D7).

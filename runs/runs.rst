@@ -393,3 +393,73 @@ taps and macros.
      - 0 (router)
      - n/a
      - the four checks pass (at 15%, 6 pins over, worst 0.5252 ns), see record D6
+   * - R6
+     - fcc7e90
+     - release 1.3: ``make signoff`` on a clean clone, all six levels; ``prx``, ``prx_eco``, ``prx_m1`` and ``prx_eco_m1``
+     - +0.598, +0.599
+     - 0
+     - +0.068, +0.069
+     - 0
+     - 0
+     - 677,315 and 679,639
+     - as in R5: SIGNOFF PASS for ``prx`` and ``prx_eco``, SIGNOFF OPEN for both metal revisions on the li1 'tool:' row alone, see record R6
+   * - R6
+     - fcc7e90
+     - release 1.3: ``prx_compact`` to sign-off
+     - +0.442
+     - 0
+     - +0.089
+     - 0
+     - 0
+     - 694,676
+     - SIGNOFF PASS (29 checks); its views failed the views check's LEF item on seven grid points 0.46 um inside the keep-out, see record R6
+   * - R6
+     - fcc7e90
+     - release 1.3: ``prx_compact_east`` to sign-off
+     - -0.686
+     - -2.796 (and -0.183 at the output ``m_axis_tuser[4]``)
+     - +0.089
+     - n/a
+     - 0
+     - n/a
+     - SIGNOFF FAIL on slack and electrical (15 pins, worst 1.031 ns): the change's repair put 44 grown cells up to 1,537 um from their places, see records R6 and D7
+   * - D7
+     - before 9cf6ea4
+     - release 1.3: the east form's change on R6's compact, five tries, to parasitics, slack, electrical, frozen and clocks of sign-off
+     - +0.247
+     - 0
+     - +0.089
+     - n/a
+     - 0 (router)
+     - n/a
+     - cells that the repair put more than 30 um away go back with 208 decaps removed round them, the repair runs again, then a design repair with margins; 726 of 63,953 cells changed, see record D7
+   * - R7
+     - 9cf6ea4
+     - release 1.3: ``make signoff`` on a clean clone, all six levels; ``prx``, ``prx_eco``, ``prx_m1`` and ``prx_eco_m1``
+     - +0.598, +0.599
+     - 0
+     - +0.068, +0.069
+     - 0
+     - 0
+     - 677,315 and 679,639
+     - R6's layouts: SIGNOFF PASS for ``prx`` and ``prx_eco``, SIGNOFF OPEN for both metal revisions on the li1 'tool:' row alone, see record R7
+   * - R7
+     - 9cf6ea4
+     - release 1.3: ``prx_compact`` to sign-off
+     - +0.442
+     - 0
+     - +0.089
+     - 0
+     - 0
+     - 694,676
+     - SIGNOFF PASS (29 checks), R6's layout; its views pass the views check, see record R7
+   * - R7
+     - 9cf6ea4
+     - release 1.3: ``prx_compact_east`` to sign-off
+     - +0.247
+     - 0
+     - +0.089
+     - n/a
+     - 0
+     - 697,356
+     - SIGNOFF PASS (30 checks); 726 of 63,953 cells changed (1.14%), 208 decaps among them, sign-off share 0.0090, see record R7
