@@ -368,7 +368,7 @@ runs are named by their plusarg (``test=...``) and read cases from
        742.9 x 330.4 um below the keep-out, sized for 51 pins at 5.44 um and
        their buffers.
      - sign-off of ``prx_compact_east`` (frozen table, changed-cell share,
-       east budgets) in run R6, the east form's pin and limit check, and the
+       east budgets) in run R7, the east form's pin and limit check, and the
        interface manual's pin table of section Compact derivative
    * - R37
      - The sample column has no slack. The die-area limit allows at most
@@ -383,7 +383,7 @@ runs are named by their plusarg (``test=...``) and read cases from
        overflowed there.
      - global route of the compact at placement and at routing (records D1
        and D2), the gap table from the routed layout, and routing, DRC and
-       the SRAM read setup in sign-off (run R6)
+       the SRAM read setup in sign-off (runs R6 and R7)
    * - R38
      - Release 1.1's spare and decap rules keep everything out of an east
        band sized for the base. Applied unchanged to the compact, about
@@ -408,7 +408,7 @@ runs are named by their plusarg (``test=...``) and read cases from
        base one by its own identification.
      - the interface manual's ID row and section Compact derivative, and the
        testbench's ID reads (``test=small_k`` and ``test=double_discard``) in
-       sign-off's bench and gate-level runs on both compact forms, run R6
+       sign-off's bench and gate-level runs on both compact forms, runs R6 and R7
    * - R40
      - Gaps without rows (R37) leave no place for a buffer between a macro's
        read data pin and the column's mouth. dout1 may drive at most
@@ -420,5 +420,31 @@ runs are named by their plusarg (``test=...``) and read cases from
        column, and the west channel four rows beside the sample pins, under
        soft blockages that leave them to repair buffers, so met1 and met3
        still run through the rest of each gap.
-     - sign-off's electrical check on both compact forms (run R6), the
+     - sign-off's electrical check on both compact forms (run R7), the
        floorplan check's count of strip rows, records D3 to D5
+   * - R41
+     - The compact's decaps leave the east form's repair no room to grow the
+       payload cells in place. It legalizes each grown cell at once, and in
+       run R6 it put 44 of them up to 1,537 um along their rows: the east
+       form missed setup by 0.686 ns from ``m_axis_tready`` and failed
+       electrical on 15 pins.
+     - high
+     - On the east form, each cell of the base that the repair put more than
+       30 um from its place goes back with the decaps round it removed, and
+       the repair and a design repair with margins run again (specification,
+       section Compact derivative: East form). 208 decaps go, within the
+       east form's allowance of 1%.
+     - sign-off's slack and electrical checks on ``prx_compact_east`` (run
+       R7), the east form's check with its decap allowance (seen to fail
+       with none), record D7
+   * - R42
+     - The views check shrank the keep-out by a micron for the floorplan's
+       rounding and then required every grid point outside it to be closed.
+       On the compact, seven grid points fell 0.46 um inside the keep-out,
+       where the abstract is rightly open, and the check failed both compact
+       forms' views in run R6.
+     - low
+     - Grid points within a micron of the keep-out's inner edges, on either
+       side, are not sampled.
+     - the views check on both compact forms in run R7; seen to fail with
+       one met2 obstruction taken out of the compact's abstract

@@ -250,14 +250,100 @@ through them in each mode, and the masks that differ from the start.
 
 .. include:: eco/prx_eco_m1.inc
 
+Compact derivative
+==================
+
+Release 1.3 adds a compact derivative of release 1.2 for the next spin, in two
+levels that stand for the base and the east-pin revision: ``prx_compact`` with
+the payload on the north edge and the base's budgets, and
+``prx_compact_east`` with the 51 payload pins on the east edge south of the
+keep-out and the east budgets. Both have release 1.2's ports, function,
+registers and ID, and the interface manual's section Compact derivative gives
+their pins. The die is 2,673.06 x 1,909.44 um (5.104 mm2) instead of
+3,065.44 x 2,189.60 um, with the keep-out 534.6 um on a side, and the top must
+tell a compact instance from a base one by its own identification.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - ``prx_compact``
+     - ``prx_compact_east``
+   * - samples, west edge
+     - 23 pins between 935.4 and 975.0 um up the edge
+     - as ``prx_compact``
+   * - payload
+     - 51 pins on the north edge between 762.9 and 2,118.4 um
+     - 51 pins on the east edge at x = 2,672.66 um, from 1,082.90 to
+       1,354.90 um up the edge at 5.44 um, in the interface manual's order
+   * - APB, interrupt, scan, test, clocks and resets, south edge
+     - 111 pins between 762.9 and 1,127.2 um, ``core_clk`` near the middle
+     - as ``prx_compact``
+
+The east form is a script on the compact's routed database, as the east-pin
+revision is on the base's, so both share every cell except those that the
+change adds, removes, resizes or moves. Its views replace the compact's once
+the link-layer block's owner approves the east placement.
+
+The figures of both forms in run R7 (commit 9cf6ea4) against the base's. The
+top balances its clock to the block's insertion and budgets the ports as for
+the base. Setup, hold, power and IR drop rest on the SRAMs' typical-only views,
+so they are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - ``prx`` (base)
+     - ``prx_compact``
+     - ``prx_compact_east``
+   * - die
+     - 3,065.44 x 2,189.60 um
+     - 2,673.06 x 1,909.44 um
+     - the compact's
+   * - core_clk insertion at ss, latest and mean; skew
+     - 3.355 ns, 3.154 ns; 0.395 ns
+     - 3.139 ns, 2.899 ns; 0.472 ns
+     - 3.143 ns, 2.902 ns; 0.470 ns
+   * - setup, hold (every mode and corner)
+     - +0.598 ns, +0.068 ns
+     - +0.442 ns, +0.089 ns
+     - +0.247 ns, +0.089 ns
+   * - power at tt over the workload, of it in the clock tree
+     - 132.0 mW, 14.2 mW
+     - 138.2 mW, 20.1 mW
+     - 138.3 mW
+   * - static IR drop on each rail
+     - 0.085%
+     - 0.083%
+     - 0.083%
+   * - decap cells
+     - 6.9 nF
+     - 3.0 nF
+     - 3.0 nF less 7.55 pF
+   * - spare cells
+     - 46 groups, 644 cells
+     - 41 groups, 574 cells
+     - the compact's, none used
+
+The compact has less than half the base's on-die decoupling, and the
+specification's droop bound rises from 133 mV to 305 mV: the chip's grid and
+package decoupling must make up the difference at each compact instance. Its
+core_clk insertion is about 0.25 ns shorter than the base's, so a top that
+mixes compact and base instances balances each to its own figure. The east
+form changed 726 of the compact's 63,953 standard cells (1.14%, 208 of them
+decaps removed to make room for grown cells; specification, section Compact
+derivative: East form).
+
 Hand-off views
 ==============
 
 ``make views`` writes each level's views to ``build/views/prx/``,
-``build/views/prx_eco/``, ``build/views/prx_m1/`` and ``build/views/prx_eco_m1/``,
-from the final database of its results folder and the constraints of its
-revision (``constraints/`` for ``prx`` and ``prx_m1``, ``constraints/prx_eco/``
-for the others). ``REVISIONS`` chooses the levels, and ``VIEWS_RESULTS_LEVEL``
+``build/views/prx_eco/``, ``build/views/prx_m1/``, ``build/views/prx_eco_m1/``,
+``build/views/prx_compact/`` and ``build/views/prx_compact_east/``, from the
+final database of its results folder and the constraints of its revision
+(``constraints/`` for ``prx``, ``prx_m1`` and ``prx_compact``,
+``constraints/prx_eco/`` for the others). ``REVISIONS`` chooses the levels, and ``VIEWS_RESULTS_LEVEL``
 names another results folder. The files carry the
 revision's name, shown as ``REV`` below; the cell in every view is ``prx``.
 

@@ -175,3 +175,36 @@ then Q / C = 0.916 nC / 3.0 nF = 305 mV (17% of 1.8 V), against 133 mV in
 the base. The bound is pessimistic for the reasons given there, but the
 compact has less than half the base's on-die decoupling, and the chip's own
 decoupling must cover the difference.
+
+East form
+---------
+
+``prx_compact_east`` is made by the payload-east script (``eco/payload_east.tcl``)
+on the compact's routed database, as the east-pin revision is on the base's:
+the 51 payload pins move to the east edge at 5.44 um, from the band's north
+end down, each port buffer beside its pin; the cells on the payload paths get
+repeaters and are repaired, with every other cell and net held; the touched
+nets are routed again. At most 3% of the standard cells may be added,
+removed, resized or moved, and the spares stay in place.
+
+The compact's rows round the payload cells are packed with decaps, and the
+eight free sites that section Decoupling keeps beside each payload cell hold a
+cell grown by a few sizes, not an inv_2 grown to inv_16. The repair grows a
+cell and legalizes it at once, so on the compact it put 44 grown cells up to
+1,537 um along their rows, and the paths from ``m_axis_tready`` zigzagged
+across the die: the east form of run R6 missed setup by 0.686 ns and failed
+electrical (record D7). On the east form, therefore
+(``DECAP_ROOM_DISTANCE`` in ``flow/compact/compact.mk``):
+
+* after the repair, each cell of the base that stands more than 30 um from
+  its place before the repair goes back there, the decaps in a window round
+  it (its own width on either side and half a row up and down, widened in up
+  to two further rounds) are removed, and the legalizer runs again;
+* the repair then runs once more, and its moves stand;
+* a design repair with the compact tree stage's margins (30% on slew, 15% on
+  capacitance) follows, since routing adds to the long payload nets.
+
+In run R7 the change removes 208 of the compact's 81,741 decaps (7.55 pF of
+3.0 nF, 0.25%), which count among its 726 changed cells (1.14%); the east form's check allows 1%
+of them to go, and no decap to be added. The base's payload-east revision does
+not make room, and is unchanged by this step.

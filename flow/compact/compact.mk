@@ -4,20 +4,20 @@ COMPACT_DIR ?= build/prx_compact
 COMPACT_EAST_DIR ?= build/prx_compact_east
 COMPACT_NETLIST = $(M1_SYNTH_DIR)/prx.v
 
-# The decap amount of the compact (specification, section Compact floorplan: decoupling) and
-# the east form's pin pitch (section Compact floorplan: east form)
+# The decap amount of the compact (specification, section Compact derivative: Spares and decaps) and
+# the east form's pin pitch (section Compact derivative: Arrangement)
 COMPACT_DECAP_PF = 3000
 COMPACT_EAST_PIN_PITCH = 5.44
 
 # The east form's change finds the rows round the payload paths packed with decaps: a cell that
 # it grows and that stands more than this far (um) from its place goes back with decaps removed
 # beside it (eco/decap_room.tcl), and the east form's check allows this share of the compact's
-# decaps to go (specification, section Compact floorplan: east form)
+# decaps to go (specification, section Compact derivative: East form)
 COMPACT_DECAP_ROOM_DISTANCE = 30
 COMPACT_EAST_DECAP_LOSS = 0.01
 
 # the tile of the spare groups in the datapath, so that spares stay about 1% of the cells on
-# the smaller core (specification, section Compact floorplan: spares)
+# the smaller core (specification, section Compact derivative: Spares and decaps)
 COMPACT_SPARE_PITCH = 270
 
 COMPACT_LAYOUT = RESULTS_DIR=$(COMPACT_DIR) REPORTS_DIR=$(COMPACT_DIR)/reports NETLIST=$(COMPACT_NETLIST) \

@@ -23,7 +23,104 @@ payload-east revision `prx_eco`, made from the base's routed database by the
 script in `eco/`, with the 51 payload pins on the east edge and tighter port
 budgets. Their function is the same. Release 1.2 gives each a metal revision,
 `prx_m1` and `prx_eco_m1`, which replaces it in the chip with the same base
-layers.
+layers. Release 1.3 adds a compact derivative of release 1.2 for the next
+spin, at 60% starting utilization on a 5.104 mm2 die, in both pin forms:
+`prx_compact` and `prx_compact_east`.
+
+## Release 1.3
+
+Release 1.3 adds a compact derivative for the chip's next spin, which places
+both receivers in less area: release 1.2's function laid out at 60% starting
+utilization instead of 46%, on a die of 2,673.06 x 1,909.44 um (5.104 mm2,
+under the ceiling of 5.13 mm2) instead of 3,065.44 x 2,189.60 um (6.712 mm2).
+It ships in both pin forms: `prx_compact`, with the payload on the north edge
+and the base's budgets, and `prx_compact_east`, made from the compact's routed
+database by the payload-east script, with the 51 payload pins on the east
+edge at 5.44 um and the east budgets. The RTL, function, ports, registers,
+constraints and ID (0x5052_0011) are release 1.2's, and `make m1-synth`
+gives the netlist. The compact has a floorplan of its own
+(`flow/compact/floorplan.tcl`) and a clock tree stage with a trunk of
+inverters (`flow/compact/cts.tcl`); the other stages are the base's. The
+specification's section Compact derivative gives the floorplan and its
+reasons, and the integration notes give both forms' pins and figures.
+
+![Routed compact layout](doc/images/prx_compact_layout.png)
+
+The picture is the routed compact of run R6 (`make compact-readme-picture`;
+R7 rebuilt the same layout), 640 pixels across like the base's, so at a
+larger scale: the four sample-buffer macros up the west edge with the read
+channels between them, the segment memory at the north beside them, the
+decoder group's four macros in the south-east, the logic in the band between
+and in the cross, and the keep-out in the north-east corner above the east
+form's band.
+
+Run R7 is `make signoff` on a clean clone of commit 9cf6ea4, which ended
+with exit 0 in 82 minutes, three jobs at a time:
+
+    SIGNOFF PASS prx: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS prx_eco: 30 passed; not applicable: rebuilt, levels, faults, record
+    SIGNOFF OPEN prx_m1 (not signed off): 29 passed; open: frozen; not applicable: rebuilt, levels, faults, record
+    SIGNOFF OPEN prx_eco_m1 (not signed off): 29 passed; open: frozen; not applicable: rebuilt, levels, faults, record
+    SIGNOFF PASS prx_compact: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS prx_compact_east: 30 passed; not applicable: rebuilt, levels, faults, record
+
+**Release 1.3 is signed off**: both compact forms end `SIGNOFF PASS`, as do
+`prx` and `prx_eco`, and `prx_m1` and `prx_eco_m1` end `SIGNOFF OPEN` only on
+the frozen table's li1 item, the 'tool:' row of `signoff/pending` described
+under release 1.2 (retried with this run; it is unchanged). Every one of the
+project's own checks passed on all six levels: the clock checks, the
+floorplan, scan and spare checks of the base and of the compact at its own
+targets, the limits, pins and frozen facts of both east-pin levels, the metal
+revisions' checks, the four-state reset simulation, the scan chain trace and
+shift through all eight chains of every level, and the views check of each
+level's hand-off views. The first release run, R6 (commit fcc7e90), had
+failed the east form on setup (-0.686 ns from `m_axis_tready`) and electrical,
+because the change's repair put the cells that it grew far from their places
+on the compact's decap-packed rows, and the views check of both compact forms
+on a grid point within its rounding margin of the keep-out; records R6 and D7
+give both and what changed.
+
+| Target | Limit | `prx` (base) | `prx_compact` | `prx_compact_east` |
+|---|---|---|---|---|
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS (29 checks) | SIGNOFF PASS (29) | SIGNOFF PASS (30) |
+| Die | at most 5,130,000 um2 for the compact; the base's frozen at RTL freeze | 3,065.44 x 2,189.60 um, 6.712 mm2 | 2,673.06 x 1,909.44 um, 5.104 mm2 | the compact's |
+| Core rectangle | | 6.659 mm2 | 5.057 mm2 | the compact's |
+| Starting utilization, whole core (floorplan check) | 46% base, 60% compact | 46.03% | 59.99% (62.49% after placement) | the compact's placement |
+| Utilization after routing, every cell but filler / macros and logic alone | | 79.58% / 47.22% | 81.38% / 62.52% | 81.39% / 62.57% |
+| Signal wire by layer, met1 / met2 / met3 / met4 | met1 to met4 | 835.9 / 1,058.3 / 532.4 / 417.2 mm, 2,843.8 in all | 879.6 / 993.4 / 542.1 / 410.4 mm, 2,825.6 in all | 905.0 / 998.6 / 588.0 / 432.9 mm, 2,924.6 in all |
+| Global-route overflow at the placement that was kept | | 0 at the end (8,684 tracks on the first routes, the tightest gcell at 118%, 0.8% of the die over 100%) | 0 at the end (30,518 tracks on the first routes, the tightest gcell at 121%, 2.6% of the die over 100%) | the compact's placement; the change reroutes 618 nets |
+| Global route at the route stage, edges over adjusted capacity | | 4, all with free tracks | 23, all with free tracks | n/a (incremental) |
+| Setup, every mode and corner, extracted (estimate) | met | +0.598 ns | +0.442 ns | +0.247 ns |
+| Hold, every mode and corner, extracted (estimate) | met | +0.068 ns | +0.089 ns | +0.089 ns |
+| Clock insertion, core_clk at ss (own check) | 3.5 ns | 3.355 ns latest, 3.154 ns mean | 3.139 ns latest, 2.899 ns mean | 3.143 ns latest, 2.902 ns mean |
+| Clock skew, core_clk at ss (own check) | 0.6 ns | 0.395 ns | 0.472 ns | 0.470 ns |
+| Power at tt over the workload (estimate) | | 132.0 mW, 14.2 mW of it in the clock tree | 138.2 mW, 20.1 mW in the clock tree | 138.3 mW |
+| Static IR drop (estimate) | 2.5% per rail | 0.085% (1.52 mV) | 0.083% (1.50 mV) | 0.083% (1.50 mV) |
+| Standard cells changed by the east form, spares left out | at most 3% | n/a | n/a | 726 of 63,953 (1.14%), 208 of them decaps; sign-off share 0.0090 |
+| Spare cells | about 1%, a group within 150 um of every control register, none in the band | 46 groups, 644 cells (1.01%) | 41 groups, 574 cells (0.90%), farthest control register 122.1 um | the compact's, none used or moved |
+| Decap cells | derived against the free area outside the band | 6.9 nF | 3.0 nF, 81,741 cells over 0.92 mm2 | 81,533 cells (7.55 pF removed) |
+| Scan chains | 7 on core_clk balanced, 1 on pclk | 1,403 to 1,404 flops, and 156; shift passes | 1,404 to 1,405 flops, and 156; shift passes | the same; shift passes |
+| Burst latency, last symbol to last beat | 72,000 cycles | 64,213 cycles | 64,213 cycles | 64,213 cycles |
+| DRC and LVS | clean | 0 violations, LVS passes | 0 violations, LVS passes | 0 violations, LVS passes |
+| Hand-off views | GDS, LEF, Liberty at ss, tt, ff, netlists, SPEF, SDC | built and read back | built and read back | built and read back |
+
+Every figure is from run R7 (commit 9cf6ea4); the utilization after routing
+is `make layout-figures` on R7's routed DEFs (`runs/layout_figures.inc`, with
+the area by kind of cell), the others are sign-off's and the project checks'
+own reports of R7. Setup, hold, power and IR drop rest on the SRAMs'
+typical-only views with the corner derate and the hold margin, so they are
+estimates. The compact draws 6.3 mW more than the base, 5.9 mW of it in the
+clock tree, whose trunk of large inverters the compact needs to keep its
+insertion under 3.5 ns (record D2). Its decaps give 3.0 nF instead of 6.9 nF,
+and the specification's droop bound rises from 133 mV to 305 mV: the chip's
+own decoupling must make up the difference (specification, section Compact
+derivative: Spares and decaps). The utilization after routing counts every
+cell but filler over the core rectangle; with macros and logic alone it is
+the second figure. Record R7 gives the run's figures against R6's and R5's.
+
+Release 1.2 (commit 13cd397, run R5) and releases 1.1 (commit 181067d, run R4)
+and 1.0 (commit 657d689, run R2) can still be rebuilt with `make signoff` from
+their commits.
 
 ## Release 1.2
 
@@ -165,24 +262,35 @@ It runs the model self-tests, the testbench with coverage and mutants through
 the sign-off command, the patched testbench of metal revision 1 on the patched
 RTL, synthesis, floorplan and placement with the floorplan and
 scan check, equivalence of the placed netlist to the RTL, the early sign-off
-run on the placed design, a four-state reset simulation and a scan shift
-simulation through all eight chains. On a clean clone of commit 13cd397 with an
-empty HOME it took 8.5 minutes on this machine.
+run on the placed design, the same placement with its floorplan check and
+early sign-off run for the compact derivative (from the patched RTL's
+netlist), a four-state reset simulation and a scan shift simulation through
+all eight chains. On a clean clone of commit fac823e with an empty HOME it
+took 14.9 minutes on this machine, beside a release run.
 
-`make signoff` builds all four levels from a clean checkout: the base to GDS
-(about five minutes from the RTL), the payload-east revision from the base's
-routed database (two minutes), both metal revisions from those (`make m1`,
-about six minutes each, and `make m1-synth` for the patched RTL's netlist),
-and the hand-off views of all four (`make views`). It then runs the
-project's own checks on each final layout (clock insertion and skew,
+`make signoff` builds all six levels from a clean checkout: the base to GDS,
+the payload-east revision from the base's routed database, both metal
+revisions from those (`make m1`, and `make m1-synth` for the patched RTL's
+netlist), the compact derivative from that netlist (`make compact`) and its
+east form from the compact's routed database (`make compact-east`), and the
+hand-off views of all six. In run R7 the base and the compact each reached
+GDS within two minutes of the start and the east form within eight. It runs
+the project's own checks on each final layout (clock insertion and skew,
 floorplan and scan targets or the revision's pins and limits, four-state
-reset, scan shift through every chain) and the whole sign-off command on the
-four levels side by side, most of whose time goes to DRC. Each sign-off run
+reset, scan shift through every chain) and the whole sign-off command on each
+level, which takes most of the run's 82 minutes. Make runs these as jobs,
+three at a time, and a level's sign-off starts as soon as its layout is
+built. Each sign-off run
 records its figures in `runs/signoff.csv`. Other targets: `make synth`,
 `floorplan`, `place`, `cts`, `route`, `gds`, `eco`, `eco-check`, `m1`,
 `m1-check-prx_m1`, `m1-check-prx_eco_m1`, `m1-tables` (the metal revisions'
 tables of spares, changed nets, slack and masks, after `make signoff`),
-`views`,
+`compact-place`, `compact-check`, `compact-east-check`, `compact-early`,
+`compact-picture`, `compact-readme-picture`, `compact-gap-table` and
+`compact-pin-table` (the compact's tables for the specification and the
+interface manual), `layout-figures` (the area table of the routed base and
+both compact forms for the run records), `signoff-LEVEL` (one level's
+sign-off), `views`,
 `check-clock`, `picture`, `readme-picture`, `equiv`, `early`,
 `sram-derate-check` (the derate table and every SDC's macro hold margin
 against the kit's views, part of `make ci`), `sram-paths` and
@@ -213,10 +321,10 @@ Tools needed on the machine:
 | `model/` | the bit-exact reference model and the case generator |
 | `tests/` | generated cases, unit benches, the four-state and scan checks |
 | `constraints/` | SDC by mode (`func`, `shift`), and the payload-east revision's in `prx_eco/` |
-| `flow/` | the layout scripts by stage, and the hand-off views |
+| `flow/` | the layout scripts by stage, and the hand-off views; `flow/compact/`, the compact derivative's floorplan, tree stage and make include |
 | `eco/` | the payload-east revision: its script on the base's routed database and its checks; `eco/m1/`, metal revision 1: its RTL and testbench patches, function list, ECO stage and digests of the taped-out layouts |
 | `scripts/` | the floorplan and scan check, the clock check, the limits check of the revision, tables for the documents |
 | `tools/` | everything that names the tools |
-| `signoff/` | the sign-off configurations and limits of both revisions and their metal revisions, open items |
+| `signoff/` | the sign-off configurations and limits of both revisions, their metal revisions and both compact forms, open items |
 | `doc/` | specification, interface, design review, integration notes |
 | `runs/` | the table of runs and their records |
