@@ -25,7 +25,9 @@ frozen facts of both east-pin levels (the compact's east form with its decap
 allowance), the metal revisions' digest, net proof, wiring and held-mask
 checks, the four-state reset simulation on both RTLs, the scan chain trace
 and shift through all eight chains of every level, and the views check of
-every level's hand-off views. No process was ended for lack of memory.
+every level's hand-off views. With three sign-off runs at once the machine
+used at most 41 of its 47 GB at the times that it was read, and the kernel's
+log holds no process ended for lack of memory.
 
 The layouts of ``prx``, ``prx_eco``, ``prx_m1``, ``prx_eco_m1`` and
 ``prx_compact`` are R6's (their final DEFs match), and

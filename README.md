@@ -265,8 +265,8 @@ scan check, equivalence of the placed netlist to the RTL, the early sign-off
 run on the placed design, the same placement with its floorplan check and
 early sign-off run for the compact derivative (from the patched RTL's
 netlist), a four-state reset simulation and a scan shift simulation through
-all eight chains. On a clean clone of commit fac823e with an empty HOME it
-took 14.9 minutes on this machine, beside a release run.
+all eight chains. On a clean clone of commit 2d6f82b with an empty HOME it
+took 6.9 minutes on this machine.
 
 `make signoff` builds all six levels from a clean checkout: the base to GDS,
 the payload-east revision from the base's routed database, both metal
