@@ -29,13 +29,23 @@ link_design prx
 read_sdc -read_dir /opt/signoff $::env(SDC)
 
 # the scan twins' longer setup and the placed wires cost about 0.4 ns, which the estimate
-# does not see, so synthesis aims that much short of the core clock
-set_clock_uncertainty -setup 0.775 [get_clocks core_clk]
+# does not see, so synthesis aims that much short of the core clock: 0.4 ns beyond the clock's
+# own setup uncertainty (SYNTH_CORE_MARGIN, 0.775 ns for the base's 0.375)
+set synth_core_margin 0.775
+if {[info exists ::env(SYNTH_CORE_MARGIN)]} {
+  set synth_core_margin $::env(SYNTH_CORE_MARGIN)
+}
+set_clock_uncertainty -setup $synth_core_margin [get_clocks core_clk]
 
 # the instantiated clock gates stay, even where an enable is constant
 set_dont_touch [get_cells -hierarchical -filter "ref_name =~ sky130_fd_sc_hd__sdlclkp_*"]
 
-synthesize -stages $out_dir/stages
+# the speed grade builds at a higher effort (SYNTH_EFFORT); the released levels at the default
+if {[info exists ::env(SYNTH_EFFORT)]} {
+  synthesize -effort $::env(SYNTH_EFFORT) -stages $out_dir/stages
+} else {
+  synthesize -stages $out_dir/stages
+}
 
 report_results > $out_dir/results.rpt
 report_cell_usage > $out_dir/cell_usage.rpt

@@ -6,3 +6,6 @@ LAYOUT_RUN = laypnr -no_splash -exit -threads $(THREADS)
 
 # equivalence of the netlist against the RTL
 EQUIV_RUN = tools/equiv.sh
+
+# each patched unit of the speed grade against the reference RTL, register by register
+UNIT_EQUIV_RUN = tools/unit_equiv.sh
