@@ -113,18 +113,20 @@ signoff-ci:
 signoff-ci-m1: m1-src
 	signoff run signoff/prx_m1.toml --only lock,design,bench --out build/signoff/ci_m1
 
-ci: model-test sram-derate-check signoff-ci signoff-ci-m1 ci-flow compact-ci-flow fourstate scan-shift
+ci: model-test sram-derate-check signoff-ci signoff-ci-m1 ci-flow compact-ci-flow fast-ci-flow fourstate scan-shift
 
 # Every level from a clean checkout: both release 1.1 revisions (the base and the payload-east
-# revision), their metal revisions and both forms of the compact derivative to GDS, their
+# revision), their metal revisions, both forms of the compact derivative and both forms of the
+# speed grade to GDS, their
 # hand-off views, the project's own checks on each, and the sign-off command on each. Make runs
 # three jobs side by side and keeps going past a failure, so every check runs and any failure
 # fails the target. A level's sign-off starts as soon as its layout is built, and each run records
 # its own figures in runs/signoff.csv as it ends. Four sign-off runs at once took the machine's
 # 47 GB of memory in run R5, so no more than three run together.
 SIGNOFF_CORES ?= 5
-SIGNOFF_LEVELS = prx prx_compact prx_eco prx_m1 prx_compact_east prx_eco_m1
-SIGNOFF_CHECKS = check-clock check-floorplan fourstate scan-shift-final eco-check m1-check compact-check compact-east-check
+SIGNOFF_LEVELS = prx prx_compact prx_fast prx_eco prx_m1 prx_compact_east prx_fast_east prx_eco_m1
+SIGNOFF_CHECKS = check-clock check-floorplan fourstate scan-shift-final eco-check m1-check compact-check compact-east-check \
+  fast-check fast-east-check
 SIGNOFF_RUN = signoff run -j $(SIGNOFF_CORES) --record
 
 .PHONY: $(addprefix signoff-,$(SIGNOFF_LEVELS)) $(addprefix signoff-views-,$(SIGNOFF_LEVELS)) scan-shift-final
@@ -213,7 +215,7 @@ hold-endpoints:
 clean:
 	rm -rf $(RESULTS_DIR) $(SRAM_LIB_DIR)
 
-REVISIONS = prx prx_eco prx_m1 prx_eco_m1 prx_compact prx_compact_east
+REVISIONS = prx prx_eco prx_m1 prx_eco_m1 prx_compact prx_compact_east prx_fast prx_fast_east
 VIEWS_RESULTS_prx_m1 = build/prx_m1
 VIEWS_SDC_DIR_prx_m1 = constraints
 VIEWS_RESULTS_prx_eco_m1 = build/prx_eco_m1
@@ -222,10 +224,15 @@ VIEWS_RESULTS_prx_compact = build/prx_compact
 VIEWS_SDC_DIR_prx_compact = constraints
 VIEWS_RESULTS_prx_compact_east = build/prx_compact_east
 VIEWS_SDC_DIR_prx_compact_east = constraints/prx_eco
+VIEWS_RESULTS_prx_fast = build/prx_fast
+VIEWS_SDC_DIR_prx_fast = constraints/prx_fast
+VIEWS_RESULTS_prx_fast_east = build/prx_fast_east
+VIEWS_SDC_DIR_prx_fast_east = constraints/prx_fast_east
 include flow/views.mk
 include eco/eco.mk
 include eco/m1/m1.mk
 include flow/compact/compact.mk
+include flow/fast/fast.mk
 
 # each level's sign-off, once every include has set its folders
 $(eval $(call signoff_level,prx,$(RESULTS_DIR)/5_final.gds,-D results=$(RESULTS_DIR)))
@@ -234,3 +241,5 @@ $(eval $(call signoff_level,prx_m1,build/prx_m1/5_final.gds,-D start=$(RESULTS_D
 $(eval $(call signoff_level,prx_eco_m1,build/prx_eco_m1/5_final.gds,-D start=$(ECO_DIR)))
 $(eval $(call signoff_level,prx_compact,$(COMPACT_DIR)/5_final.gds,-D results=$(COMPACT_DIR)))
 $(eval $(call signoff_level,prx_compact_east,$(COMPACT_EAST_DIR)/5_final.gds,-D base=$(COMPACT_DIR) -D results=$(COMPACT_EAST_DIR)))
+$(eval $(call signoff_level,prx_fast,$(FAST_DIR)/5_final.gds,-D results=$(FAST_DIR)))
+$(eval $(call signoff_level,prx_fast_east,$(FAST_EAST_DIR)/5_final.gds,-D base=$(FAST_DIR) -D results=$(FAST_EAST_DIR)))

@@ -168,7 +168,14 @@ foreach row [$block getRows] {
 # the band between the decoder group and the keep-out takes the east pins later, so it is
 # left to repair buffers only
 set band_bottom [expr {round(([[[dict get $macros u_ext1] getBBox] yMax] / double($dbu) + $channel / 2) * $dbu)}]
-set band [odb::dbBlockage_create $block [[[dict get $macros u_ext1] getBBox] xMin] $band_bottom [lindex $keepout 2] [lindex $keepout 1]]
+set band_west [[[dict get $macros u_ext1] getBBox] xMin]
+# The speed grade keeps only the band's east end for the east pins' buffers, since its payload
+# registers stand in the band's rows (EAST_BAND_WEST in um; specification, section Speed grade:
+# Payload placement)
+if {[info exists ::env(EAST_BAND_WEST)]} {
+  set band_west [expr {round($::env(EAST_BAND_WEST) * $dbu)}]
+}
+set band [odb::dbBlockage_create $block $band_west $band_bottom [lindex $keepout 2] [lindex $keepout 1]]
 $band setSoft
 
 # rows stop 2 um from the macros, and pieces too short for a tap go

@@ -8,6 +8,11 @@ set density 0.55
 global_placement -density $density
 stitch_scan_chains
 source flow/pins.tcl
+# the speed grade's pins stand where the base's placed layout has them (BASE_PINS, written by
+# scripts/base_pins.py), so that the grade takes the base's place in the chip
+if {[info exists ::env(BASE_PINS)]} {
+  source $::env(BASE_PINS)
+}
 
 # every port that switches meets a buffer of its own, and the scan outputs, which are constant
 # in functional operation and so left out by the port buffering, get theirs by hand
@@ -18,6 +23,12 @@ for {set chain 0} {$chain < 8} {incr chain} {
 }
 
 require_no_unconstrained 2_place
+
+# the speed grade's payload region
+if {[info exists ::env(PAYLOAD_REGION)]} {
+  set dbu [$block getDbUnitsPerMicron]
+  source flow/payload_region.tcl
+}
 
 global_placement -timing_driven -routability_driven -density $density -skip_initial_place
 estimate_parasitics -placement

@@ -9,14 +9,15 @@ locked=${1:-signoff/prx.limits.toml}
 copy=${2:-signoff/prx_eco.limits.toml}
 design=${3:-design.json}
 revision_design=${4:-signoff/prx_eco.design.json}
+revision_sdc=${5:-constraints/prx_eco/func.sdc}
 
-python3 - "$design" "$revision_design" <<'PYTHON'
+python3 - "$design" "$revision_design" "$revision_sdc" <<'PYTHON'
 import json
 import sys
 
 base = json.load(open(sys.argv[1]))
 revision = json.load(open(sys.argv[2]))
-base["flow"]["sdc"] = ["constraints/prx_eco/func.sdc"]
+base["flow"]["sdc"] = [sys.argv[3]]
 if base != revision:
     sys.exit(f"eco limits: {sys.argv[2]} is not {sys.argv[1]} with the revision's functional SDC")
 print(f"eco limits: {sys.argv[2]} is {sys.argv[1]} with the revision's functional SDC")

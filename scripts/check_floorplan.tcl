@@ -8,7 +8,7 @@ set level prx
 if {[info exists ::env(CHECK_LEVEL)]} {
   set level $::env(CHECK_LEVEL)
 }
-if {$level ni {prx prx_compact}} {
+if {$level ni {prx prx_compact prx_fast}} {
   error "no floorplan targets for the level $level"
 }
 
@@ -38,8 +38,9 @@ if {abs($aspect - 1.4) > 0.005} {
   fault [format "outline is %.3f times as wide as high, not 1.4" $aspect]
 }
 
-# utilization over the whole core rectangle, at the floorplan only
-lassign [dict get {prx {46 1} prx_compact {60 0.25}} $level] target tolerance
+# utilization over the whole core rectangle, at the floorplan only; the speed grade's is what its
+# netlist gives on the base's outline, reported and not a target
+lassign [dict get {prx {46 1} prx_compact {60 0.25} prx_fast {{} {}}} $level] target tolerance
 set core [$block getCoreArea]
 set filled 0.0
 foreach inst [$block getInsts] {
@@ -48,7 +49,7 @@ foreach inst [$block getInsts] {
 }
 set utilization [expr {100 * $filled / (double([$core dx]) * [$core dy])}]
 puts [format "utilization %.2f%%" $utilization]
-if {$::env(CHECK_STAGE) eq "floorplan" && abs($utilization - $target) > $tolerance} {
+if {$::env(CHECK_STAGE) eq "floorplan" && $target ne "" && abs($utilization - $target) > $tolerance} {
   fault [format "utilization %.2f%% is outside %s%% +- %s" $utilization $target $tolerance]
 }
 

@@ -74,6 +74,13 @@ repair_design -slew_margin 30 -cap_margin 15
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 
+# The speed grade's long payload nets get slew buffers from that repair which cost the setup
+# repair's gain (record F2), so with CTS_SETUP_AFTER_DESIGN set setup is repaired once more.
+if {[info exists ::env(CTS_SETUP_AFTER_DESIGN)]} {
+  estimate_parasitics -placement
+  repair_timing -setup -setup_margin 0.05 -skip_pin_swap
+}
+
 # Hold at the fast corner. Sign-off's extraction at ff_n40C_1v95 makes the trunk's inverters,
 # which drive long wires, about twice as fast as the placement estimate does, while the delay
 # cells that balance the trunk change little; two branches that meet at ss can then lie 0.1 ns

@@ -1,0 +1,174 @@
+# Speed grade (release 1.4): release 1.2's RTL with changes for speed, one patch a unit, at a
+# 10.0 ns core clock on the base's die, macros, keep-out and pins, in both pin forms
+# (specification, section Speed grade).
+FAST_DIR ?= build/prx_fast
+FAST_EAST_DIR ?= build/prx_fast_east
+FAST_SRC = build/fast/src
+FAST_SYNTH_DIR = build/fast/synth
+FAST_PATCHES = $(sort $(wildcard flow/fast/rtl/*.patch))
+FAST_RTL = $(addprefix $(FAST_SRC)/,$(RTL_SOURCES))
+FAST_NETLIST = $(FAST_SYNTH_DIR)/prx.v
+FAST_SDC = constraints/prx_fast/func.sdc
+FAST_EAST_SDC = constraints/prx_fast_east/func.sdc
+FAST_SHIFT_SDC = constraints/prx_fast/shift.sdc
+FAST_EAST_SHIFT_SDC = constraints/prx_fast_east/shift.sdc
+
+# Synthesis aims 0.4 ns short of the clock beyond its 0.30 ns setup uncertainty, as the base's
+# does beyond its 0.375 ns, at the higher effort (section Speed grade: Synthesis)
+FAST_SYNTH_MARGIN = 0.70
+FAST_SYNTH_EFFORT = high
+
+# The payload's port registers and the gates on the payload paths stand in a region where the
+# east form's pins reach them within the east budgets and the north pins within theirs; the east
+# band keeps its east end for the east pins' buffers (section Speed grade: Payload placement).
+FAST_EAST_BAND_WEST = 2960
+FAST_PAYLOAD_REGION = 2550 1350 2850 1560
+
+FAST_LAYOUT = RESULTS_DIR=$(FAST_DIR) REPORTS_DIR=$(FAST_DIR)/reports NETLIST=$(FAST_NETLIST) SDC=$(FAST_SDC) SHIFT_SDC=$(FAST_SHIFT_SDC) \
+  EAST_BAND_WEST=$(FAST_EAST_BAND_WEST) PAYLOAD_REGION="$(FAST_PAYLOAD_REGION)" CTS_SETUP_AFTER_DESIGN=1 BASE_PINS=$(FAST_DIR)/base_pins.tcl \
+  $(LAYOUT_RUN)
+
+.PHONY: fast-src fast-synth fast fast-floorplan fast-place fast-cts fast-route fast-east fast-check fast-east-check \
+  fast-check-clock fast-check-floorplan fast-early fast-ci-flow fast-classes fast-readme-picture fast-pins \
+  fast-fourstate fast-equiv
+
+# release 1.2's RTL and testbench, copied, with the grade's patches
+fast-src: $(FAST_SRC)/patched
+$(FAST_SRC)/patched: $(M1_SRC)/patched $(FAST_PATCHES)
+	rm -rf $(FAST_SRC)
+	mkdir -p $(FAST_SRC)
+	cp -r $(M1_SRC)/rtl $(M1_SRC)/tb $(FAST_SRC)/
+	for patch in $(FAST_PATCHES) ; do patch -p1 -s -d $(FAST_SRC) < $$patch || exit 1 ; done
+	touch $@
+
+fast-synth: $(FAST_NETLIST)
+$(FAST_NETLIST): SYNTH_DIR := $(FAST_SYNTH_DIR)
+$(FAST_NETLIST): $(FAST_SRC)/patched $(FAST_SDC) tools/synth.tcl $(SRAM_LIBS)
+	mkdir -p $(FAST_SYNTH_DIR)
+	SDC=$(FAST_SDC) SYNTH_CORE_MARGIN=$(FAST_SYNTH_MARGIN) SYNTH_EFFORT=$(FAST_SYNTH_EFFORT) \
+	  $(SYNTH_RUN) $(FAST_SYNTH_DIR) $(FAST_RTL) > $(FAST_SYNTH_DIR)/synth.log 2>&1 || (tail -20 $(FAST_SYNTH_DIR)/synth.log ; exit 1)
+	grep -h "^cells\|^registers\|^area\|^worst" $(FAST_SYNTH_DIR)/results.rpt
+
+fast: $(FAST_DIR)/5_final.gds
+fast-floorplan: $(FAST_DIR)/1_floorplan.odb
+fast-place: $(FAST_DIR)/2_place.odb
+fast-cts: $(FAST_DIR)/3_cts.odb
+fast-route: $(FAST_DIR)/4_route.odb
+
+# the base's pins as placed
+$(FAST_DIR)/base_pins.tcl: $(RESULTS_DIR)/2_place.odb scripts/base_pins.py
+	mkdir -p $(FAST_DIR)
+	python3 scripts/base_pins.py tcl $(RESULTS_DIR)/2_place.def $@
+
+$(FAST_DIR)/1_floorplan.odb: $(FAST_NETLIST) $(SRAM_LEFS) constraints/prx_fast/func.sdc flow/setup.tcl flow/floorplan.tcl flow/pdn.tcl flow/pins.tcl flow/scan.tcl
+	mkdir -p $(FAST_DIR)/logs
+	$(FAST_LAYOUT) -log $(FAST_DIR)/logs/1_floorplan.log flow/floorplan.tcl
+
+$(FAST_DIR)/2_place.odb: $(FAST_DIR)/1_floorplan.odb $(FAST_DIR)/base_pins.tcl $(FAST_SDC) flow/setup.tcl flow/place.tcl flow/pins.tcl flow/scan.tcl flow/spares.tcl flow/payload_region.tcl flow/payload.tcl
+	$(FAST_LAYOUT) -log $(FAST_DIR)/logs/2_place.log flow/place.tcl
+
+# the clock trunk of the compact derivative (flow/clock_trunk.tcl)
+$(FAST_DIR)/3_cts.odb: $(FAST_DIR)/2_place.odb $(FAST_SDC) $(FAST_SHIFT_SDC) flow/setup.tcl flow/compact/cts.tcl flow/clock_trunk.tcl
+	$(FAST_LAYOUT) -log $(FAST_DIR)/logs/3_cts.log flow/compact/cts.tcl
+
+$(FAST_DIR)/4_route.odb: $(FAST_DIR)/3_cts.odb $(FAST_SDC) flow/setup.tcl flow/route.tcl flow/decap.tcl flow/payload.tcl
+	$(FAST_LAYOUT) -log $(FAST_DIR)/logs/4_route.log flow/route.tcl
+
+$(FAST_DIR)/5_final.gds: $(FAST_DIR)/4_route.odb $(FAST_SDC) flow/setup.tcl flow/finish.tcl $(SRAM_LEFS)
+	$(FAST_LAYOUT) -log $(FAST_DIR)/logs/5_final.log flow/finish.tcl
+
+$(FAST_DIR)/5_final.odb $(FAST_DIR)/5_final.def $(FAST_DIR)/5_final.v: $(FAST_DIR)/5_final.gds
+	test -f $@
+
+# setup slack at ss by path class at placement and after the clock tree, for the run records
+FAST_CLASSES = CLASS_SDC=$(FAST_SDC) CLASS_EAST_SDC=$(FAST_EAST_SDC) RESULTS_DIR=$(FAST_DIR)/classes REPORTS_DIR=$(FAST_DIR)/classes $(LAYOUT_RUN)
+fast-classes: $(FAST_DIR)/3_cts.odb scripts/timing_classes.tcl
+	mkdir -p $(FAST_DIR)/classes
+	CLASS_DB=$(FAST_DIR)/2_place.odb CLASS_OUT=$(FAST_DIR)/classes/2_place.tsv \
+	  $(FAST_CLASSES) -log $(FAST_DIR)/classes/2_place.log scripts/timing_classes.tcl > /dev/null
+	CLASS_DB=$(FAST_DIR)/3_cts.odb CLASS_OUT=$(FAST_DIR)/classes/3_cts.tsv CLASS_PROPAGATED=1 \
+	  $(FAST_CLASSES) -log $(FAST_DIR)/classes/3_cts.log scripts/timing_classes.tcl > /dev/null
+	paste $(FAST_DIR)/classes/2_place.tsv $(FAST_DIR)/classes/3_cts.tsv | cut -f 1-4,7-9
+
+fast-check-clock: $(FAST_DIR)/5_final.gds scripts/clock_check.tcl
+	CHECK_DB=$(FAST_DIR)/5_final.odb $(FAST_LAYOUT) -log $(FAST_DIR)/logs/clock_check.log scripts/clock_check.tcl
+
+# the base's floorplan, scan and spare targets on the grade, utilization reported
+FAST_CHECK = CHECK_LEVEL=prx_fast $(LAYOUT_RUN)
+fast-check-floorplan: $(FAST_DIR)/2_place.odb scripts/check_floorplan.tcl
+	CHECK_STAGE=floorplan CHECK_DB=$(FAST_DIR)/1_floorplan.odb \
+	  $(FAST_CHECK) -log $(FAST_DIR)/logs/check_floorplan.log scripts/check_floorplan.tcl
+	CHECK_STAGE=place CHECK_DB=$(FAST_DIR)/2_place.odb \
+	  $(FAST_CHECK) -log $(FAST_DIR)/logs/check_place.log scripts/check_floorplan.tcl
+
+# every pin of the final layout where the base's final layout has it
+fast-pins: $(FAST_DIR)/5_final.def $(RESULTS_DIR)/5_final.def scripts/base_pins.py
+	python3 scripts/base_pins.py compare $(RESULTS_DIR)/5_final.def $(FAST_DIR)/5_final.def
+
+# the grade's RTL from reset, with the kit's models
+fast-fourstate: $(FAST_SRC)/patched
+	$(MAKE) fourstate RTL_SOURCES="$(FAST_RTL)" FOURSTATE_DIR=build/checks/fourstate_prx_fast
+
+# each patched unit against release 1.2's, register by register
+fast-equiv: $(FAST_SRC)/patched
+	$(UNIT_EQUIV_RUN) build/fast/equiv $(M1_SRC)/rtl $(FAST_SRC)/rtl $(FAST_PATCHES)
+
+# the final layout's clock tree, pins and scan chains, the floorplan targets, the RTL from reset
+# and the patched units' equality; every check runs even when an earlier one fails
+fast-check: $(FAST_DIR)/5_final.gds
+	status=0 ; \
+	$(MAKE) fast-check-clock || status=1 ; \
+	$(MAKE) fast-check-floorplan || status=1 ; \
+	$(MAKE) fast-pins || status=1 ; \
+	$(MAKE) fast-fourstate || status=1 ; \
+	$(MAKE) fast-equiv || status=1 ; \
+	$(MAKE) scan-shift SCAN_NETLIST=$(FAST_DIR)/5_final.v SCAN_DIR=build/checks/scan_prx_fast || status=1 ; \
+	exit $$status
+
+fast-early: $(FAST_DIR)/2_place.odb
+	signoff run signoff/prx_fast.toml --early $(FAST_DIR)/2_place.def --out build/signoff/prx_fast_early
+
+# the east form: the payload-east script on the grade's routed database
+FAST_EAST_LAYOUT = RESULTS_DIR=$(FAST_EAST_DIR) REPORTS_DIR=$(FAST_EAST_DIR)/reports SDC=$(FAST_EAST_SDC) \
+  SHIFT_SDC=$(FAST_EAST_SHIFT_SDC) $(LAYOUT_RUN)
+
+fast-east: $(FAST_EAST_DIR)/5_final.gds
+
+$(FAST_EAST_DIR)/4_route.odb: $(FAST_DIR)/5_final.gds eco/payload_east.tcl flow/payload.tcl flow/setup.tcl $(FAST_EAST_SDC) $(FAST_EAST_SHIFT_SDC) $(SRAM_LIBS) $(SRAM_LEFS)
+	mkdir -p $(FAST_EAST_DIR)/logs
+	BASE_DIR=$(FAST_DIR) $(FAST_EAST_LAYOUT) -log $(FAST_EAST_DIR)/logs/4_route.log eco/payload_east.tcl
+
+$(FAST_EAST_DIR)/5_final.gds: $(FAST_EAST_DIR)/4_route.odb flow/finish.tcl eco/payload_timing.tcl
+	$(FAST_EAST_LAYOUT) -log $(FAST_EAST_DIR)/logs/5_final.log flow/finish.tcl
+	CHECK_DB=$(FAST_EAST_DIR)/5_final.odb CHECK_SPEF=$(FAST_EAST_DIR)/5_final.spef \
+	  CHECK_REPORT=$(FAST_EAST_DIR)/reports/eco.payload.rpt \
+	  $(FAST_EAST_LAYOUT) -log $(FAST_EAST_DIR)/logs/payload_timing.log eco/payload_timing.tcl
+
+$(FAST_EAST_DIR)/5_final.odb $(FAST_EAST_DIR)/5_final.def $(FAST_EAST_DIR)/5_final.v: $(FAST_EAST_DIR)/5_final.gds
+	test -f $@
+
+# the east form's limits and description, its pins, macros, keep-out, spares and decaps against
+# the grade, its clock tree and its scan chains; every check runs even when an earlier one fails
+fast-east-check: $(FAST_EAST_DIR)/5_final.gds scripts/check_eco_limits.sh eco/check_eco.tcl scripts/clock_check.tcl
+	status=0 ; \
+	scripts/check_eco_limits.sh signoff/prx_fast.limits.toml signoff/prx_fast_east.limits.toml \
+	  signoff/prx_fast.design.json signoff/prx_fast_east.design.json $(FAST_EAST_SDC) || status=1 ; \
+	CHECK_DB=$(FAST_DIR)/5_final.odb CHECK_FACTS=$(FAST_EAST_DIR)/reports/base.facts \
+	  $(LAYOUT_RUN) -log $(FAST_EAST_DIR)/logs/base_facts.log eco/check_eco.tcl || status=1 ; \
+	CHECK_DB=$(FAST_EAST_DIR)/5_final.odb CHECK_FACTS=$(FAST_EAST_DIR)/reports/eco.facts \
+	  BASE_FACTS=$(FAST_EAST_DIR)/reports/base.facts CHECK_PIN_TABLE=doc/payload_pins.inc \
+	  $(LAYOUT_RUN) -log $(FAST_EAST_DIR)/logs/check_eco.log eco/check_eco.tcl || status=1 ; \
+	CHECK_DB=$(FAST_EAST_DIR)/5_final.odb $(FAST_EAST_LAYOUT) -log $(FAST_EAST_DIR)/logs/clock_check.log \
+	  scripts/clock_check.tcl || status=1 ; \
+	$(MAKE) scan-shift SCAN_NETLIST=$(FAST_EAST_DIR)/5_final.v SCAN_DIR=build/checks/scan_prx_fast_east || status=1 ; \
+	exit $$status
+
+# the small picture of the routed grade in the README
+fast-readme-picture: $(FAST_DIR)/5_final.gds flow/picture.tcl
+	mkdir -p doc/images
+	QT_QPA_PLATFORM=offscreen RESULTS_DIR=$(FAST_DIR) REPORTS_DIR=$(FAST_DIR)/reports STAGE=5_final \
+	  openroad -no_splash -exit flow/picture.tcl > $(FAST_DIR)/logs/readme_picture.log 2>&1
+	magick $(FAST_DIR)/reports/5_final.png -resize 640x -strip doc/images/prx_fast_layout.png
+
+# CI: the grade placed, its floorplan and scan targets, and its early sign-off run
+fast-ci-flow: fast-place fast-check-floorplan fast-early
