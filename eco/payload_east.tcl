@@ -202,6 +202,14 @@ if {[info exists ::env(DECAP_ROOM_DISTANCE)]} {
   repair_design -slew_margin 30 -cap_margin 15
   detailed_placement
 }
+# The speed grade's east form: the timing repair's new buffers can leave a net at the slew limit
+# once routed (record F2), so a design repair with the tree stage's margins follows
+# (ECO_REPAIR_MARGINS).
+if {[info exists ::env(ECO_REPAIR_MARGINS)] && ![info exists ::env(DECAP_ROOM_DISTANCE)]} {
+  estimate_parasitics -global_routing
+  repair_design -slew_margin 30 -cap_margin 15
+  detailed_placement
+}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $base_cells $name]} {

@@ -1,4 +1,4 @@
-# Powellite-RX 100 MHz speed grade, payload-east form: the grade's limits with the east budgets
+# Powellite-RX 100 MHz speed grade sign-off limits, from the specification
 kind = "block"
 kit = "sky130hd"
 cells = 76000

@@ -24,8 +24,13 @@ FAST_SYNTH_EFFORT = high
 FAST_EAST_BAND_WEST = 2960
 FAST_PAYLOAD_REGION = 2550 1350 2850 1560
 
+# The decap amount, derived again from the row area that the grade leaves free (section Speed
+# grade: Spares and decaps)
+FAST_DECAP_PF = 9000
+
 FAST_LAYOUT = RESULTS_DIR=$(FAST_DIR) REPORTS_DIR=$(FAST_DIR)/reports NETLIST=$(FAST_NETLIST) SDC=$(FAST_SDC) SHIFT_SDC=$(FAST_SHIFT_SDC) \
   EAST_BAND_WEST=$(FAST_EAST_BAND_WEST) PAYLOAD_REGION="$(FAST_PAYLOAD_REGION)" CTS_SETUP_AFTER_DESIGN=1 BASE_PINS=$(FAST_DIR)/base_pins.tcl \
+  DECAP_TARGET_PF=$(FAST_DECAP_PF) \
   $(LAYOUT_RUN)
 
 .PHONY: fast-src fast-synth fast fast-floorplan fast-place fast-cts fast-route fast-east fast-check fast-east-check \
@@ -130,11 +135,11 @@ fast-early: $(FAST_DIR)/2_place.odb
 
 # the east form: the payload-east script on the grade's routed database
 FAST_EAST_LAYOUT = RESULTS_DIR=$(FAST_EAST_DIR) REPORTS_DIR=$(FAST_EAST_DIR)/reports SDC=$(FAST_EAST_SDC) \
-  SHIFT_SDC=$(FAST_EAST_SHIFT_SDC) $(LAYOUT_RUN)
+  SHIFT_SDC=$(FAST_EAST_SHIFT_SDC) ECO_REPAIR_MARGINS=1 $(LAYOUT_RUN)
 
 fast-east: $(FAST_EAST_DIR)/5_final.gds
 
-$(FAST_EAST_DIR)/4_route.odb: $(FAST_DIR)/5_final.gds eco/payload_east.tcl flow/payload.tcl flow/setup.tcl $(FAST_EAST_SDC) $(FAST_EAST_SHIFT_SDC) $(SRAM_LIBS) $(SRAM_LEFS)
+$(FAST_EAST_DIR)/4_route.odb: $(FAST_DIR)/5_final.gds eco/payload_east.tcl eco/decap_room.tcl flow/payload.tcl flow/setup.tcl $(FAST_EAST_SDC) $(FAST_EAST_SHIFT_SDC) $(SRAM_LIBS) $(SRAM_LEFS)
 	mkdir -p $(FAST_EAST_DIR)/logs
 	BASE_DIR=$(FAST_DIR) $(FAST_EAST_LAYOUT) -log $(FAST_EAST_DIR)/logs/4_route.log eco/payload_east.tcl
 
@@ -156,7 +161,7 @@ fast-east-check: $(FAST_EAST_DIR)/5_final.gds scripts/check_eco_limits.sh eco/ch
 	CHECK_DB=$(FAST_DIR)/5_final.odb CHECK_FACTS=$(FAST_EAST_DIR)/reports/base.facts \
 	  $(LAYOUT_RUN) -log $(FAST_EAST_DIR)/logs/base_facts.log eco/check_eco.tcl || status=1 ; \
 	CHECK_DB=$(FAST_EAST_DIR)/5_final.odb CHECK_FACTS=$(FAST_EAST_DIR)/reports/eco.facts \
-	  BASE_FACTS=$(FAST_EAST_DIR)/reports/base.facts CHECK_PIN_TABLE=doc/payload_pins.inc \
+	  BASE_FACTS=$(FAST_EAST_DIR)/reports/base.facts \
 	  $(LAYOUT_RUN) -log $(FAST_EAST_DIR)/logs/check_eco.log eco/check_eco.tcl || status=1 ; \
 	CHECK_DB=$(FAST_EAST_DIR)/5_final.odb $(FAST_EAST_LAYOUT) -log $(FAST_EAST_DIR)/logs/clock_check.log \
 	  scripts/clock_check.tcl || status=1 ; \
