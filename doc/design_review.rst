@@ -11,8 +11,10 @@ come from the review of the release 1.1 plan (spare cells, decoupling and
 SRAM corners), and rows R27 to R29 from the review of its first sign-off
 run, R3. Run R4 is that release's sign-off. Rows R30 to R35 come from the
 review of the release 1.2 plan, the change in the metal layers alone, and run
-R5 (``make signoff`` on all four levels) is that release's sign-off. Bench
-runs are named by their plusarg (``test=...``) and read cases from
+R5 (``make signoff`` on all four levels) is that release's sign-off. Rows
+R36 to R42 belong to release 1.3, the compact derivative, and rows R43 and
+R44 are faults found in the plan of release 1.4, the 100 MHz speed grade,
+whose sign-off is run R8. Bench runs are named by their plusarg (``test=...``) and read cases from
 ``tests/cases``.
 
 .. list-table::
@@ -448,3 +450,43 @@ runs are named by their plusarg (``test=...``) and read cases from
        side, are not sampled.
      - the views check on both compact forms in run R7; seen to fail with
        one met2 obstruction taken out of the compact's abstract
+   * - R43
+     - The first text of the grade's plan scaled the port budgets with the
+       period (4.0 / 5.0 ns sample, 4.0 / 5.44 ns payload). The top's wire and
+       logic on its side of a port do not shrink with the clock: on the east
+       payload the grade would deliver data up to 10.0 - 5.44 = 4.56 ns after
+       the mean clock arrival while the top still needs the 6.8 ns that the
+       requirements reserve, 11.36 ns against a 10.0 ns period. Held to
+       6.8 ns, the east ``m_axis_tready`` path has 2.9 ns inside against
+       about 4.5 ns that it used in the base's payload-east revision.
+     - high
+     - Every port budget stays in nanoseconds (5.0 / 6.25 ns sample, 5.0 /
+       6.8 ns payload and TREADY, 9.0 ns APB; specification, section Speed
+       grade: Clocks and budgets). The trial judges the east TREADY and
+       output paths at ``prx_fast``'s placement against the east budgets; the
+       payload unit chooses each register's next value by TREADY through one
+       inverting multiplexer, and ``prx_fast`` places the payload registers
+       and the gates on the payload paths in a region that the east pins reach
+       (sections Payload select and Payload placement), with the north form
+       checked against its 5.0 ns.
+     - sign-off of ``prx_fast`` against the locked limits and of
+       ``prx_fast_east`` against the east budgets (run R8); the class tables
+       of records F1 and F2, the east rows judged at ``prx_fast``'s placement
+   * - R44
+     - The placement gate "within about 5% of the period" accepts about
+       -0.5 ns at placement with ideal clocks. A recursion path placed at
+       -0.45 ns cannot be pipelined and is already restructured, so after
+       placement only sizing can help it; a path between the sequencer and
+       the estimator band also loses the 5% derate on up to 3.5 ns of
+       unshared clock path. A trial that passes the gate and then fails after
+       the clock tree counts as one of the three attempts.
+     - medium
+     - The recursions and the SRAM reads must be non-negative at placement,
+       and the first clock tree is judged with propagated clocks before any
+       detailed routing, each class's drop from placement measured against
+       the base's. The grade's placement has every class of the plan
+       non-negative, and its tree stage writes the first tree before any
+       repair for the class report.
+     - the class tables of records F1 and F2 (placed, first tree, after the
+       tree stage) and ``runs/f_classes.inc`` from run R8's layouts and
+       sign-off's extraction, against the base's

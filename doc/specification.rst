@@ -903,3 +903,5 @@ moved, about 1,140 at the planned 38,000 cells. The revision has a separate
 sign-off configuration with the same limits and the tighter port targets.
 
 .. include:: spec/compact.rst
+
+.. include:: spec/speed_grade.rst

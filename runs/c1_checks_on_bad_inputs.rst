@@ -123,6 +123,22 @@ rows name their input.
        +0.0806 to +0.0700 ns, a report without its end line, and the sta
        script given a netlist that is not there
      - exit 1 each time, the first naming the endpoint and both slacks
+   * - speed grade's unit equality (``make fast-equiv``, tools/unit_equiv.sh)
+     - a copy of the grade's patched ``prx_payload`` with the waiting value of
+       ``m_axis_tvalid`` formed by ``&&`` in place of ``||``
+     - not equivalent, exit 1, the multiplexer before ``m_axis_tvalid`` named
+   * - speed grade's pins against the base (``make fast-pins``,
+       scripts/base_pins.py)
+     - the payload-east revision's final DEF of run R7 against the base's
+       placed DEF
+     - exit 1, the 51 moved payload pins listed
+   * - east limits of the speed grade (scripts/check_eco_limits.sh with the
+       grade's files)
+     - the east form's limits with a heading line of its own
+     - exit 1, the limits differ in more than the budgets and the goal
+   * - class table (scripts/class_table.py)
+     - a table that is not there
+     - exit 1, the file named
 
 The trace also accepted a valid inverting link (a buffer on ``scan_in[3]``
 changed to an inverter) and the shift simulation then passed, as it should.

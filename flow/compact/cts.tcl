@@ -60,6 +60,11 @@ read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# the first tree before any repair, for the speed grade's class report (CTS_TREE_DB)
+if {[info exists ::env(CTS_TREE_DB)]} {
+  write_db $::env(CTS_TREE_DB)
+}
+
 # setup at the slow corner
 repair_timing -setup -setup_margin 0.05 -skip_pin_swap
 

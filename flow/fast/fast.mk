@@ -30,7 +30,7 @@ FAST_DECAP_PF = 9000
 
 FAST_LAYOUT = RESULTS_DIR=$(FAST_DIR) REPORTS_DIR=$(FAST_DIR)/reports NETLIST=$(FAST_NETLIST) SDC=$(FAST_SDC) SHIFT_SDC=$(FAST_SHIFT_SDC) \
   EAST_BAND_WEST=$(FAST_EAST_BAND_WEST) PAYLOAD_REGION="$(FAST_PAYLOAD_REGION)" CTS_SETUP_AFTER_DESIGN=1 BASE_PINS=$(FAST_DIR)/base_pins.tcl \
-  DECAP_TARGET_PF=$(FAST_DECAP_PF) \
+  DECAP_TARGET_PF=$(FAST_DECAP_PF) CTS_TREE_DB=$(FAST_DIR)/3_cts_tree.odb \
   $(LAYOUT_RUN)
 
 .PHONY: fast-src fast-synth fast fast-floorplan fast-place fast-cts fast-route fast-east fast-check fast-east-check \
@@ -85,15 +85,44 @@ $(FAST_DIR)/5_final.gds: $(FAST_DIR)/4_route.odb $(FAST_SDC) flow/setup.tcl flow
 $(FAST_DIR)/5_final.odb $(FAST_DIR)/5_final.def $(FAST_DIR)/5_final.v: $(FAST_DIR)/5_final.gds
 	test -f $@
 
-# setup slack at ss by path class at placement and after the clock tree, for the run records
-FAST_CLASSES = CLASS_SDC=$(FAST_SDC) CLASS_EAST_SDC=$(FAST_EAST_SDC) RESULTS_DIR=$(FAST_DIR)/classes REPORTS_DIR=$(FAST_DIR)/classes $(LAYOUT_RUN)
-fast-classes: $(FAST_DIR)/3_cts.odb scripts/timing_classes.tcl
-	mkdir -p $(FAST_DIR)/classes
-	CLASS_DB=$(FAST_DIR)/2_place.odb CLASS_OUT=$(FAST_DIR)/classes/2_place.tsv \
-	  $(FAST_CLASSES) -log $(FAST_DIR)/classes/2_place.log scripts/timing_classes.tcl > /dev/null
-	CLASS_DB=$(FAST_DIR)/3_cts.odb CLASS_OUT=$(FAST_DIR)/classes/3_cts.tsv CLASS_PROPAGATED=1 \
-	  $(FAST_CLASSES) -log $(FAST_DIR)/classes/3_cts.log scripts/timing_classes.tcl > /dev/null
-	paste $(FAST_DIR)/classes/2_place.tsv $(FAST_DIR)/classes/3_cts.tsv | cut -f 1-4,7-9
+# Setup slack at ss by path class (scripts/timing_classes.tcl) of the base at 12.5 ns and of the
+# grade at 10.0 ns: placed, on the first clock tree before any repair (the grade), after the tree
+# stage, and on sign-off's extraction of the final layouts, each also against the east budgets;
+# the east form's final layout at its own. For the run records, after make signoff, whose SPEF
+# files it reads; runs/f_classes.inc is written from it.
+CLASS_SIGNOFF_DIR ?= build/signoff
+CLASS_DIR = build/classes
+CLASS_SPEF = parasitics/ss_100C_1v60.spef
+# label, database, constraints, east constraints, propagated, SPEF
+CLASS_RUNS = \
+  base_place:$(RESULTS_DIR)/2_place.odb:constraints/func.sdc:$(ECO_SDC):0: \
+  base_cts:$(RESULTS_DIR)/3_cts.odb:constraints/func.sdc:$(ECO_SDC):1: \
+  base_final:$(RESULTS_DIR)/5_final.odb:constraints/func.sdc:$(ECO_SDC):1:$(CLASS_SIGNOFF_DIR)/prx/$(CLASS_SPEF) \
+  fast_place:$(FAST_DIR)/2_place.odb:$(FAST_SDC):$(FAST_EAST_SDC):0: \
+  fast_tree:$(FAST_DIR)/3_cts_tree.odb:$(FAST_SDC):$(FAST_EAST_SDC):1: \
+  fast_cts:$(FAST_DIR)/3_cts.odb:$(FAST_SDC):$(FAST_EAST_SDC):1: \
+  fast_final:$(FAST_DIR)/5_final.odb:$(FAST_SDC):$(FAST_EAST_SDC):1:$(CLASS_SIGNOFF_DIR)/prx_fast/$(CLASS_SPEF) \
+  fast_east_final:$(FAST_EAST_DIR)/5_final.odb:$(FAST_EAST_SDC):$(FAST_EAST_SDC):1:$(CLASS_SIGNOFF_DIR)/prx_fast_east/$(CLASS_SPEF)
+
+fast-classes: scripts/timing_classes.tcl scripts/class_table.py
+	mkdir -p $(CLASS_DIR)
+	for run in $(CLASS_RUNS) ; do \
+	  old_ifs=$$IFS ; IFS=: ; set -- $$run ; IFS=$$old_ifs ; \
+	  label=$$1 database=$$2 sdc=$$3 east=$$4 propagated=$$5 spef=$${6:-} ; \
+	  [ -f "$$database" ] || { echo "classes: no $$database" ; exit 1 ; } ; \
+	  [ -z "$$spef" ] || [ -f "$$spef" ] || { echo "classes: no $$spef" ; exit 1 ; } ; \
+	  env CLASS_DB=$$database CLASS_SDC=$$sdc CLASS_EAST_SDC=$$east CLASS_OUT=$(CLASS_DIR)/$$label.tsv \
+	    $$([ $$propagated = 1 ] && echo CLASS_PROPAGATED=1) $${spef:+CLASS_SPEF=$$spef} \
+	    RESULTS_DIR=$(CLASS_DIR) REPORTS_DIR=$(CLASS_DIR) $(LAYOUT_RUN) -log $(CLASS_DIR)/$$label.log \
+	    scripts/timing_classes.tcl > /dev/null || { tail -5 $(CLASS_DIR)/$$label.log ; exit 1 ; } ; \
+	done
+	python3 scripts/class_table.py "Setup slack at ss by path class, ns (worst; failing endpoints where any)" \
+	  "base placed (12.5 ns)=$(CLASS_DIR)/base_place.tsv" "base after the tree stage=$(CLASS_DIR)/base_cts.tsv" \
+	  "base signed off=$(CLASS_DIR)/base_final.tsv" "grade placed (10.0 ns)=$(CLASS_DIR)/fast_place.tsv" \
+	  "grade first tree=$(CLASS_DIR)/fast_tree.tsv" "grade after the tree stage=$(CLASS_DIR)/fast_cts.tsv" \
+	  "grade signed off=$(CLASS_DIR)/fast_final.tsv" "east form signed off=$(CLASS_DIR)/fast_east_final.tsv" \
+	  > $(CLASS_DIR)/f_classes.inc
+	mv $(CLASS_DIR)/f_classes.inc runs/f_classes.inc
 
 fast-check-clock: $(FAST_DIR)/5_final.gds scripts/clock_check.tcl
 	CHECK_DB=$(FAST_DIR)/5_final.odb $(FAST_LAYOUT) -log $(FAST_DIR)/logs/clock_check.log scripts/clock_check.tcl
