@@ -18,6 +18,12 @@ foreach blockage [$block getBlockages] {
 if {$band eq "" || $keepout eq ""} {
   error "decap: no east band or keep-out in the floorplan"
 }
+# The speed grade trims its band to the east end for its payload region, but the east form's
+# repeaters still need the base's band rows free of decaps: the band counts from DECAP_BAND_WEST
+# (um) here (specification, section Speed grade: Spares and decaps)
+if {[info exists ::env(DECAP_BAND_WEST)]} {
+  lset band 0 [expr {round($::env(DECAP_BAND_WEST) * $dbu)}]
+}
 
 # cells on the payload paths, as the late change finds them
 source flow/payload.tcl

@@ -24,13 +24,15 @@ FAST_SYNTH_EFFORT = high
 FAST_EAST_BAND_WEST = 2960
 FAST_PAYLOAD_REGION = 2550 1350 2850 1560
 
-# The decap amount, derived again from the row area that the grade leaves free (section Speed
-# grade: Spares and decaps)
-FAST_DECAP_PF = 9000
+# The decap amount, derived again from the row area that the grade leaves free outside the base's
+# band, which stays free of decaps for the east form's repeaters though the grade trims its soft
+# blockage (section Speed grade: Spares and decaps); the band's west edge is u_ext1's
+FAST_DECAP_PF = 7300
+FAST_DECAP_BAND_WEST = 1539.62
 
 FAST_LAYOUT = RESULTS_DIR=$(FAST_DIR) REPORTS_DIR=$(FAST_DIR)/reports NETLIST=$(FAST_NETLIST) SDC=$(FAST_SDC) SHIFT_SDC=$(FAST_SHIFT_SDC) \
   EAST_BAND_WEST=$(FAST_EAST_BAND_WEST) PAYLOAD_REGION="$(FAST_PAYLOAD_REGION)" CTS_SETUP_AFTER_DESIGN=1 BASE_PINS=$(FAST_DIR)/base_pins.tcl \
-  DECAP_TARGET_PF=$(FAST_DECAP_PF) CTS_TREE_DB=$(FAST_DIR)/3_cts_tree.odb \
+  DECAP_TARGET_PF=$(FAST_DECAP_PF) DECAP_BAND_WEST=$(FAST_DECAP_BAND_WEST) CTS_TREE_DB=$(FAST_DIR)/3_cts_tree.odb \
   $(LAYOUT_RUN)
 
 .PHONY: fast-src fast-synth fast fast-floorplan fast-place fast-cts fast-route fast-east fast-check fast-east-check \
