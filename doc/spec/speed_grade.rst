@@ -162,13 +162,18 @@ Spares and decaps
 
 Spares follow release 1.1's rules (section Spare cells), with the base's
 group pitch. The decap amount is derived as in section Decoupling, on the
-grade's layout at the point of insertion. The grade's free rows are larger
-than the base's, because the east band is trimmed: 2.929 mm2 outside the band
-and the halos before insertion, against 2.219 mm2 in the base. At the same mix
-of cells this holds about 9.2 nF; the target is 9.0 nF, which leaves 0.203 mm2
-free (record F2). At 100 MHz the workload's switched charge per cycle is
-Q = P / (f V); with the grade's power at tt over the workload (run R8) the
-droop bound Q / C at 9.0 nF is given in the README's target table.
+grade's layout at the point of insertion. No decap lies in the base's east
+band, from ``u_ext1``'s west edge to the die's east edge, though the grade's
+soft blockage keeps only the band's east end: the east form's repair puts its
+repeaters on the payload nets there, and with 9.0 nF over the band's rows it
+missed output setup by 0.368 ns at sign-off (record F2). Outside the band and
+the payload cells' halos the grade leaves 2.366 mm2 of free rows at insertion,
+against 2.232 mm2 in release 1.0's derivation. Less the same reserve of
+0.12 mm2, this holds about 7.36 nF at the mix of 3.29 fF/um2; the target is
+7.3 nF, rounded down, which leaves 0.157 mm2 free (record F2). At 100 MHz the
+workload's switched charge per cycle is Q = P / (f V), and the droop bound
+Q / C at 7.3 nF, with the grade's power at tt over the workload from run R8,
+is given in the README's target table and the integration notes.
 
 East form
 ---------
