@@ -113,7 +113,7 @@ signoff-ci:
 signoff-ci-m1: m1-src
 	signoff run signoff/prx_m1.toml --only lock,design,bench --out build/signoff/ci_m1
 
-ci: model-test sram-derate-check signoff-ci signoff-ci-m1 ci-flow compact-ci-flow fast-ci-flow fourstate scan-shift
+ci: model-test sram-derate-check signoff-ci signoff-ci-m1 ci-flow compact-ci-flow fast-ci-flow fast-equiv fourstate scan-shift
 
 # Every level from a clean checkout: both release 1.1 revisions (the base and the payload-east
 # revision), their metal revisions, both forms of the compact derivative and both forms of the

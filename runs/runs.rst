@@ -463,3 +463,33 @@ taps and macros.
      - 0
      - 697,356
      - SIGNOFF PASS (30 checks); 726 of 63,953 cells changed (1.14%), 208 decaps among them, sign-off share 0.0090, see record R7
+   * - F1
+     - before 6ca5983
+     - release 1.4: release 1.2's RTL at 10.0 ns through synthesis, placement and the base's tree stage on the base's floorplan, in a scratch folder
+     - +0.239 placed, +0.32 after the tree stage
+     - 0
+     - n/a
+     - not read
+     - not run
+     - n/a
+     - every class of the plan met; the east form's TREADY paths, judged at this placement, 65 of 68 failing by up to 0.83 ns; insertion 3.947 ns on the base's tree, see record F1
+   * - F2
+     - before 97e944a
+     - release 1.4: nine tries at the payload paths, the last three in the build folder to sign-off's parasitics, slack, electrical and clocks (and frozen on the east form)
+     - +0.101, +0.103
+     - 0
+     - +0.107, +0.106
+     - n/a
+     - 0 (router)
+     - n/a
+     - the inverting multiplexer on TREADY, the payload region, the base's pins, the compact's trunk with a second setup repair, the east form's design repair with margins; decaps derived again, see record F2
+   * - F3
+     - 97e944a
+     - release 1.4: ``prx_fast`` and ``prx_fast_east`` from the build folder to full sign-off, without ``--record``
+     - +0.101, +0.103
+     - 0
+     - +0.107, +0.106
+     - n/a
+     - 0
+     - 711,160 and 709,744
+     - every check passes but the record check, which finds no row of either new level; 158.4 mW at tt, see record F3

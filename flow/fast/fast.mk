@@ -37,7 +37,7 @@ FAST_LAYOUT = RESULTS_DIR=$(FAST_DIR) REPORTS_DIR=$(FAST_DIR)/reports NETLIST=$(
 
 .PHONY: fast-src fast-synth fast fast-floorplan fast-place fast-cts fast-route fast-east fast-check fast-east-check \
   fast-check-clock fast-check-floorplan fast-early fast-ci-flow fast-classes fast-readme-picture fast-pins \
-  fast-fourstate fast-equiv
+  fast-fourstate fast-equiv fast-layout-figures
 
 # release 1.2's RTL and testbench, copied, with the grade's patches
 fast-src: $(FAST_SRC)/patched
@@ -208,3 +208,12 @@ fast-readme-picture: $(FAST_DIR)/5_final.gds flow/picture.tcl
 
 # CI: the grade placed, its floorplan and scan targets, and its early sign-off run
 fast-ci-flow: fast-place fast-check-floorplan fast-early
+
+# area by kind of cell and utilization after routing of the base and both grade forms, for the
+# run records
+fast-layout-figures: $(RESULTS_DIR)/5_final.def $(FAST_DIR)/5_final.def $(FAST_EAST_DIR)/5_final.def scripts/layout_figures.py
+	python3 scripts/layout_figures.py --title "Area of the routed base and speed grade forms" \
+	  --lef $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef $(addprefix --lef ,$(SRAM_LEFS)) \
+	  prx=$(RESULTS_DIR)/5_final.def prx_fast=$(FAST_DIR)/5_final.def \
+	  prx_fast_east=$(FAST_EAST_DIR)/5_final.def > build/f_layout_figures.inc
+	mv build/f_layout_figures.inc runs/f_layout_figures.inc
