@@ -335,6 +335,83 @@ form changed 726 of the compact's 63,953 standard cells (1.14%, 208 of them
 decaps removed to make room for grown cells; specification, section Compact
 derivative: East form).
 
+Speed grade
+===========
+
+Release 1.4 adds a 100 MHz speed grade of release 1.2 on the base's die, in
+the two pin forms that stand for the base and the east-pin revision:
+``prx_fast`` with the base's pins, all of them where the base has them, and
+``prx_fast_east`` with the 51 payload pins where the east-pin revision has
+them. Die, macros, keep-out, pins, supplies, grid, ports, function, registers
+and ID (0x5052_0011) are the base's, so a grade instance takes the base's
+place in the chip. The top tells a grade instance from a base one by its own
+identification.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Base
+     - Grade
+   * - ``core_clk``
+     - 80 MHz (12.5 ns), setup uncertainty 0.375 ns
+     - 100 MHz (10.0 ns), setup uncertainty 0.30 ns
+   * - ``pclk``, shift
+     - 50 MHz, 25 MHz
+     - unchanged
+   * - port budgets, north form / east form
+     - samples 5.0 / 6.25 ns, payload and ``m_axis_tready`` 5.0 / 6.8 ns,
+       APB and ``irq`` 9.0 ns, shift 16 ns
+     - unchanged, in nanoseconds
+   * - clock insertion and skew the top balances to
+     - at most 3.5 ns, at most 0.6 ns
+     - unchanged
+
+Every budget is in nanoseconds as for the base, so the top's side of each
+port keeps the same time and the grade keeps less of the 10 ns period inside:
+2.9 ns from ``m_axis_tready`` to the payload registers on the east form. The
+link-layer block must drive ``m_axis_tready`` and take the payload as for the
+base, from and into registers with little logic.
+
+The figures of both forms in run R8 against the base's. Setup, hold, power and
+IR drop rest on the SRAMs' typical-only views, so they are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - ``prx`` (base, 12.5 ns)
+     - ``prx_fast``
+     - ``prx_fast_east``
+   * - core_clk insertion at ss, latest and mean; skew
+     - 3.355 ns, 3.154 ns; 0.395 ns
+     - 3.159 ns, 2.947 ns; 0.500 ns
+     - 3.159 ns, 2.945 ns; 0.501 ns
+   * - setup, hold (every mode and corner)
+     - +0.598 ns, +0.068 ns
+     - +0.101 ns, +0.107 ns
+     - +0.103 ns, +0.106 ns
+   * - power at tt over the workload, of it in the clock tree
+     - 132.0 mW, 14.2 mW
+     - 158.4 mW, 24.8 mW
+     - 158.4 mW, 24.8 mW
+   * - static IR drop on each rail
+     - 0.085%
+     - 0.094%
+     - 0.094%
+   * - decap cells; droop bound of the specification
+     - 6.9 nF; 133 mV
+     - 7.3 nF; 121 mV
+     - 7.3 nF; 121 mV
+   * - spare cells
+     - 46 groups, 644 cells
+     - 51 groups, 714 cells
+     - the grade's, none used
+
+The grade's ``pclk`` tree reaches its registers at 0.974 ns at ss, against
+0.799 ns in the base, since the grade's placement is its own. The east form
+changed 1.05% of the grade's standard cells by sign-off's count.
+
 Hand-off views
 ==============
 

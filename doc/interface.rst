@@ -904,3 +904,21 @@ payload-east revision. Every centre lies at x = 2,672.66 um, and each pin is
 0.8 um long and 0.3 um wide.
 
 .. include:: compact_payload_pins.inc
+
+Speed grade
+===========
+
+Release 1.4 adds a 100 MHz speed grade of release 1.2 in two levels on the
+base's die: ``prx_fast``, whose every pin stands where the base's stands, and
+``prx_fast_east``, whose 51 payload pins stand where the payload-east
+revision's stand (section Payload-east revision) and every other pin as in the
+base. ``core_clk`` runs at 10.0 ns (100 MHz); ``pclk``, the shift clock and
+every port budget in nanoseconds are the base's and the payload-east
+revision's, as the table at the top of this manual gives them. Ports,
+function, registers, ID (0x5052_0011) and every rule of this manual are
+release 1.2's, and every count in core_clk cycles, the 72,000-cycle burst
+latency among them, holds as written, so at 100 MHz each takes 0.8 times the
+time. ``m_axis_tready`` still meets only the load choice of the output, skid
+and delivered-status registers, through one cell, and no register holds it.
+The chip tells a grade instance from a base one by its own identification,
+not by ID.

@@ -136,6 +136,10 @@ rows name their input.
        grade's files)
      - the east form's limits with a heading line of its own
      - exit 1, the limits differ in more than the budgets and the goal
+   * - TREADY's cone (``make fast-tready-cone``, scripts/tready_cone.tcl)
+     - the base's final layout of run R7, whose TREADY cone holds 205 logic
+       cells and no multiplexer of the grade
+     - exit 1, the first twenty cells listed
    * - class table (scripts/class_table.py)
      - a table that is not there
      - exit 1, the file named

@@ -134,7 +134,7 @@ place is chosen in ``prx_fast``.
   ``u_payload.delivered*``) and the gates between them and the payload ports,
   port buffers aside, go into a region of the placement
   (``flow/payload_region.tcl``) at x 2,550 to 2,850 um, y 1,350 to 1,560 um,
-  just south-west of the keep-out's south-west corner, 250 cells.
+  just below the keep-out's south edge (which lies at y = 1,576.5 um), 185 cells.
 * The east band, which the base keeps free for the east pins' buffers and
   repeaters from the decoder group to the die edge, keeps only its east end in
   the grade, from x = 2,960 um, because the placer finds no rows for a region

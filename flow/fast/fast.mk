@@ -37,7 +37,7 @@ FAST_LAYOUT = RESULTS_DIR=$(FAST_DIR) REPORTS_DIR=$(FAST_DIR)/reports NETLIST=$(
 
 .PHONY: fast-src fast-synth fast fast-floorplan fast-place fast-cts fast-route fast-east fast-check fast-east-check \
   fast-check-clock fast-check-floorplan fast-early fast-ci-flow fast-classes fast-readme-picture fast-pins \
-  fast-fourstate fast-equiv fast-layout-figures
+  fast-fourstate fast-equiv fast-layout-figures fast-tready-cone
 
 # release 1.2's RTL and testbench, copied, with the grade's patches
 fast-src: $(FAST_SRC)/patched
@@ -137,6 +137,11 @@ fast-check-floorplan: $(FAST_DIR)/2_place.odb scripts/check_floorplan.tcl
 	CHECK_STAGE=place CHECK_DB=$(FAST_DIR)/2_place.odb \
 	  $(FAST_CHECK) -log $(FAST_DIR)/logs/check_place.log scripts/check_floorplan.tcl
 
+# m_axis_tready through one logic cell, the payload unit's inverting multiplexer, to each of the
+# 68 registers that it reaches
+fast-tready-cone: $(FAST_DIR)/5_final.gds scripts/tready_cone.tcl
+	CHECK_DB=$(FAST_DIR)/5_final.odb $(LAYOUT_RUN) -log $(FAST_DIR)/logs/tready_cone.log scripts/tready_cone.tcl
+
 # every pin of the final layout where the base's final layout has it
 fast-pins: $(FAST_DIR)/5_final.def $(RESULTS_DIR)/5_final.def scripts/base_pins.py
 	python3 scripts/base_pins.py compare $(RESULTS_DIR)/5_final.def $(FAST_DIR)/5_final.def
@@ -149,13 +154,14 @@ fast-fourstate: $(FAST_SRC)/patched
 fast-equiv: $(FAST_SRC)/patched
 	$(UNIT_EQUIV_RUN) build/fast/equiv $(M1_SRC)/rtl $(FAST_SRC)/rtl $(FAST_PATCHES)
 
-# the final layout's clock tree, pins and scan chains, the floorplan targets, the RTL from reset
-# and the patched units' equality; every check runs even when an earlier one fails
+# the final layout's clock tree, pins, TREADY's cone and scan chains, the floorplan targets, the RTL
+# from reset and the patched units' equality; every check runs even when an earlier one fails
 fast-check: $(FAST_DIR)/5_final.gds
 	status=0 ; \
 	$(MAKE) fast-check-clock || status=1 ; \
 	$(MAKE) fast-check-floorplan || status=1 ; \
 	$(MAKE) fast-pins || status=1 ; \
+	$(MAKE) fast-tready-cone || status=1 ; \
 	$(MAKE) fast-fourstate || status=1 ; \
 	$(MAKE) fast-equiv || status=1 ; \
 	$(MAKE) scan-shift SCAN_NETLIST=$(FAST_DIR)/5_final.v SCAN_DIR=build/checks/scan_prx_fast || status=1 ; \
@@ -184,7 +190,7 @@ $(FAST_EAST_DIR)/5_final.odb $(FAST_EAST_DIR)/5_final.def $(FAST_EAST_DIR)/5_fin
 	test -f $@
 
 # the east form's limits and description, its pins, macros, keep-out, spares and decaps against
-# the grade, its clock tree and its scan chains; every check runs even when an earlier one fails
+# the grade, its clock tree, TREADY's cone and its scan chains; every check runs even when an earlier one fails
 fast-east-check: $(FAST_EAST_DIR)/5_final.gds scripts/check_eco_limits.sh eco/check_eco.tcl scripts/clock_check.tcl
 	status=0 ; \
 	scripts/check_eco_limits.sh signoff/prx_fast.limits.toml signoff/prx_fast_east.limits.toml \
@@ -196,6 +202,8 @@ fast-east-check: $(FAST_EAST_DIR)/5_final.gds scripts/check_eco_limits.sh eco/ch
 	  $(LAYOUT_RUN) -log $(FAST_EAST_DIR)/logs/check_eco.log eco/check_eco.tcl || status=1 ; \
 	CHECK_DB=$(FAST_EAST_DIR)/5_final.odb $(FAST_EAST_LAYOUT) -log $(FAST_EAST_DIR)/logs/clock_check.log \
 	  scripts/clock_check.tcl || status=1 ; \
+	CHECK_DB=$(FAST_EAST_DIR)/5_final.odb $(LAYOUT_RUN) -log $(FAST_EAST_DIR)/logs/tready_cone.log \
+	  scripts/tready_cone.tcl || status=1 ; \
 	$(MAKE) scan-shift SCAN_NETLIST=$(FAST_EAST_DIR)/5_final.v SCAN_DIR=build/checks/scan_prx_fast_east || status=1 ; \
 	exit $$status
 
