@@ -466,7 +466,7 @@ taps and macros.
    * - F1
      - before 6ca5983
      - release 1.4: release 1.2's RTL at 10.0 ns through synthesis, placement and the base's tree stage on the base's floorplan, in a scratch folder
-     - +0.239 placed, +0.32 after the tree stage
+     - +0.239 placed, +0.28 after the tree stage
      - 0
      - n/a
      - not read

@@ -33,6 +33,13 @@ if {$propagated} {
   set_propagated_clock [all_clocks]
 }
 read_parasitics
+# the port budgets count from the clock arrivals, which the parasitics set, so the constraints are
+# read again, and the parasitics after them, since a load set later is timed wrongly until then
+read_sdc $::env(CLASS_SDC)
+if {$propagated} {
+  set_propagated_clock [all_clocks]
+}
+read_parasitics
 
 proc registers_matching {pattern} {
   set found {}
@@ -52,8 +59,8 @@ proc data_pins {cells} {
 }
 
 # Every endpoint of the paths that the arguments select, one line each: its pin, required and
-# arrival time and slack. A line of the report that is neither a header nor such an endpoint
-# stops the script.
+# arrival time and slack. The timer's own messages are passed over; any other line of the report
+# that is neither a header nor such an endpoint stops the script.
 proc class_endpoints {args} {
   utl::redirectStringBegin
   report_checks -scenes ss -path_delay max -format end -group_path_count 1000000 -endpoint_path_count 1 {*}$args
@@ -63,7 +70,7 @@ proc class_endpoints {args} {
     set line [string trim $line]
     if {$line eq "" || [regexp {^-+$} $line] || [regexp {^(max_delay/setup|recovery|setup|max) group } $line] \
         || [regexp {^Required\s+Actual$} $line] || [regexp {^Endpoint\s+Delay\s+Delay\s+Slack$} $line] \
-        || $line eq "No paths found."} {
+        || $line eq "No paths found." || [regexp {^\[(INFO|WARNING) [A-Z]+-[0-9]+\] } $line]} {
       continue
     }
     if {[regexp {^(\S+)( \(\S+\))?\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+(-?[0-9.]+) \((MET|VIOLATED)\)$} $line -> pin cell required arrival slack]} {

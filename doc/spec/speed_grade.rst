@@ -68,8 +68,9 @@ slack at ss by class with ``scripts/timing_classes.tcl``. Synthesis at the
 recursions at +0.44 ns, the QPP loop at +0.64 ns, the multipliers and the fit at
 +0.26 ns, the counters at +0.52 ns and the SRAM half-period reads at +2.21 ns,
 with the north ports at +0.97 ns and more. At 12.5 ns synthesis had traded the
-spare time for area, which is why the base's worst paths sat between 11.6 and
-12.0 ns. The one class short was the east form's ``m_axis_tready``, judged at
+spare time for area: its log for release 1.2's netlist notes that a build for
+speed would have about 3.25 ns to spare, and the base's classes sat 0.53 to
+1.02 ns from 12.5 ns at placement and after its tree stage (record F1). The one class short was the east form's ``m_axis_tready``, judged at
 the trial's placement against the east budget: 65 of its 68 endpoints failed,
 by up to 0.83 ns. Its synthesized logic took 2.75 ns from the port buffer to
 the registers through nine levels (the load enable formed by two gates, a

@@ -120,9 +120,9 @@ fast-classes: scripts/timing_classes.tcl scripts/class_table.py
 	done
 	python3 scripts/class_table.py "Setup slack at ss by path class, ns (worst; failing endpoints where any)" \
 	  "base placed (12.5 ns)=$(CLASS_DIR)/base_place.tsv" "base after the tree stage=$(CLASS_DIR)/base_cts.tsv" \
-	  "base signed off=$(CLASS_DIR)/base_final.tsv" "grade placed (10.0 ns)=$(CLASS_DIR)/fast_place.tsv" \
+	  "base, sign-off's extraction=$(CLASS_DIR)/base_final.tsv" "grade placed (10.0 ns)=$(CLASS_DIR)/fast_place.tsv" \
 	  "grade first tree=$(CLASS_DIR)/fast_tree.tsv" "grade after the tree stage=$(CLASS_DIR)/fast_cts.tsv" \
-	  "grade signed off=$(CLASS_DIR)/fast_final.tsv" "east form signed off=$(CLASS_DIR)/fast_east_final.tsv" \
+	  "grade, sign-off's extraction=$(CLASS_DIR)/fast_final.tsv" "east form, sign-off's extraction=$(CLASS_DIR)/fast_east_final.tsv" \
 	  > $(CLASS_DIR)/f_classes.inc
 	mv $(CLASS_DIR)/f_classes.inc runs/f_classes.inc
 
