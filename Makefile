@@ -120,21 +120,25 @@ ci: model-test sram-derate-check signoff-ci signoff-ci-m1 ci-flow compact-ci-flo
 # speed grade to GDS, their
 # hand-off views, the project's own checks on each, and the sign-off command on each. Make runs
 # three jobs side by side and keeps going past a failure, so every check runs and any failure
-# fails the target. A level's sign-off starts as soon as its layout is built, and each run records
-# its own figures in runs/signoff.csv as it ends. Four sign-off runs at once took the machine's
-# 47 GB of memory in run R5, so no more than three run together.
+# fails the target. Each sign-off run records its own figures in runs/signoff.csv as it ends. Four
+# sign-off runs at once took the machine's 47 GB of memory in run R5, and three at once took 46 GB
+# in run R8, where the kernel ended one of them; so sign-off runs go two at a time, in the waves
+# below, while layouts, views and checks take the third job.
 SIGNOFF_CORES ?= 5
 SIGNOFF_LEVELS = prx prx_compact prx_fast prx_eco prx_m1 prx_compact_east prx_fast_east prx_eco_m1
+SIGNOFF_WAVES = prx prx_compact .WAIT prx_fast prx_eco .WAIT prx_fast_east prx_compact_east .WAIT prx_m1 prx_eco_m1
 SIGNOFF_CHECKS = check-clock check-floorplan fourstate scan-shift-final eco-check m1-check compact-check compact-east-check \
   fast-check fast-east-check
 SIGNOFF_RUN = signoff run -j $(SIGNOFF_CORES) --record
 
-.PHONY: $(addprefix signoff-,$(SIGNOFF_LEVELS)) $(addprefix signoff-views-,$(SIGNOFF_LEVELS)) scan-shift-final
+.PHONY: $(addprefix signoff-,$(SIGNOFF_LEVELS)) $(addprefix signoff-views-,$(SIGNOFF_LEVELS)) scan-shift-final signoff-levels
+
+# every level's sign-off, wave by wave
+signoff-levels: $(subst signoff-.WAIT,.WAIT,$(addprefix signoff-,$(SIGNOFF_WAVES)))
 
 signoff:
 	mkdir -p build/signoff
-	$(MAKE) -k -j 3 $(addprefix signoff-,$(SIGNOFF_LEVELS)) $(addprefix signoff-views-,$(SIGNOFF_LEVELS)) \
-	  $(SIGNOFF_CHECKS) ; \
+	$(MAKE) -k -j 3 signoff-levels $(addprefix signoff-views-,$(SIGNOFF_LEVELS)) $(SIGNOFF_CHECKS) ; \
 	status=$$? ; \
 	tail -n 4 $(foreach level,$(SIGNOFF_LEVELS),build/signoff/$(level).log) ; \
 	exit $$status

@@ -487,6 +487,8 @@ whose sign-off is run R8. Bench runs are named by their plusarg (``test=...``) a
        the base's. The grade's placement has every class of the plan
        non-negative, and its tree stage writes the first tree before any
        repair for the class report.
-     - the class tables of records F1 and F2 (placed, first tree, after the
-       tree stage) and ``runs/f_classes.inc`` from run R8's layouts and
-       sign-off's extraction, against the base's
+     - the class tables of record F1 (the trial, placed and after the tree
+       stage) and of record R8 (``runs/f_classes.inc``: placed, first tree,
+       after the tree stage and on sign-off's extraction of R8's layouts,
+       against the base's); every class of the plan non-negative at
+       placement, two failing on the first tree and none after its repairs

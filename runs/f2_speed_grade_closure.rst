@@ -168,7 +168,6 @@ both forms went to full sign-off (record F3).
 Class tables
 ------------
 
-The grade as built by ``make fast-east`` at commit 19e84cd (the layouts of
-record F3), from ``make fast-classes``:
-
-.. include:: f_classes.inc
+Record R8 tables the grade's setup slack by path class from placement through
+the first clock tree to sign-off's extraction, against the base's, on R8's
+layouts, which are record F3's.

@@ -493,3 +493,33 @@ taps and macros.
      - 0
      - 711,160 and 709,744
      - every check passes but the record check, which finds no row of either new level; 158.4 mW at tt, see record F3
+   * - R8
+     - 9aa1358
+     - release 1.4: ``make signoff`` on a clean clone, all eight levels; the six released levels
+     - +0.598, +0.599, +0.442, +0.247
+     - 0
+     - +0.068, +0.069, +0.089, +0.089
+     - 0
+     - 0
+     - as R7
+     - R7's layouts (their final DEFs match): SIGNOFF PASS for ``prx``, ``prx_eco``, ``prx_compact`` and ``prx_compact_east``, SIGNOFF OPEN for both metal revisions on the li1 'tool:' row alone, see record R8
+   * - R8
+     - 9aa1358
+     - release 1.4: ``prx_fast`` to sign-off
+     - +0.101
+     - 0
+     - +0.107
+     - 0
+     - 0
+     - 711,160
+     - SIGNOFF PASS (29 checks), record F3's layout; 158.4 mW at tt, insertion 3.159 ns, skew 0.500 ns, see record R8
+   * - R8
+     - 9aa1358
+     - release 1.4: ``prx_fast_east`` to sign-off, its run ended by the kernel for lack of memory and made again alone on R8's build
+     - +0.103
+     - 0
+     - +0.106
+     - n/a
+     - 0
+     - 709,744
+     - SIGNOFF PASS (30 checks) in its second run; changed-cell share 0.0105, see record R8

@@ -25,9 +25,135 @@ budgets. Their function is the same. Release 1.2 gives each a metal revision,
 `prx_m1` and `prx_eco_m1`, which replaces it in the chip with the same base
 layers. Release 1.3 adds a compact derivative of release 1.2 for the next
 spin, at 60% starting utilization on a 5.104 mm2 die, in both pin forms:
-`prx_compact` and `prx_compact_east`.
+`prx_compact` and `prx_compact_east`. Release 1.4 adds a 100 MHz speed grade
+of release 1.2 on the base's die, also in both pin forms: `prx_fast` and
+`prx_fast_east`.
+
+## Release 1.4
+
+Release 1.4 adds a faster grade of the block: `core_clk` at 100 MHz
+(10.0 ns) at ss_100C_1v60, 1.60 V, 100 C with 5% OCV, hold also at
+ff_n40C_1v95, on the base's die, macros, keep-out and pins, so that it takes
+the base's place in the chip. Its function is release 1.2's and ID reads
+0x5052_0011. Every port budget stays in nanoseconds (5.0 / 6.25 ns samples,
+5.0 / 6.8 ns payload and `m_axis_tready`, 9.0 ns APB), so the block keeps
+less of the period inside. It ships in both pin forms: `prx_fast`, payload
+north, with the locked `signoff/prx_fast.limits.toml`, and `prx_fast_east`,
+made from `prx_fast`'s routed database by the payload-east script, with the
+east budgets and at most 3% of its standard cells changed. `make fast` and
+`make fast-east` build them (`flow/fast/fast.mk`); the specification's
+section Speed grade gives the design and its reasons.
+
+What closed 10 ns:
+
+- Synthesis at the 10 ns target, at the synthesis tool's high effort. The
+  trial of release 1.2's RTL at 10 ns (record F1) met every path class of the
+  plan at placement (recursions +0.44 ns, QPP loop +0.64 ns, multipliers and
+  fit +0.26 ns, counters +0.52 ns, SRAM half-period reads +2.21 ns): at
+  12.5 ns synthesis had traded that time for area. No recursion, loop or
+  multiplier is restructured and no register is added.
+- One patch, to the payload unit (`flow/fast/rtl/prx_payload.patch`): each of
+  the 68 registers that `m_axis_tready` reaches takes its next value through
+  one of the kit's inverting multiplexers with TREADY on its select, between
+  two words formed from registers. The trial's TREADY paths took 2.75 ns of
+  logic against 2.9 ns inside on the east form (65 of 68 endpoints failing).
+  `make fast-equiv` proves the patched unit equal to release 1.2's, register
+  by register, and `scripts/tready_cone.tcl` checks that only buffers,
+  inverters and the 68 multiplexers lie between TREADY and its registers.
+- The payload registers and the gates on the payload paths placed in a region
+  below the keep-out where the east pins reach them and the north pins still
+  do (record F2, four regions tried), the east band trimmed to its east end,
+  and every pin where the base's placed layout has it.
+- The compact derivative's clock trunk, since the base's tree stage gave
+  3.947 ns of insertion on the trial, with the setup repair run again after
+  the tree stage's design repair; the east form's change repairs its design
+  with margins after its timing repair.
+- Decaps derived again: 7.3 nF outside the base's east band, whose rows the
+  east form's repeaters need (9.0 nF over them cost the east form 0.368 ns).
+
+![Routed speed grade layout](doc/images/prx_fast_layout.png)
+
+The picture is the routed `prx_fast` of run R8 (`make fast-readme-picture`),
+on the base's outline and macros: the logic of the decoder group spreads into
+the rows that the base kept in its east band, and the payload region is the
+small grey box below the keep-out, near the east form's pins.
+
+Run R8 is `make signoff` on a clean clone of commit 9aa1358, three jobs at a
+time, which built and checked all eight levels in 93 minutes and ended with
+exit 2: the kernel ended the sign-off run of `prx_fast_east` for lack of
+memory while three sign-off runs used 46 of the machine's 47 GB. That run was
+made again alone on R8's build with the Makefile's command line, and the
+Makefile now runs sign-off runs two at a time (record R8). The eight runs end:
+
+    SIGNOFF PASS prx: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS prx_eco: 30 passed; not applicable: rebuilt, levels, faults, record
+    SIGNOFF OPEN prx_m1 (not signed off): 29 passed; open: frozen; not applicable: rebuilt, levels, faults, record
+    SIGNOFF OPEN prx_eco_m1 (not signed off): 29 passed; open: frozen; not applicable: rebuilt, levels, faults, record
+    SIGNOFF PASS prx_compact: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS prx_compact_east: 30 passed; not applicable: rebuilt, levels, faults, record
+    SIGNOFF PASS prx_fast: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS prx_fast_east: 30 passed; not applicable: rebuilt, levels, faults, record
+
+**Release 1.4 is signed off**: both grade forms end `SIGNOFF PASS`
+(`prx_fast_east` in its second run, alone on R8's build, after the first was
+ended by the kernel), as do `prx`, `prx_eco`, `prx_compact` and
+`prx_compact_east`, and `prx_m1` and `prx_eco_m1` end `SIGNOFF OPEN` only on
+the frozen table's li1 item, the 'tool:' row of `signoff/pending` (retried
+with this run; unchanged, 24 L1M1_PR vias). Every one of the
+project's own checks passed on all eight levels, the grade's added: its pins
+against the base's, its TREADY cone on both forms, its payload unit's equality
+to release 1.2's, the floorplan, scan and spare check with utilization
+reported, the clock checks, the four-state reset on its RTL, scan shift
+through all eight chains and the views check of both forms. The six released
+levels' final DEFs equal R7's, and their figures are R7's.
+
+| Target | Limit | `prx` (base, 12.5 ns) | `prx_fast` | `prx_fast_east` |
+|---|---|---|---|---|
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS (29 checks) | SIGNOFF PASS (29) | SIGNOFF PASS (30; second run) |
+| core_clk period, setup uncertainty | 10.0 ns, 0.30 ns for the grade | 12.5 ns, 0.375 ns | 10.0 ns, 0.30 ns | 10.0 ns, 0.30 ns |
+| Port budgets, samples / payload and TREADY / APB | in ns, as the requirements | 5.0 / 5.0 / 9.0 ns | 5.0 / 5.0 / 9.0 ns | 6.25 / 6.8 / 9.0 ns |
+| Setup, every mode and corner, extracted (estimate) | met | +0.598 ns | +0.101 ns | +0.103 ns |
+| Hold, every mode and corner, extracted (estimate) | met | +0.068 ns | +0.107 ns | +0.106 ns |
+| Worst slack by path class, sign-off's extraction (class report) | met | recursions +0.90, QPP loop +0.67, multipliers and fit +0.60, counters +0.67, SRAM reads +2.85, samples +5.21, TREADY +2.28, payload outputs +4.53 ns | recursions +0.31, QPP loop +0.25, multipliers and fit +0.10, counters +0.34, SRAM reads +2.52, samples +2.10, TREADY +0.52, payload outputs +0.59 ns | recursions +0.31, QPP loop +0.25, multipliers and fit +0.10, counters +0.34, SRAM reads +2.53, samples +0.85, TREADY +0.15, payload outputs +0.01 ns |
+| Clock insertion, core_clk at ss (own check) | 3.5 ns | 3.355 ns latest, 3.154 ns mean | 3.159 ns latest, 2.947 ns mean | 3.159 ns latest, 2.945 ns mean |
+| Clock skew, core_clk at ss (own check) | 0.6 ns | 0.395 ns | 0.500 ns | 0.501 ns |
+| Synthesized cells; placed cells (every cell but fill, taps and decaps counted by sign-off) | at most 76,000 synthesized | 44,489; 64,178 | 47,092; 68,808 | 47,092; 68,731 |
+| Cell area (sign-off) | | 677,315 um2 | 711,160 um2 | 709,744 um2 |
+| Utilization: floorplan check; routed, filler left out; macros and logic alone | reported | 46.03%; 79.58%; 47.22% | 46.15%; 81.86%; 47.73% | the grade's placement; 81.84%; 47.71% |
+| Power at tt over the workload (estimate) | | 132.0 mW at 80 MHz, 14.2 mW in the clock tree | 158.4 mW at 100 MHz, 24.8 mW in the clock tree | 158.4 mW |
+| Static IR drop (estimate) | 2.5% per rail | 0.085% (1.52 mV) | 0.094% (1.68 mV) | 0.094% (1.68 mV) |
+| Decap cells; droop bound Q / C | derived again | 6.9 nF; 133 mV | 7.3 nF, 184,744 cells; 121 mV | the grade's, none removed |
+| Spare cells | release 1.1's rules | 46 groups, 644 cells | 51 groups, 714 cells | the grade's, none used |
+| Standard cells changed by the east form | at most 3% | n/a | n/a | sign-off share 0.0105 |
+| Scan chains | 7 on core_clk balanced, 1 on pclk | 1,403 to 1,404 flops, and 156; shift passes | 1,404 to 1,405 flops, and 156; shift passes | the same; shift passes |
+| Burst latency, last symbol to last beat | 72,000 cycles | 64,213 cycles (0.80 ms) | 64,213 cycles (0.64 ms) | 64,213 cycles |
+| Line and branch coverage; mutants caught | | 98.3%, 96.9%; 26 of 30 | 98.4%, 97.0%; 26 of 30 | the same |
+| DRC and LVS | clean | 0 violations, LVS passes | 0 violations, LVS passes | 0 violations, LVS passes |
+| Hand-off views | GDS, LEF, Liberty at ss, tt, ff, netlists, SPEF, SDC | built and read back | built and read back | built and read back |
+
+Every figure is from run R8 (commit 9aa1358): sign-off's reports, the
+project checks' own reports, `make fast-layout-figures` for the utilization
+after routing (`runs/f_layout_figures.inc`) and `make fast-classes` for the
+class rows (`runs/f_classes.inc`, the class report of
+`scripts/timing_classes.tcl` on sign-off's extraction at ss; it times the
+worst path of each class and judges nothing). Its register paths, samples and
+TREADY equal sign-off's within 0.01 ns; on the payload outputs it reads 0.12 to
+0.19 ns below sign-off's +4.65, +0.78 and +0.198 ns, since it takes another
+register as the outputs' reference. The table of every class from placement
+through the first clock tree to sign-off's extraction is in record R8. Setup, hold, power and
+IR drop rest on the SRAMs' typical-only views with the corner derate and the
+hold margin, so they are estimates. Power is over the same workload, which the
+grade runs in 0.8 of the time, so it draws more power for a little less energy
+(0.487 mJ against 0.507 mJ for the bench's workload run), 24.8 mW of it in
+its clock tree with the trunk of inverters. The
+droop bound is the specification's Q / C with the whole charge of a cycle from
+the on-die decoupling: 0.880 nC at 158.4 mW and 100 MHz over 7.3 nF. The
+grade's margin is thin: +0.10 ns of setup on both forms, against +0.60 ns in
+the base, on the estimator's fit (`u_estimator.residual_item[30]`), and
++0.15 ns on the east form's TREADY; records F2 and R8 give the paths.
 
 ## Release 1.3
+
 
 Release 1.3 adds a compact derivative for the chip's next spin, which places
 both receivers in less area: release 1.2's function laid out at 60% starting
@@ -264,23 +390,28 @@ RTL, synthesis, floorplan and placement with the floorplan and
 scan check, equivalence of the placed netlist to the RTL, the early sign-off
 run on the placed design, the same placement with its floorplan check and
 early sign-off run for the compact derivative (from the patched RTL's
-netlist), a four-state reset simulation and a scan shift simulation through
-all eight chains. On a clean clone of commit 2d6f82b with an empty HOME it
+netlist), the speed grade's synthesis, placement, floorplan check and early
+sign-off run with its payload unit's equality to release 1.2's, a four-state
+reset simulation and a scan shift simulation through all eight chains. On a clean clone of commit 2d6f82b with an empty HOME it
 took 6.9 minutes on this machine.
 
-`make signoff` builds all six levels from a clean checkout: the base to GDS,
+`make signoff` builds all eight levels from a clean checkout: the base to GDS,
 the payload-east revision from the base's routed database, both metal
 revisions from those (`make m1`, and `make m1-synth` for the patched RTL's
 netlist), the compact derivative from that netlist (`make compact`) and its
-east form from the compact's routed database (`make compact-east`), and the
-hand-off views of all six. In run R7 the base and the compact each reached
-GDS within two minutes of the start and the east form within eight. It runs
-the project's own checks on each final layout (clock insertion and skew,
-floorplan and scan targets or the revision's pins and limits, four-state
-reset, scan shift through every chain) and the whole sign-off command on each
-level, which takes most of the run's 82 minutes. Make runs these as jobs,
-three at a time, and a level's sign-off starts as soon as its layout is
-built. Each sign-off run
+east form from the compact's routed database (`make compact-east`), the speed
+grade from its own patched RTL (`make fast`, `make fast-synth`) and its east
+form from the grade's routed database (`make fast-east`), and the hand-off
+views of all eight. In run R8 the base and the compact reached GDS
+within two minutes of the start and the grade within 15, and the last layout
+(a metal revision) within 66, as jobs came free. It runs the project's own checks on each final
+layout (clock insertion and skew, floorplan and scan targets or the
+revision's pins and limits, the grade's pins, TREADY cone and unit equality,
+four-state reset, scan shift through every chain) and the whole sign-off
+command on each level, which takes most of the run. Make runs three jobs at a
+time; the sign-off runs go two at a time in four waves
+(`SIGNOFF_WAVES`), since three at once took 46 of the machine's 47 GB in
+run R8 and the kernel ended one of them. Each sign-off run
 records its figures in `runs/signoff.csv`. Other targets: `make synth`,
 `floorplan`, `place`, `cts`, `route`, `gds`, `eco`, `eco-check`, `m1`,
 `m1-check-prx_m1`, `m1-check-prx_eco_m1`, `m1-tables` (the metal revisions'
@@ -289,7 +420,11 @@ tables of spares, changed nets, slack and masks, after `make signoff`),
 `compact-picture`, `compact-readme-picture`, `compact-gap-table` and
 `compact-pin-table` (the compact's tables for the specification and the
 interface manual), `layout-figures` (the area table of the routed base and
-both compact forms for the run records), `signoff-LEVEL` (one level's
+both compact forms for the run records), `fast-place`, `fast-check`,
+`fast-east-check`, `fast-equiv`, `fast-tready-cone`, `fast-pins`,
+`fast-early`, `fast-readme-picture`, `fast-classes` and
+`fast-layout-figures` (the grade's tables of setup slack by path class and of
+area, after `make signoff`, whose extraction the first reads), `signoff-LEVEL` (one level's
 sign-off), `views`,
 `check-clock`, `picture`, `readme-picture`, `equiv`, `early`,
 `sram-derate-check` (the derate table and every SDC's macro hold margin
@@ -320,11 +455,11 @@ Tools needed on the machine:
 | `tb/` | the self-checking top-level testbench |
 | `model/` | the bit-exact reference model and the case generator |
 | `tests/` | generated cases, unit benches, the four-state and scan checks |
-| `constraints/` | SDC by mode (`func`, `shift`), and the payload-east revision's in `prx_eco/` |
-| `flow/` | the layout scripts by stage, and the hand-off views; `flow/compact/`, the compact derivative's floorplan, tree stage and make include |
+| `constraints/` | SDC by mode (`func`, `shift`), the payload-east revision's in `prx_eco/`, the speed grade's forms' in `prx_fast/` and `prx_fast_east/` |
+| `flow/` | the layout scripts by stage, and the hand-off views; `flow/compact/`, the compact derivative's floorplan, tree stage and make include; `flow/fast/`, the speed grade's make include and its RTL patch |
 | `eco/` | the payload-east revision: its script on the base's routed database and its checks; `eco/m1/`, metal revision 1: its RTL and testbench patches, function list, ECO stage and digests of the taped-out layouts |
-| `scripts/` | the floorplan and scan check, the clock check, the limits check of the revision, tables for the documents |
+| `scripts/` | the floorplan and scan check, the clock check, the limits check of the revision, the speed grade's pin, TREADY-cone and class reports, tables for the documents |
 | `tools/` | everything that names the tools |
-| `signoff/` | the sign-off configurations and limits of both revisions, their metal revisions and both compact forms, open items |
+| `signoff/` | the sign-off configurations and limits of both revisions, their metal revisions, both compact forms and both speed grade forms, open items |
 | `doc/` | specification, interface, design review, integration notes |
 | `runs/` | the table of runs and their records |
