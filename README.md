@@ -117,7 +117,7 @@ levels' final DEFs equal R7's, and their figures are R7's.
 | Worst slack by path class, sign-off's extraction (class report) | met | recursions +0.90, QPP loop +0.67, multipliers and fit +0.60, counters +0.67, SRAM reads +2.85, samples +5.21, TREADY +2.28, payload outputs +4.53 ns | recursions +0.31, QPP loop +0.25, multipliers and fit +0.10, counters +0.34, SRAM reads +2.52, samples +2.10, TREADY +0.52, payload outputs +0.59 ns | recursions +0.31, QPP loop +0.25, multipliers and fit +0.10, counters +0.34, SRAM reads +2.53, samples +0.85, TREADY +0.15, payload outputs +0.01 ns |
 | Clock insertion, core_clk at ss (own check) | 3.5 ns | 3.355 ns latest, 3.154 ns mean | 3.159 ns latest, 2.947 ns mean | 3.159 ns latest, 2.945 ns mean |
 | Clock skew, core_clk at ss (own check) | 0.6 ns | 0.395 ns | 0.500 ns | 0.501 ns |
-| Synthesized cells; placed cells (every cell but fill, taps and decaps counted by sign-off) | at most 76,000 synthesized | 44,489; 64,178 | 47,092; 68,808 | 47,092; 68,731 |
+| Synthesized cells; placed cells (sign-off's counts) | at most 76,000 synthesized | 44,489; 64,178 | 47,092; 68,808 | 47,092; 68,731 |
 | Cell area (sign-off) | | 677,315 um2 | 711,160 um2 | 709,744 um2 |
 | Utilization: floorplan check; routed, filler left out; macros and logic alone | reported | 46.03%; 79.58%; 47.22% | 46.15%; 81.86%; 47.73% | the grade's placement; 81.84%; 47.71% |
 | Power at tt over the workload (estimate) | | 132.0 mW at 80 MHz, 14.2 mW in the clock tree | 158.4 mW at 100 MHz, 24.8 mW in the clock tree | 158.4 mW |
@@ -392,8 +392,8 @@ run on the placed design, the same placement with its floorplan check and
 early sign-off run for the compact derivative (from the patched RTL's
 netlist), the speed grade's synthesis, placement, floorplan check and early
 sign-off run with its payload unit's equality to release 1.2's, a four-state
-reset simulation and a scan shift simulation through all eight chains. On a clean clone of commit 2d6f82b with an empty HOME it
-took 6.9 minutes on this machine.
+reset simulation and a scan shift simulation through all eight chains. On a clean clone of commit 560faee with an empty HOME it
+took 11.1 minutes on this machine.
 
 `make signoff` builds all eight levels from a clean checkout: the base to GDS,
 the payload-east revision from the base's routed database, both metal
