@@ -22,7 +22,9 @@ for lib in $SRAM_LIBS; do
   libraries="$libraries, '$(realpath "$lib")'"
 done
 
-units=$(sed -n 's|^+++ b/rtl/\(prx_[a-z_0-9]*\)\.sv.*|\1|p' "$@" | sort -u)
+# the units that the patches change; a file that a patch creates has no unit in the reference
+units=$(awk '/^--- / { created = ($2 == "/dev/null") }
+  /^\+\+\+ b\/rtl\/prx_[a-z_0-9]*\.sv/ && !created { name = $2; sub(/^b\/rtl\//, "", name); sub(/\.sv$/, "", name); print name }' "$@" | sort -u)
 [ -n "$units" ] || { echo "unit equiv: the patches change no unit of rtl/" ; exit 1 ; }
 status=0
 for unit in $units; do
