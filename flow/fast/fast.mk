@@ -6,7 +6,9 @@ FAST_EAST_DIR ?= build/prx_fast_east
 FAST_SRC = build/fast/src
 FAST_SYNTH_DIR = build/fast/synth
 FAST_PATCHES = $(sort $(wildcard flow/fast/rtl/*.patch))
-FAST_RTL = $(addprefix $(FAST_SRC)/,$(RTL_SOURCES))
+# the files that the patches add beside release 1.2's
+FAST_NEW_RTL = rtl/prx_tready_select.sv
+FAST_RTL = $(addprefix $(FAST_SRC)/,$(RTL_SOURCES) $(FAST_NEW_RTL))
 FAST_NETLIST = $(FAST_SYNTH_DIR)/prx.v
 FAST_SDC = constraints/prx_fast/func.sdc
 FAST_EAST_SDC = constraints/prx_fast_east/func.sdc
