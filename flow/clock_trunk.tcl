@@ -151,7 +151,13 @@ proc spread_clock_gate {gate max_count max_span} {
   set items {}
   foreach pin [$gated getITerms] {
     if {[$pin isInputSignal]} {
-      lappend items [list {*}[inst_centre [$pin getInst]] $pin]
+      # a register counts at its centre, a macro at its clock pin, on its edge, so that a gate
+      # that clocks a macro alone stands beside the pin
+      if {[[[$pin getInst] getMaster] isBlock]} {
+        lappend items [list {*}[pin_centre $pin] $pin]
+      } else {
+        lappend items [list {*}[inst_centre [$pin getInst]] $pin]
+      }
     }
   }
   set copies {}
@@ -273,6 +279,57 @@ proc build_clock_trunk {clock_name tap fanouts cell} {
   set ::trunk_top $top
   set ::clock_taps $taps
   return [lmap inst $taps { [[clock_output $inst] getNet] getName }]
+}
+
+# A cell of the trunk whose output net carries more than max_cap pF by the placement estimate
+# gets a twin on the same input net, and the twin takes half of its loads, split at the median of
+# their wider side; both move to the median of their driver and loads. The twin turns the clock
+# over as the cell does. A few rounds, estimated again after each. Returns the twins.
+proc split_long_trunk_nets {max_cap rounds} {
+  global block
+  set twins {}
+  for {set round 0} {$round < $rounds} {incr round} {
+    estimate_parasitics -placement
+    set split 0
+    foreach inst $::trunk_insts {
+      if {[string match clk_tap_* [$inst getName]]} continue
+      set net [[clock_output $inst] getNet]
+      set cap [get_property [get_nets [$net getName]] capacitance]
+      set loads [clock_loads $inst]
+      if {$cap <= $max_cap || [llength $loads] < 2} continue
+      set items [lmap pin $loads { list {*}[pin_centre $pin] $pin }]
+      lassign [split_items $items 2] kept moved
+      set name "[$inst getName]_twin"
+      set twin [odb::dbInst_create $block [$inst getMaster] $name]
+      [clock_input $twin] connect [[clock_input $inst] getNet]
+      set twin_net [odb::dbNet_create $block "${name}_net"]
+      $twin_net setSigType CLOCK
+      [clock_output $twin] connect $twin_net
+      foreach item $moved {
+        set pin [lindex $item 2]
+        $pin disconnect
+        $pin connect $twin_net
+      }
+      place_centre $twin {*}[centroid [lmap item $moved { lrange $item 0 1 }]]
+      lappend ::trunk_nets $twin_net
+      puts [format "clock trunk: %s carries %.3f pF, its twin %s takes %d of its %d loads" \
+        [$inst getName] $cap $name [llength $moved] [llength $loads]]
+      lappend twins $twin
+      incr split
+    }
+    if {!$split} {
+      break
+    }
+    set ::trunk_insts [concat $::trunk_insts [lrange $twins end-[expr {$split - 1}] end]]
+    set movable {}
+    foreach inst $::trunk_insts {
+      if {![string match clk_tap_* [$inst getName]] && [$inst getName] ne "clk_root"} {
+        lappend movable $inst
+      }
+    }
+    refine_trunk_places $movable 1
+  }
+  return $twins
 }
 
 # Arrival at the slow scene of the rising clock at a pin, midway between early and late as the

@@ -20,6 +20,16 @@ clock_tree_synthesis -clk_nets [concat $tap_nets pclk] \
 report_cts -out_file $reports_dir/3_cts.cts.rpt
 detailed_placement
 
+# The speed grade's trunk nets are held under CTS_TRUNK_MAX_CAP pF by twin cells, once the cells
+# stand where the estimate can price their wires, since the macro gates' taps at the macro pins
+# left one net of 0.50 pF, whose loads saw 0.65 ns of slew at sign-off (record F6).
+if {[info exists ::env(CTS_TRUNK_MAX_CAP)]} {
+  if {[llength [split_long_trunk_nets $::env(CTS_TRUNK_MAX_CAP) 3]]} {
+    global_connect
+    detailed_placement
+  }
+}
+
 # branches that reach their registers early wait in delay cells, to within 0.4 ns of the latest
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
@@ -84,6 +94,13 @@ set_propagated_clock [all_clocks]
 if {[info exists ::env(CTS_SETUP_AFTER_DESIGN)]} {
   estimate_parasitics -placement
   repair_timing -setup -setup_margin 0.05 -skip_pin_swap
+  # That repair's own moves left weak drivers on nets that it had stretched, up to 0.79 ns of
+  # slew at sign-off on the gated grade (record F6), so the design repair runs once more.
+  unset_case_analysis [get_ports {test_mode scan_en}]
+  estimate_parasitics -placement
+  repair_design -slew_margin 30 -cap_margin 15
+  read_sdc $::env(SDC)
+  set_propagated_clock [all_clocks]
 }
 
 # Hold at the fast corner. Sign-off's extraction at ff_n40C_1v95 makes the trunk's inverters,

@@ -29,17 +29,23 @@ FAST_PAYLOAD_REGION = 2550 1350 2850 1560
 # The decap amount, derived again from the row area that the grade leaves free outside the base's
 # band, which stays free of decaps for the east form's repeaters though the grade trims its soft
 # blockage (section Speed grade: Spares and decaps); the band's west edge is u_ext1's
-FAST_DECAP_PF = 7300
+FAST_DECAP_PF = 7000
+
+# most capacitance of a clock trunk net by the placement estimate, in pF; release 1.4's widest
+# trunk net carried 0.364 pF (section Speed grade power: Macro clock gates)
+FAST_TRUNK_MAX_CAP = 0.38
 FAST_DECAP_BAND_WEST = 1539.62
 
 FAST_LAYOUT = RESULTS_DIR=$(FAST_DIR) REPORTS_DIR=$(FAST_DIR)/reports NETLIST=$(FAST_NETLIST) SDC=$(FAST_SDC) SHIFT_SDC=$(FAST_SHIFT_SDC) \
   EAST_BAND_WEST=$(FAST_EAST_BAND_WEST) PAYLOAD_REGION="$(FAST_PAYLOAD_REGION)" CTS_SETUP_AFTER_DESIGN=1 BASE_PINS=$(FAST_DIR)/base_pins.tcl \
   DECAP_TARGET_PF=$(FAST_DECAP_PF) DECAP_BAND_WEST=$(FAST_DECAP_BAND_WEST) CTS_TREE_DB=$(FAST_DIR)/3_cts_tree.odb \
+  CTS_TRUNK_MAX_CAP=$(FAST_TRUNK_MAX_CAP) \
   $(LAYOUT_RUN)
 
 .PHONY: fast-src fast-synth fast fast-floorplan fast-place fast-cts fast-route fast-east fast-check fast-east-check \
   fast-check-clock fast-check-floorplan fast-early fast-ci-flow fast-classes fast-readme-picture fast-pins \
-  fast-fourstate fast-equiv fast-layout-figures fast-tready-cone
+  fast-fourstate fast-equiv fast-layout-figures fast-tready-cone fast-gate-faults fast-macro-gates \
+  fast-gate-enables
 
 # release 1.2's RTL and testbench, copied, with the grade's patches
 fast-src: $(FAST_SRC)/patched
@@ -153,21 +159,35 @@ fast-fourstate: $(FAST_SRC)/patched
 	$(MAKE) fourstate RTL_SOURCES="$(FAST_RTL)" FOURSTATE_DIR=build/checks/fourstate_prx_fast
 
 # each patched unit against release 1.2's, register by register
+# The payload patch alone: the SRAM gate patch gates each macro clock pin in the cycles in which
+# its port is idle, so its wrappers differ from release 1.2's at the macro's clock pins in any idle
+# cycle and cannot be proved equal register by register from any start state. The locked bench
+# carries it instead, with the assertions in each wrapper (section Speed grade power: Proof).
+FAST_EQUIV_PATCHES = flow/fast/rtl/prx_payload.patch
 fast-equiv: $(FAST_SRC)/patched
-	$(UNIT_EQUIV_RUN) build/fast/equiv $(M1_SRC)/rtl $(FAST_SRC)/rtl $(FAST_PATCHES)
+	$(UNIT_EQUIV_RUN) build/fast/equiv $(M1_SRC)/rtl $(FAST_SRC)/rtl $(FAST_EQUIV_PATCHES)
 
-# the final layout's clock tree, pins, TREADY's cone and scan chains, the floorplan targets, the RTL
-# from reset and the patched units' equality; every check runs even when an earlier one fails
+# the final layout's clock tree, pins, TREADY's cone, macro clock gates and scan chains, the
+# floorplan targets, the RTL from reset and the payload unit's equality; every check runs even when
+# an earlier one fails
 fast-check: $(FAST_DIR)/5_final.gds
 	status=0 ; \
 	$(MAKE) fast-check-clock || status=1 ; \
 	$(MAKE) fast-check-floorplan || status=1 ; \
 	$(MAKE) fast-pins || status=1 ; \
 	$(MAKE) fast-tready-cone || status=1 ; \
+	$(MAKE) fast-macro-gates || status=1 ; \
 	$(MAKE) fast-fourstate || status=1 ; \
 	$(MAKE) fast-equiv || status=1 ; \
 	$(MAKE) scan-shift SCAN_NETLIST=$(FAST_DIR)/5_final.v SCAN_DIR=build/checks/scan_prx_fast || status=1 ; \
 	exit $$status
+
+# each macro clock pin behind its own gate, which stands beside the pin (section Speed grade
+# power: Macro clock gates)
+FAST_MACRO_GATE_DISTANCE = 25
+fast-macro-gates: $(FAST_DIR)/5_final.gds scripts/macro_gates.tcl
+	CHECK_DB=$(FAST_DIR)/5_final.odb MACRO_GATE_DISTANCE=$(FAST_MACRO_GATE_DISTANCE) $(LAYOUT_RUN) \
+	  -log $(FAST_DIR)/logs/macro_gates.log scripts/macro_gates.tcl
 
 fast-early: $(FAST_DIR)/2_place.odb
 	signoff run signoff/prx_fast.toml --early $(FAST_DIR)/2_place.def --out build/signoff/prx_fast_early
@@ -192,8 +212,10 @@ $(FAST_EAST_DIR)/5_final.odb $(FAST_EAST_DIR)/5_final.def $(FAST_EAST_DIR)/5_fin
 	test -f $@
 
 # the east form's limits and description, its pins, macros, keep-out, spares and decaps against
-# the grade, its clock tree, TREADY's cone and its scan chains; every check runs even when an earlier one fails
-fast-east-check: $(FAST_EAST_DIR)/5_final.gds scripts/check_eco_limits.sh eco/check_eco.tcl scripts/clock_check.tcl
+# the grade, its clock tree, TREADY's cone, its macro clock gates and its scan chains; every check
+# runs even when an earlier one fails
+fast-east-check: $(FAST_EAST_DIR)/5_final.gds scripts/check_eco_limits.sh eco/check_eco.tcl scripts/clock_check.tcl \
+  scripts/macro_gates.tcl
 	status=0 ; \
 	scripts/check_eco_limits.sh signoff/prx_fast.limits.toml signoff/prx_fast_east.limits.toml \
 	  signoff/prx_fast.design.json signoff/prx_fast_east.design.json $(FAST_EAST_SDC) || status=1 ; \
@@ -206,6 +228,8 @@ fast-east-check: $(FAST_EAST_DIR)/5_final.gds scripts/check_eco_limits.sh eco/ch
 	  scripts/clock_check.tcl || status=1 ; \
 	CHECK_DB=$(FAST_EAST_DIR)/5_final.odb $(LAYOUT_RUN) -log $(FAST_EAST_DIR)/logs/tready_cone.log \
 	  scripts/tready_cone.tcl || status=1 ; \
+	CHECK_DB=$(FAST_EAST_DIR)/5_final.odb MACRO_GATE_DISTANCE=$(FAST_MACRO_GATE_DISTANCE) $(LAYOUT_RUN) \
+	  -log $(FAST_EAST_DIR)/logs/macro_gates.log scripts/macro_gates.tcl || status=1 ; \
 	$(MAKE) scan-shift SCAN_NETLIST=$(FAST_EAST_DIR)/5_final.v SCAN_DIR=build/checks/scan_prx_fast_east || status=1 ; \
 	exit $$status
 
@@ -227,3 +251,14 @@ fast-layout-figures: $(RESULTS_DIR)/5_final.def $(FAST_DIR)/5_final.def $(FAST_E
 	  prx=$(RESULTS_DIR)/5_final.def prx_fast=$(FAST_DIR)/5_final.def \
 	  prx_fast_east=$(FAST_EAST_DIR)/5_final.def > build/f_layout_figures.inc
 	mv build/f_layout_figures.inc runs/f_layout_figures.inc
+
+# the SRAM wrappers' gate assertions, each seen to fail on a bad patch of one gate's enable
+fast-gate-faults: $(FAST_SRC)/patched scripts/gate_faults.sh
+	scripts/gate_faults.sh build/checks/gate_faults $(FAST_SRC) $(CELL_MODELS) $(SRAM_MODELS)
+
+# the clock gates' enable nets on the grade's first tree, before any repair, for the run records
+fast-gate-enables: $(FAST_DIR)/3_cts.odb scripts/gate_enable_nets.tcl
+	GATE_DB=$(FAST_DIR)/3_cts_tree.odb GATE_SDC=$(FAST_SDC) GATE_PROPAGATED=1 GATE_OUT=$(FAST_DIR)/reports/3_cts_tree.gates.tsv \
+	  RESULTS_DIR=$(FAST_DIR) REPORTS_DIR=$(FAST_DIR)/reports $(LAYOUT_RUN) -log $(FAST_DIR)/logs/gate_enables.log \
+	  scripts/gate_enable_nets.tcl
+	head -n 6 $(FAST_DIR)/reports/3_cts_tree.gates.tsv
