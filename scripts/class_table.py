@@ -4,7 +4,8 @@ run records, as reStructuredText.
 
 usage: scripts/class_table.py TITLE LABEL=TABLE.tsv [LABEL=TABLE.tsv ...] > OUT.inc
 
-Each cell gives the class's worst slack in ns and, where endpoints fail, how many of how many.
+Each cell gives the class's worst slack in ns and, where endpoints fail, how many of how many;
+n/a where the design has no such paths (a row with no endpoints and the slack '-').
 Every table must list the same classes in the same order, with the header that the report
 writes; a missing file, another header or a line that does not parse stops the script.
 """
@@ -28,7 +29,11 @@ def read_table(path):
             sys.exit(f"class table: {path}:{number}: {len(fields)} fields")
         name, endpoints, failing, slack, _ = fields
         try:
-            rows.append((name, int(endpoints), int(failing), float(slack)))
+            if int(endpoints) == 0 and slack == "-":
+                # a class that the design does not have
+                rows.append((name, 0, 0, None))
+            else:
+                rows.append((name, int(endpoints), int(failing), float(slack)))
         except ValueError:
             sys.exit(f"class table: {path}:{number}: cannot read '{line}'")
     return rows
@@ -60,6 +65,9 @@ def main():
         print(f"   * - {name.replace('_', ' ')}")
         for _, _, rows in columns:
             _, endpoints, failing, slack = rows[index]
+            if slack is None:
+                print("     - n/a")
+                continue
             cell = f"{slack:+.2f}"
             if failing:
                 cell += f" ({failing} of {endpoints} fail)"

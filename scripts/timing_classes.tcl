@@ -129,6 +129,20 @@ add_class counters [class_endpoints -to [data_pins $registers]]
 # half-period reads from every macro's read ports
 add_class sram_reads [class_endpoints -through [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ sky130_sram_*" *] -filter "direction == output"]]
 
+# the enables of the macros' own clock gates, each at its gate's clock pin; a design without them
+# gets the row with no endpoints
+set macro_gates {}
+foreach gate [get_cells -quiet -filter "ref_name =~ sky130_fd_sc_hd__sdlclkp_*" *] {
+  if {[string match {*.u_clk[01]_gate.u_cell} [get_full_name $gate]]} {
+    lappend macro_gates $gate
+  }
+}
+if {[llength $macro_gates]} {
+  add_class macro_gate_enables [class_endpoints -to [get_pins -of_objects $macro_gates -filter "name == GATE"]]
+} else {
+  lappend rows [list macro_gate_enables 0 0 - -]
+}
+
 # the core clock's ports at the budgets of CLASS_SDC
 set sample_inputs [get_ports {smp_valid smp_sob smp_eob smp_i[*] smp_q[*]}]
 add_class sample_inputs [class_endpoints -from $sample_inputs]
