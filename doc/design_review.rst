@@ -14,7 +14,8 @@ review of the release 1.2 plan, the change in the metal layers alone, and run
 R5 (``make signoff`` on all four levels) is that release's sign-off. Rows
 R36 to R42 belong to release 1.3, the compact derivative, and rows R43 and
 R44 are faults found in the plan of release 1.4, the 100 MHz speed grade,
-whose sign-off is run R8. Bench runs are named by their plusarg (``test=...``) and read cases from
+whose sign-off is run R8. Rows R45 to R47 are faults found in the plan of
+release 1.5, the grade's power recovery, whose sign-off is run R9. Bench runs are named by their plusarg (``test=...``) and read cases from
 ``tests/cases``.
 
 .. list-table::
@@ -492,3 +493,59 @@ whose sign-off is run R8. Bench runs are named by their plusarg (``test=...``) a
        after the tree stage and on sign-off's extraction of R8's layouts,
        against the base's); every class of the plan non-negative at
        placement, two failing on the first tree and none after its repairs
+   * - R45
+     - The grade's unit check proves every patched unit equal to release
+       1.2's, with registers and macro pins paired from any start state. A
+       wrapper whose macro clock pin is gated differs from release 1.2's in
+       any cycle with the port idle, so the check would report it not equal
+       and fail CI and the release run's grade check. A register given an
+       enable for power would fail the same proof with the enable low and a
+       new next value.
+     - high
+     - The gated wrappers are of release 1.4's third kind, carried by the
+       locked bench. ``make fast-equiv`` keeps proving the payload unit and
+       leaves the power patch out, with the reason beside its list. Four
+       assertions in each wrapper, evaluated in every bench run on RTL, hold
+       that each gate is open in every cycle in which its port is accessed
+       and, the gates being exact, in no other (specification, section Speed
+       grade power: Proof). No register was given an enable for power, so no
+       such assertion is needed.
+     - sign-off's bench on the grade's RTL and both netlists of both forms
+       (run R9); ``make fast-gate-faults``, eight bad copies, each failing on
+       the assertion it breaks (record C1); ``make fast-equiv`` in CI and in
+       run R9
+   * - R46
+     - The SRAM wrappers have no ``test_mode`` input, so a patch to the
+       wrappers alone must tie the gate's test enable: tied low, shift clocks
+       a macro only when its port's enable happens to be high; tied high,
+       nothing is gated; left open, the structure check fails on an undriven
+       input.
+     - low
+     - The power patch also patches ``prx.sv`` to bring ``test_mode`` to the
+       nine wrapper instances, and each gate's test enable is ``test_mode``;
+       ``make fast-macro-gates`` checks on each layout that every gate's test
+       enable comes from ``test_mode`` through buffers alone.
+     - sign-off's structure check, the scan shift simulation through all
+       eight chains and the four-state simulation on both grade forms (run
+       R9); ``make fast-macro-gates`` (seen to fail on run R8's grade, record
+       C1)
+   * - R47
+     - The plan allowed a late enable to come from a unit's phase. Over the
+       workload's 307,201 cycles ingest's burst phase covers about 245,500,
+       so the sample buffer's write gates would open 80% of the time (about
+       8.8 mW instead of 0.2 mW), and phase-wide gates on the SISO's memories
+       and the sample buffer's reads add about 6.5 mW more: the macros' own
+       share would reach about 23.7 mW against the 21.9 mW that the goal
+       leaves.
+     - low
+     - A late enable comes from that port's own request registered one cycle
+       earlier, never from a phase. No enable was late: every gate takes its
+       port's own enable (``we0``, ``en1``), and the gate enables' class
+       stays non-negative from placement to sign-off. The specification
+       tables each port's accessed cycles over the workload (section Speed
+       grade power: Where the power goes), and sign-off's power report shows
+       each port clocked in exactly those cycles.
+     - sign-off's power figure on both grade forms (run R9);
+       ``scripts/power_parts.py``'s table of clocked and accessed cycles per
+       port on run R9's sign-off folders; the class report's gate-enable class
+       (record R9)

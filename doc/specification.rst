@@ -905,3 +905,5 @@ sign-off configuration with the same limits and the tighter port targets.
 .. include:: spec/compact.rst
 
 .. include:: spec/speed_grade.rst
+
+.. include:: spec/speed_grade_power.rst

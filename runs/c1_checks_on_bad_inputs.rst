@@ -143,6 +143,27 @@ rows name their input.
    * - class table (scripts/class_table.py)
      - a table that is not there
      - exit 1, the file named
+   * - macro gate assertions (``make fast-gate-faults``, scripts/gate_faults.sh)
+     - eight copies of the gated RTL, each with one gate's enable changed: a
+       subset or a superset of its port's accesses, or tied open as release
+       1.4 is
+     - all eight runs of the bench's ``small_k`` test fail with the assertion
+       each copy was meant to break; the unbroken copy passes
+   * - macro gates on a layout (``make fast-macro-gates``, scripts/macro_gates.tcl)
+     - the release 1.4 grade's final layout of run R8, which has no macro gates
+     - exit 1, 84 faults listed (each pin driven by the tree, no gate, no test
+       enable)
+   * - gate enable nets (scripts/gate_enable_nets.tcl)
+     - a database that is not there
+     - exit 1, the file named
+   * - power by part (scripts/power_parts.py)
+     - a sign-off folder without ``power/instances.tsv``, and a copy whose
+       parts were changed so that they no longer sum to the total
+     - exit 1 each time, the missing file and the mismatch named
+   * - class report, the macro gate enables' class (scripts/timing_classes.tcl)
+     - run R8's grade placement, which has no macro gates
+     - the class row ``0 0 - -``, which the class table prints as n/a rather
+       than as a slack
 
 The trace also accepted a valid inverting link (a buffer on ``scan_in[3]``
 changed to an inverter) and the shift simulation then passed, as it should.

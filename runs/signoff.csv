@@ -79,35 +79,35 @@ prx_eco_m1,timed_endpoints,48039
 prx_eco_m1,wire_length_um,2.95433e+06
 prx_fast,bench_burst_cycles,64213
 prx_fast,bench_cycles,307201
-prx_fast,cell_area_um2,711160
+prx_fast,cell_area_um2,716097
 prx_fast,core_area_um2,6.65869e+06
 prx_fast,die_area_um2,6.71209e+06
 prx_fast,excepted_endpoints,646
 prx_fast,exceptions,14
-prx_fast,hold_slack_ns,0.107451
+prx_fast,hold_slack_ns,0.107066
 prx_fast,max_delays_ns,50
 prx_fast,period_ns,10
-prx_fast,power_mw,158.412
-prx_fast,setup_slack_ns,0.101079
-prx_fast,synth_cells,47092
-prx_fast,timed_endpoints,48088
-prx_fast,wire_length_um,3.05403e+06
+prx_fast,power_mw,118.116
+prx_fast,setup_slack_ns,0.328765
+prx_fast,synth_cells,47647
+prx_fast,timed_endpoints,48094
+prx_fast,wire_length_um,3.10316e+06
 prx_fast_east,bench_burst_cycles,64213
 prx_fast_east,bench_cycles,307201
-prx_fast_east,cell_area_um2,709744
-prx_fast_east,changed_cells_share,0.0104639
+prx_fast_east,cell_area_um2,714957
+prx_fast_east,changed_cells_share,0.0109904
 prx_fast_east,core_area_um2,6.65869e+06
 prx_fast_east,die_area_um2,6.71209e+06
 prx_fast_east,excepted_endpoints,646
 prx_fast_east,exceptions,14
-prx_fast_east,hold_slack_ns,0.106075
+prx_fast_east,hold_slack_ns,0.106946
 prx_fast_east,max_delays_ns,50
 prx_fast_east,period_ns,10
-prx_fast_east,power_mw,158.387
-prx_fast_east,setup_slack_ns,0.10335
-prx_fast_east,synth_cells,47092
-prx_fast_east,timed_endpoints,48088
-prx_fast_east,wire_length_um,2.99437e+06
+prx_fast_east,power_mw,118.115
+prx_fast_east,setup_slack_ns,0.237727
+prx_fast_east,synth_cells,47647
+prx_fast_east,timed_endpoints,48094
+prx_fast_east,wire_length_um,3.04129e+06
 prx_m1,bench_burst_cycles,64213
 prx_m1,bench_cycles,307171
 prx_m1,cell_area_um2,677315

@@ -1,4 +1,4 @@
-# The speed grade's macro clock gates on a layout (section Power: Macro clock gates): each of the
+# The speed grade's macro clock gates on a layout (section Speed grade power: Macro clock gates): each of the
 # nine macros' clock pins clk0 and clk1 is driven by its own clock gate of its wrapper
 # (u_NAME.u_clk0_gate.u_cell or u_clk1_gate), through no more than the clock buffers that the tree
 # builder puts below it, whose nets reach that pin alone, the gate's
