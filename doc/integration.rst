@@ -373,8 +373,12 @@ port keeps the same time and the grade keeps less of the 10 ns period inside:
 link-layer block must drive ``m_axis_tready`` and take the payload as for the
 base, from and into registers with little logic.
 
-The figures of both forms in run R8 against the base's. Setup, hold, power and
-IR drop rest on the SRAMs' typical-only views, so they are estimates.
+The figures of both forms in run R9 (release 1.5, the SRAM macros' clocks
+gated by their ports' enables) against the base's. Setup, hold, power and IR
+drop rest on the SRAMs' typical-only views, so they are estimates. Release
+1.5 draws 118.1 mW at tt over the workload on both forms, within the base's
+132.0 mW, so the chip's supply and thermal plan for the base holds for a grade
+instance; release 1.4's grade drew 158.4 mW (run R8).
 
 .. list-table::
    :header-rows: 1
@@ -385,32 +389,39 @@ IR drop rest on the SRAMs' typical-only views, so they are estimates.
      - ``prx_fast_east``
    * - core_clk insertion at ss, latest and mean; skew
      - 3.355 ns, 3.154 ns; 0.395 ns
-     - 3.159 ns, 2.947 ns; 0.500 ns
-     - 3.159 ns, 2.945 ns; 0.501 ns
+     - 2.970 ns, 2.722 ns; 0.490 ns
+     - 2.970 ns, 2.721 ns; 0.483 ns
    * - setup, hold (every mode and corner)
      - +0.598 ns, +0.068 ns
-     - +0.101 ns, +0.107 ns
-     - +0.103 ns, +0.106 ns
+     - +0.329 ns, +0.107 ns
+     - +0.238 ns, +0.107 ns
    * - power at tt over the workload, of it in the clock tree
      - 132.0 mW, 14.2 mW
-     - 158.4 mW, 24.8 mW
-     - 158.4 mW, 24.8 mW
+     - 118.1 mW, 24.1 mW
+     - 118.1 mW, 24.1 mW
+   * - of it the macros (own share and the fixed 6 mW each), registers, logic
+     - 38.6 + 54.0 mW, 16.9 mW, 8.2 mW
+     - 8.5 + 54.0 mW, 21.0 mW, 10.5 mW
+     - 8.5 + 54.0 mW, 21.0 mW, 10.5 mW
    * - static IR drop on each rail
      - 0.085%
-     - 0.094%
-     - 0.094%
+     - 0.066%
+     - 0.066%
    * - decap cells; droop bound of the specification
      - 6.9 nF; 133 mV
-     - 7.3 nF; 121 mV
-     - 7.3 nF; 121 mV
+     - 7.0 nF; 94 mV
+     - 7.0 nF; 94 mV
    * - spare cells
      - 46 groups, 644 cells
      - 51 groups, 714 cells
      - the grade's, none used
 
-The grade's ``pclk`` tree reaches its registers at 0.974 ns at ss, against
-0.799 ns in the base, since the grade's placement is its own. The east form
-changed 1.05% of the grade's standard cells by sign-off's count.
+The grade's ``pclk`` tree reaches its registers at 1.044 ns at ss at the
+latest (run R9), against 0.799 ns in the base, since the grade's placement is
+its own. The east form changed 1.10% of the grade's standard cells by
+sign-off's count. The spare cell row is release 1.4's count; run R9's
+floorplan, scan and spare check passed on the grade, and the count was not
+read again from its layout.
 
 Hand-off views
 ==============

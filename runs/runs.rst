@@ -523,3 +523,53 @@ taps and macros.
      - 0
      - 709,744
      - SIGNOFF PASS (30 checks) in its second run; changed-cell share 0.0105, see record R8
+   * - F4
+     - 91e7c48
+     - release 1.5: run R8's grade database, the first tree before repair, read for the outlier
+     - -10.35 first tree
+     - n/a
+     - n/a
+     - n/a
+     - not run
+     - n/a
+     - the trunk's 147 copies of the estimator's gate on one or3_1-driven enable net of 1.4 pF and 19 ns of slew; the tree stage's design repair mends it, see record F4
+   * - F5
+     - before 127ee4f
+     - release 1.5: the macro clock gates, in the build folder, to full sign-off without ``--record``
+     - +0.334
+     - 0
+     - +0.084
+     - n/a
+     - 0
+     - n/a
+     - 119.1 mW on the first gated layout; gates 200 to 525 um from their pins, then 4 to 7.5 um; electrical failed on 37 pins of slew, see record F5
+   * - F6
+     - 127ee4f
+     - release 1.5: trunk twins and a second design repair, in the build folder, sign-off's electrical, timing and power items
+     - +0.329
+     - 0
+     - +0.107
+     - n/a
+     - not run
+     - n/a
+     - electrical passes; macro gate and TREADY cone checks pass on both forms; the full sign-off's result was lost with the build folder, see record F6
+   * - T1
+     - a7b3660
+     - release 1.5: ``make signoff`` on a clean clone with the two-at-a-time schedule, beside development runs
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - memory readings up to 45.3 GB, mixed with development sign-off runs beside it; its log was lost with the cache folder before it was read, so it decided nothing about the schedule beyond that reading
+   * - R9
+     - 91e7c48
+     - release 1.5: ``make signoff`` on a clean clone, all eight levels, two sign-off runs at a time, alone on the machine
+     - +0.329, +0.238
+     - 0
+     - +0.107, +0.107
+     - 0
+     - 0
+     - 716,097 and 714,957
+     - SIGNOFF PASS for the six released levels, the metal revisions open on the li1 'tool:' row alone; grade 118.12 and 118.11 mW; 271 minutes, at most 38.9 GB, see record R9

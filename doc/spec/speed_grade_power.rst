@@ -148,7 +148,10 @@ Other parts
 With the macro gates in, the grade draws 119.1 mW on its first gated layout
 (record F5), 12.9 mW under the goal, so no other part was changed: the clock
 tree (25.1 mW), the registers (21.0 mW) and the logic (10.5 mW) are as
-release 1.4 built them. No register was given an enable for power.
+release 1.4 built them. No register was given an enable for power. The
+release run R9 gives 118.12 mW on ``prx_fast`` and 118.11 mW on
+``prx_fast_east``: macros' own share 8.5 mW, clock tree 24.1 mW, registers
+21.0 mW, logic 10.5 mW (``runs/f_power_parts.inc``).
 
 Proof
 -----

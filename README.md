@@ -27,7 +27,94 @@ layers. Release 1.3 adds a compact derivative of release 1.2 for the next
 spin, at 60% starting utilization on a 5.104 mm2 die, in both pin forms:
 `prx_compact` and `prx_compact_east`. Release 1.4 adds a 100 MHz speed grade
 of release 1.2 on the base's die, also in both pin forms: `prx_fast` and
-`prx_fast_east`.
+`prx_fast_east`. Release 1.5 brings the grade's power within the base's by
+gating each SRAM macro's clock pins with its ports' enables.
+
+## Release 1.5
+
+Release 1.5 changes `prx_fast` and `prx_fast_east` in place so that the
+grade draws no more than the base, whose place it takes in the chip's supply
+and thermal plan: `power_mw` at most 132.0 at tt over the workload, as
+sign-off counts it, on both forms, with every limit of release 1.4 still met.
+Clock, die, floorplan, pins, payload region, port budgets, function (release
+1.2's) and ID (0x5052_0011) are release 1.4's; release 1.4's grade stays
+buildable from commit 9aa1358. The specification's section Speed grade power
+gives the design and its reasons.
+
+What brought the power down (records F4 to F6):
+
+- Where it went (run R8): of 158.4 mW, the macros' own views 48.3 mW, since
+  all 18 macro clock pins were clocked in every cycle while the ports are
+  accessed in 17% of the port-cycles; the fixed 6 mW per macro 54.0 mW, the
+  clock tree 24.8 mW, registers 21.0 mW, logic 10.3 mW.
+- One patch to the grade's SRAM wrappers (`flow/fast/rtl/prx_sram_gates.patch`):
+  each wrapper gates `clk0` by `we0` and `clk1` by `en1`, each through its own
+  clock-gate wrapper with `test_mode` as its test enable, which `prx.sv` now
+  brings to the nine wrappers. The read capture stays on the ungated clock.
+  Four assertions in each wrapper hold each gate open in every accessed cycle
+  and in no other; `make fast-gate-faults` sees each fail on a bad copy.
+- The clock trunk counts a macro at its clock pin, so each gate stands 4 to
+  7.5 um from its pin (`make fast-macro-gates`, in both grade checks).
+- Grade only: trunk nets above 0.38 pF get a twin cell, and the tree stage's
+  design repair runs again after its second setup repair (37 pins over
+  0.5 ns of slew at sign-off without them, record F5).
+- Decaps derived again at 7.0 nF, what the rows hold at the new cell count.
+- No other part was changed: the gates alone left 13.9 mW of margin.
+
+![Routed speed grade layout](doc/images/prx_fast_layout.png)
+
+The picture is the routed `prx_fast` of run R9 (`make fast-readme-picture`).
+
+Run R9 is `make signoff` on a clean clone of commit 91e7c48, alone on the
+machine, with sign-off runs two at a time in four waves: 271 minutes, exit 0,
+at most 38.9 of the machine's 47 GB in use (record R9). The eight runs end:
+
+    SIGNOFF PASS prx: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS prx_eco: 30 passed; not applicable: rebuilt, levels, faults, record
+    SIGNOFF OPEN prx_m1 (not signed off): 29 passed; open: frozen; not applicable: rebuilt, levels, faults, record
+    SIGNOFF OPEN prx_eco_m1 (not signed off): 29 passed; open: frozen; not applicable: rebuilt, levels, faults, record
+    SIGNOFF PASS prx_compact: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS prx_compact_east: 30 passed; not applicable: rebuilt, levels, faults, record
+    SIGNOFF PASS prx_fast: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS prx_fast_east: 30 passed; not applicable: rebuilt, levels, faults, record
+
+**Release 1.5 is signed off**: both grade forms end `SIGNOFF PASS` within
+132.0 mW, as do `prx`, `prx_eco`, `prx_compact` and `prx_compact_east`;
+`prx_m1` and `prx_eco_m1` end `SIGNOFF OPEN` only on the li1 'tool:' row of
+`signoff/pending`, as in R8. Every one of the project's own checks passed on
+all eight levels, the grade's macro gate check added, and `make views` built
+and read back both grade forms' views. The six other levels recorded R8's
+figures.
+
+| Target | Limit | `prx` (base, 12.5 ns) | release 1.4 grade (R8) | `prx_fast` (R9) | `prx_fast_east` (R9) |
+|---|---|---|---|---|---|
+| Sign-off | SIGNOFF PASS | PASS (29 checks) | PASS (29; east 30) | PASS (29) | PASS (30) |
+| Power at tt over the workload (estimate) | at most 132.0 mW for the grade | 131.97 mW | 158.41 mW | 118.12 mW | 118.11 mW |
+| of it: macros' own share; fixed 6 mW each | | 38.6; 54.0 mW | 48.3; 54.0 mW | 8.5; 54.0 mW | 8.5; 54.0 mW |
+| of it: clock tree; registers; logic | | 14.2; 16.9; 8.2 mW | 24.8; 21.0; 10.3 mW | 24.1; 21.0; 10.5 mW | 24.1; 21.0; 10.5 mW |
+| Energy over the workload | | 506.7 uJ | 486.6 uJ | 362.9 uJ | 362.9 uJ |
+| Setup; hold, every mode and corner (estimate) | met | +0.598; +0.068 ns | +0.101; +0.107 ns | +0.329; +0.107 ns | +0.238; +0.107 ns |
+| Macro gate enables, worst setup (class report, sign-off's extraction) | met | n/a | n/a | +1.83 ns | +1.83 ns |
+| Clock insertion latest; skew, core_clk at ss (own check) | 3.5 ns; 0.6 ns | 3.355; 0.395 ns | 3.159; 0.500 ns | 2.970; 0.490 ns | 2.970; 0.483 ns |
+| Synthesized cells; placed cells (sign-off) | at most 76,000 synthesized | 44,489; 64,178 | 47,092; 68,808 | 47,647; 69,148 | 47,647; 69,110 |
+| Cell area (sign-off) | | 677,315 um2 | 711,160 um2 | 716,097 um2 | 714,957 um2 |
+| Static IR drop (estimate) | 2.5% per rail | 0.085% | 0.094% | 0.066% (1.19 mV) | 0.066% (1.19 mV) |
+| Decaps; droop bound Q / C | derived again | 6.9 nF; 133 mV | 7.3 nF; 121 mV | 7.0 nF; 94 mV | the grade's, none removed; 94 mV |
+| Standard cells changed by the east form | at most 3% | n/a | 0.0105 | n/a | 0.0110 |
+
+Figures of the base and release 1.4's grade are from run R8, those of release
+1.5 from run R9: sign-off's reports, `scripts/power_parts.py` on R9's sign-off
+folders for power by part and energy (`runs/f_power_parts.inc`, with each
+macro port's clocked and accessed cycles), `make fast-classes` for the class
+row (`runs/f_classes.inc`) and the project's clock check. The droop bound is
+the specification's Q / C: 0.656 nC at 118.1 mW and 100 MHz over 7.0 nF.
+Power, IR drop and the SRAM paths rest on the macros' typical-only views and
+are estimates. Each macro port is clocked in exactly its accessed cycles but
+one: `u_llr_par`'s `clk1`, 196,607 clocked against 196,608 accessed, a cycle
+not traced. The trunk twins' 0.38 pF threshold was taken from R8's largest
+trunk net and not varied. The first tree's copies of the estimator's gate
+still fail by about 10 ns before the tree stage's repair (record F4), which
+mends them.
 
 ## Release 1.4
 
@@ -71,10 +158,9 @@ What closed 10 ns:
 - Decaps derived again: 7.3 nF outside the base's east band, whose rows the
   east form's repeaters need (9.0 nF over them cost the east form 0.368 ns).
 
-![Routed speed grade layout](doc/images/prx_fast_layout.png)
-
-The picture is the routed `prx_fast` of run R8 (`make fast-readme-picture`),
-on the base's outline and macros: the logic of the decoder group spreads into
+Release 1.4's picture of the routed `prx_fast` (run R8, `make
+fast-readme-picture` at commit 9aa1358) is replaced by release 1.5's above,
+which looks the same at this scale, on the base's outline and macros: the logic of the decoder group spreads into
 the rows that the base kept in its east band, and the payload region is the
 small grey box below the keep-out, near the east form's pins.
 
@@ -94,7 +180,7 @@ Makefile now runs sign-off runs two at a time (record R8). The eight runs end:
     SIGNOFF PASS prx_fast: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
     SIGNOFF PASS prx_fast_east: 30 passed; not applicable: rebuilt, levels, faults, record
 
-**Release 1.4 is signed off**: both grade forms end `SIGNOFF PASS`
+**Release 1.4 was signed off** (commit 9aa1358, run R8): both grade forms end `SIGNOFF PASS`
 (`prx_fast_east` in its second run, alone on R8's build, after the first was
 ended by the kernel), as do `prx`, `prx_eco`, `prx_compact` and
 `prx_compact_east`, and `prx_m1` and `prx_eco_m1` end `SIGNOFF OPEN` only on
