@@ -478,8 +478,9 @@ run on the placed design, the same placement with its floorplan check and
 early sign-off run for the compact derivative (from the patched RTL's
 netlist), the speed grade's synthesis, placement, floorplan check and early
 sign-off run with its payload unit's equality to release 1.2's, a four-state
-reset simulation and a scan shift simulation through all eight chains. On a clean clone of commit 560faee with an empty HOME it
-took 11.1 minutes on this machine.
+reset simulation and a scan shift simulation through all eight chains. On a clean clone of commit 79812a5 (release 1.5's
+design; the later commits change documents only) with an empty HOME it passed in 20 minutes on this machine,
+against 11.1 minutes for commit 560faee; the gated grade's synthesis and placement take the added time.
 
 `make signoff` builds all eight levels from a clean checkout: the base to GDS,
 the payload-east revision from the base's routed database, both metal
@@ -490,7 +491,8 @@ grade from its own patched RTL (`make fast`, `make fast-synth`) and its east
 form from the grade's routed database (`make fast-east`), and the hand-off
 views of all eight. In run R8 the base and the compact reached GDS
 within two minutes of the start and the grade within 15, and the last layout
-(a metal revision) within 66, as jobs came free. It runs the project's own checks on each final
+(a metal revision) within 66, as jobs came free; run R9, with sign-off runs
+two at a time, took 271 minutes in all. It runs the project's own checks on each final
 layout (clock insertion and skew, floorplan and scan targets or the
 revision's pins and limits, the grade's pins, TREADY cone and unit equality,
 four-state reset, scan shift through every chain) and the whole sign-off
