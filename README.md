@@ -480,7 +480,7 @@ netlist), the speed grade's synthesis, placement, floorplan check and early
 sign-off run with its payload unit's equality to release 1.2's, a four-state
 reset simulation and a scan shift simulation through all eight chains. On a clean clone of commit 79812a5 (release 1.5's
 design; the later commits change documents only) with an empty HOME it passed in 20 minutes on this machine,
-against 11.1 minutes for commit 560faee; the gated grade's synthesis and placement take the added time.
+against 11.1 minutes for commit 560faee (the added time was not broken down by step).
 
 `make signoff` builds all eight levels from a clean checkout: the base to GDS,
 the payload-east revision from the base's routed database, both metal
