@@ -69,10 +69,16 @@ output_ns = [0.0, 16.0]
 figure = "bench_burst_cycles"
 max = 72000
 
-# compact outline: 60% starting utilization, 1.4:1, about 2,675 x 1,911 um
+# compact outline held at release 1.3's 2,673.06 x 1,909.44 um (60% starting utilization, 1.4:1)
 [[goal]]
 figure = "die_area_um2"
-max = 5130000
+min = 5104000
+max = 5104100
+
+# the base's power at tt over the workload, since the compact takes the base's place in the next spin's supply and thermal plan
+[[goal]]
+figure = "power_mw"
+max = 132.0
 
 # at most 3% of the base's standard cells added, removed, resized or moved
 [[goal]]
