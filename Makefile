@@ -23,12 +23,17 @@ export SDC = constraints/func.sdc
 export SHIFT_SDC = constraints/shift.sdc
 export NETLIST = $(SYNTH_DIR)/prx.v
 
+# Every synthesis, layout stage, layout check and sign-off run records its start, end and peak
+# memory (its whole process tree's) in JOB_LOG; make job-table tables them by level
+JOB_LOG ?= build/jobs.csv
+JOB_RECORD = python3 scripts/job_record.py $(JOB_LOG) $@ --
+
 include tools/tools.mk
 include tools/sim.mk
 
 FLOW_COMMON = flow/setup.tcl constraints/func.sdc
 
-.PHONY: sram-libs sram-lefs cts route gds check-clock readme-picture synth floorplan place picture check-floorplan equiv early ci-flow clean cases model-test signoff-ci signoff-ci-m1 ci signoff spare-table sram-derate sram-derate-check sram-paths hold-endpoints
+.PHONY: job-table sram-libs sram-lefs cts route gds check-clock readme-picture synth floorplan place picture check-floorplan equiv early ci-flow clean cases model-test signoff-ci signoff-ci-m1 ci signoff spare-table sram-derate sram-derate-check sram-paths hold-endpoints
 
 # the macro views without their 0.04 ns address slew limit, which no driver meets; the
 # constraints hold those pins to a limit of their own
@@ -129,7 +134,7 @@ SIGNOFF_LEVELS = prx prx_compact prx_fast prx_eco prx_m1 prx_compact_east prx_fa
 SIGNOFF_WAVES = prx prx_compact .WAIT prx_fast prx_eco .WAIT prx_fast_east prx_compact_east .WAIT prx_m1 prx_eco_m1
 SIGNOFF_CHECKS = check-clock check-floorplan fourstate scan-shift-final eco-check m1-check compact-check compact-east-check \
   fast-check fast-east-check
-SIGNOFF_RUN = signoff run -j $(SIGNOFF_CORES) --record
+SIGNOFF_RUN = $(JOB_RECORD) signoff run -j $(SIGNOFF_CORES) --record
 
 .PHONY: $(addprefix signoff-,$(SIGNOFF_LEVELS)) $(addprefix signoff-views-,$(SIGNOFF_LEVELS)) scan-shift-final signoff-levels
 
@@ -215,6 +220,10 @@ hold-endpoints:
 	      { tail -5 $(HOLD_ENDPOINTS_DIR)/$${revision}_$$mode.log ; exit 1 ; } ; \
 	  done ; \
 	done
+
+# each level's jobs from the job log, for the run records
+job-table: scripts/job_table.py
+	python3 scripts/job_table.py $(JOB_LOG)
 
 clean:
 	rm -rf $(RESULTS_DIR) $(SRAM_LIB_DIR)
