@@ -1,8 +1,8 @@
 # synthesis
-SYNTH_RUN = gatesyn --run-record $(SYNTH_DIR)/run.json tools/synth.tcl
+SYNTH_RUN = $(JOB_RECORD) gatesyn --run-record $(SYNTH_DIR)/run.json tools/synth.tcl
 
 # layout, also for the project's own layout checks
-LAYOUT_RUN = laypnr -no_splash -exit -threads $(THREADS)
+LAYOUT_RUN = $(JOB_RECORD) laypnr -no_splash -exit -threads $(THREADS)
 
 # equivalence of the netlist against the RTL
 EQUIV_RUN = tools/equiv.sh
