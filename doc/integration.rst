@@ -569,3 +569,100 @@ after measurement.
    * - cells changed by the east-pin revision
      - at most 3% (about 1,140)
      - 468 of 63,534 placed cells (0.74%), sign-off share 0.0089 (run R4)
+
+Make targets
+============
+
+``make ci`` is the test command, which CI runs through ``.ci/run``. It runs
+the model self-tests, the testbench with coverage and mutants through the
+sign-off command, the patched testbench of metal revision 1 on the patched
+RTL, synthesis, floorplan and placement with the floorplan and scan check,
+equivalence of the placed netlist to the RTL, the early sign-off run on the
+placed design, the same placement with its floorplan check and early sign-off
+run for the compact derivative (from the patched RTL's netlist), the speed
+grade's synthesis, placement, floorplan check and early sign-off run with its
+payload unit's equality to release 1.2's, a four-state reset simulation and a
+scan shift simulation through all eight chains. On a clean clone of commit
+79812a5 (release 1.5's design; the later commits change documents only) with
+an empty HOME it passed in 20 minutes on this machine, against 11.1 minutes
+for commit 560faee (the added time was not broken down by step).
+
+``make signoff`` builds all eight levels from a clean checkout: the base to
+GDS, the payload-east revision from the base's routed database, both metal
+revisions from those (``make m1``, and ``make m1-synth`` for the patched RTL's
+netlist), the compact derivative from that netlist (``make compact``) and its
+east form from the compact's routed database (``make compact-east``), the
+speed grade from its own patched RTL (``make fast``, ``make fast-synth``) and
+its east form from the grade's routed database (``make fast-east``), and the
+hand-off views of all eight. In run R8 the base and the compact reached GDS
+within two minutes of the start and the grade within 15, and the last layout
+(a metal revision) within 66, as jobs came free. Run R9, with sign-off runs
+two at a time, took 271 minutes in all. It runs the project's own checks on
+each final layout (clock insertion and skew, floorplan and scan targets or the
+revision's pins and limits, the grade's pins, TREADY cone and unit equality,
+four-state reset, scan shift through every chain) and the whole sign-off
+command on each level, which takes most of the run. Make runs three jobs at a
+time. The sign-off runs go two at a time in four waves (``SIGNOFF_WAVES``),
+since three at once took 46 of the machine's 47 GB in run R8 and the kernel
+ended one of them. Each sign-off run records its figures in
+``runs/signoff.csv``.
+
+The other targets are these.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Targets
+     - Use
+   * - ``synth``, ``floorplan``, ``place``, ``cts``, ``route``, ``gds``
+     - the base's stages, from synthesis to GDS
+   * - ``check-clock``, ``picture``, ``readme-picture``, ``equiv``, ``early``
+     - the base's clock check, its pictures, equivalence of the placed
+       netlist to the RTL and the early sign-off run
+   * - ``eco``, ``eco-check``
+     - the payload-east revision and its check
+   * - ``m1``, ``m1-synth``, ``m1-check-prx_m1``, ``m1-check-prx_eco_m1``
+     - the metal revisions, the patched RTL's netlist and each revision's
+       check
+   * - ``m1-tables``
+     - the metal revisions' tables of spares, changed nets, slack and masks,
+       after ``make signoff``
+   * - ``compact``, ``compact-east``, ``compact-place``, ``compact-check``,
+       ``compact-east-check``, ``compact-early``, ``compact-picture``,
+       ``compact-readme-picture``
+     - the compact derivative and its east form, their checks, the compact's
+       early sign-off run and its pictures
+   * - ``compact-gap-table``, ``compact-pin-table``
+     - the compact's tables for the specification and the interface manual
+   * - ``layout-figures``
+     - the area table of the routed base and both compact forms for the run
+       records
+   * - ``fast``, ``fast-synth``, ``fast-east``, ``fast-place``,
+       ``fast-check``, ``fast-east-check``, ``fast-equiv``,
+       ``fast-tready-cone``, ``fast-pins``, ``fast-early``,
+       ``fast-readme-picture``
+     - the speed grade and its east form, their checks (the payload unit's
+       equality, the TREADY cone and the pins against the base's among them),
+       the grade's early sign-off run and its picture
+   * - ``fast-macro-gates``, ``fast-gate-faults``
+     - the distance of each macro clock gate from its pin (in both grade
+       checks), and the gate assertions' runs on bad copies
+   * - ``fast-classes``, ``fast-layout-figures``
+     - the grade's tables of setup slack by path class and of area, after
+       ``make signoff``, whose extraction the first reads
+   * - ``signoff-LEVEL``
+     - one level's sign-off
+   * - ``views``
+     - the hand-off views (section Hand-off views)
+   * - ``sram-derate-check``
+     - the derate table and every SDC's macro hold margin against the kit's
+       views, part of ``make ci``
+   * - ``sram-paths``, ``hold-endpoints``
+     - tables of the worst macro paths and of every hold endpoint on
+       sign-off's extraction, for the run records (they judge nothing)
+   * - ``sram-derate``, ``spare-table``
+     - regenerate the specification's derate table and the spare table of
+       section Spare cells
+   * - ``cases``
+     - regenerate ``tests/cases/`` from the reference model

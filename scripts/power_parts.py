@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 """Power by part and each macro port's clocked cycles over the workload, from sign-off runs'
-power items, as reStructuredText tables for the run records and the README.
+power items, as reStructuredText tables for the run records and the release notes.
 
 usage: scripts/power_parts.py [--fixed-mw 6] LABEL=SIGNOFF_DIR [LABEL=SIGNOFF_DIR ...] > OUT.inc
 

@@ -174,7 +174,7 @@ against 2.232 mm2 in release 1.0's derivation. Less the same reserve of
 7.3 nF, rounded down, which leaves 0.157 mm2 free (record F2). At 100 MHz the
 workload's switched charge per cycle is Q = P / (f V), and the droop bound
 Q / C at 7.3 nF, with the grade's power at tt over the workload from run R8,
-is given in the README's target table and the integration notes.
+is given in the release notes (Release 1.4) and the integration notes.
 
 East form
 ---------

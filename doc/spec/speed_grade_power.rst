@@ -189,4 +189,4 @@ area holds 7.03 nF at the mix of cells that the gaps allow, and the target is
 7.0 nF, rounded down, which leaves 0.129 mm2 free. A droop of 5% (90 mV) at
 the new power would need 7.35 nF, more than the area holds. The droop bound
 Q / C, with Q = P / (f V) the switched charge of a cycle, is given for the
-release run's power in the README's target table and the integration notes.
+release run's power in the release notes (Release 1.5) and the integration notes.
