@@ -33,7 +33,7 @@ What brought the power down (records F4 to F6):
   ``make fast-gate-faults`` sees each fail on a bad copy.
 * The clock trunk counts a macro at its clock pin, so each gate stands 4 to
   7.5 um from its pin (``make fast-macro-gates``, in both grade checks).
-* Grade only: trunk nets above 0.38 pF get a twin cell, and the tree stage's
+* Grade only: trunk nets above 0.38 pF get a clone of their trunk cell, and the tree stage's
   design repair runs again after its second setup repair (37 pins over 0.5 ns
   of slew at sign-off without them, record F5).
 * Decaps derived again at 7.0 nF, what the rows hold at the new cell count.
@@ -165,7 +165,7 @@ droop bound is the specification's Q / C: 0.656 nC at 118.1 mW and 100 MHz
 over 7.0 nF. Power, IR drop and the SRAM paths rest on the macros'
 typical-only views and are estimates. Each macro port is clocked in exactly
 its accessed cycles but one: ``u_llr_par``'s ``clk1``, 196,607 clocked against
-196,608 accessed, a cycle not traced. The trunk twins' 0.38 pF threshold was
+196,608 accessed, a cycle not traced. The trunk clones' 0.38 pF threshold was
 taken from R8's largest trunk net and not varied. The first tree's copies of
 the estimator's gate still fail by about 10 ns before the tree stage's repair
 (record F4), which mends them.

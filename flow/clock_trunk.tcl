@@ -281,13 +281,12 @@ proc build_clock_trunk {clock_name tap fanouts cell} {
   return [lmap inst $taps { [[clock_output $inst] getNet] getName }]
 }
 
-# A cell of the trunk whose output net carries more than max_cap pF by the placement estimate
-# gets a twin on the same input net, and the twin takes half of its loads, split at the median of
-# their wider side; both move to the median of their driver and loads. The twin turns the clock
-# over as the cell does. A few rounds, estimated again after each. Returns the twins.
+# A trunk cell whose net carries more than max_cap pF by the placement estimate is cloned on the
+# same input net, and the clone takes the half of its loads beyond the median of their wider side
+# and stands at their centre. A few rounds, estimated again after each.
 proc split_long_trunk_nets {max_cap rounds} {
   global block
-  set twins {}
+  set clones {}
   for {set round 0} {$round < $rounds} {incr round} {
     estimate_parasitics -placement
     set split 0
@@ -299,28 +298,28 @@ proc split_long_trunk_nets {max_cap rounds} {
       if {$cap <= $max_cap || [llength $loads] < 2} continue
       set items [lmap pin $loads { list {*}[pin_centre $pin] $pin }]
       lassign [split_items $items 2] kept moved
-      set name "[$inst getName]_twin"
-      set twin [odb::dbInst_create $block [$inst getMaster] $name]
-      [clock_input $twin] connect [[clock_input $inst] getNet]
-      set twin_net [odb::dbNet_create $block "${name}_net"]
-      $twin_net setSigType CLOCK
-      [clock_output $twin] connect $twin_net
+      set name "[$inst getName]_clone"
+      set clone [odb::dbInst_create $block [$inst getMaster] $name]
+      [clock_input $clone] connect [[clock_input $inst] getNet]
+      set clone_net [odb::dbNet_create $block "${name}_net"]
+      $clone_net setSigType CLOCK
+      [clock_output $clone] connect $clone_net
       foreach item $moved {
         set pin [lindex $item 2]
         $pin disconnect
-        $pin connect $twin_net
+        $pin connect $clone_net
       }
-      place_centre $twin {*}[centroid [lmap item $moved { lrange $item 0 1 }]]
-      lappend ::trunk_nets $twin_net
-      puts [format "clock trunk: %s carries %.3f pF, its twin %s takes %d of its %d loads" \
+      place_centre $clone {*}[centroid [lmap item $moved { lrange $item 0 1 }]]
+      lappend ::trunk_nets $clone_net
+      puts [format "clock trunk: %s carries %.3f pF, its clone %s takes %d of its %d loads" \
         [$inst getName] $cap $name [llength $moved] [llength $loads]]
-      lappend twins $twin
+      lappend clones $clone
       incr split
     }
     if {!$split} {
       break
     }
-    set ::trunk_insts [concat $::trunk_insts [lrange $twins end-[expr {$split - 1}] end]]
+    set ::trunk_insts [concat $::trunk_insts [lrange $clones end-[expr {$split - 1}] end]]
     set movable {}
     foreach inst $::trunk_insts {
       if {![string match clk_tap_* [$inst getName]] && [$inst getName] ne "clk_root"} {
@@ -329,7 +328,7 @@ proc split_long_trunk_nets {max_cap rounds} {
     }
     refine_trunk_places $movable 1
   }
-  return $twins
+  return $clones
 }
 
 # Arrival at the slow scene of the rising clock at a pin, midway between early and late as the

@@ -109,7 +109,7 @@ Limits of this run
 * The power, IR drop and SRAM timing rest on the macros' typical-only views,
   so they are estimates, as in R8.
 * The metal revisions stay open on the li1 'tool:' row of ``signoff/pending``.
-* The trunk twin threshold (0.38 pF) was taken from R8's largest trunk net and
+* The trunk clone threshold (0.38 pF) was taken from R8's largest trunk net and
   not varied.
 * The first tree's copies of the estimator's gate still show about -10 ns on
   their enable nets before the tree stage's repair (record F4); the repair

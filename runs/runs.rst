@@ -545,7 +545,7 @@ taps and macros.
      - 119.1 mW on the first gated layout; gates 200 to 525 um from their pins, then 4 to 7.5 um; electrical failed on 37 pins of slew, see record F5
    * - F6
      - 127ee4f
-     - release 1.5: trunk twins and a second design repair, in the build folder, sign-off's electrical, timing and power items
+     - release 1.5: trunk cell clones and a second design repair, in the build folder, sign-off's electrical, timing and power items
      - +0.329
      - 0
      - +0.107

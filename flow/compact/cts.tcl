@@ -20,7 +20,7 @@ clock_tree_synthesis -clk_nets [concat $tap_nets pclk] \
 report_cts -out_file $reports_dir/3_cts.cts.rpt
 detailed_placement
 
-# The speed grade's trunk nets are held under CTS_TRUNK_MAX_CAP pF by twin cells, once the cells
+# The speed grade's trunk nets are held under CTS_TRUNK_MAX_CAP pF by cloned trunk cells, once the cells
 # stand where the estimate can price their wires, since the macro gates' taps at the macro pins
 # left one net of 0.50 pF, whose loads saw 0.65 ns of slew at sign-off (record F6).
 if {[info exists ::env(CTS_TRUNK_MAX_CAP)]} {

@@ -9,8 +9,8 @@ stage's second setup repair had left behind, and 0.65 ns on the trunk net
 setting that only the grade sets, so that no other level's layout changes:
 
 * the clock trunk gives each trunk net above ``CTS_TRUNK_MAX_CAP`` (0.38 pF
-  for the grade, ``FAST_TRUNK_MAX_CAP``) a twin cell that takes half its
-  loads: on this layout ``clk_trunk_1_1`` (0.673 pF) and
+  for the grade, ``FAST_TRUNK_MAX_CAP``) a clone of its trunk cell that
+  takes half its loads (named a twin in release 1.5's scripts): on this layout ``clk_trunk_1_1`` (0.673 pF) and
   ``clk_trunk_1_1_3`` (0.392 pF). The threshold sits above release 1.4's
   largest trunk net, 0.364 pF in run R8, and was not varied;
 * the tree stage runs its design repair again, with the slew and capacitance
