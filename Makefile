@@ -33,6 +33,10 @@ include tools/sim.mk
 
 FLOW_COMMON = flow/setup.tcl constraints/func.sdc
 
+# the SRAM macros' clock gates (section Speed grade power: Macro clock gates), which the speed
+# grade's and the compact's RTL copies both take
+SRAM_GATE_PATCH = flow/fast/rtl/prx_sram_gates.patch
+
 .PHONY: job-table sram-libs sram-lefs cts route gds check-clock readme-picture synth floorplan place picture check-floorplan equiv early ci-flow clean cases model-test signoff-ci signoff-ci-m1 ci signoff spare-table sram-derate sram-derate-check sram-paths hold-endpoints
 
 # the macro views without their 0.04 ns address slew limit, which no driver meets; the

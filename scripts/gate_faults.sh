@@ -5,12 +5,13 @@
 # meant to break. The unbroken copy runs first and must pass. Every fault is run; the exit status
 # is 1 when the control fails or any fault is missed.
 #
-# usage: scripts/gate_faults.sh WORK PATCHED_SOURCE_DIR CELL_MODEL_DIR SRAM_MODEL_DIR
+# usage: scripts/gate_faults.sh WORK PATCHED_SOURCE_DIR CELL_MODEL_DIR SRAM_MODEL_DIR [PERIOD_NS]
 set -u
 work=$(realpath -m "$1")
 source_dir=$(realpath "$2")
 cell_models=$3
 sram_models=$4
+period_ns=${5:-10}
 test_args="+test=small_k"
 root=$(pwd)
 
@@ -34,6 +35,10 @@ run_bench() {
   for file in prx_sync prx_reset_sync prx_clock_gate prx_sram_512x32 prx_sram_256x32 prx_crc \
       prx_interleaver prx_siso prx_turbo prx_ingest prx_estimator prx_equalizer prx_soft_mapper \
       prx_tready_select prx_payload prx_sequencer prx_apb_regs prx; do
+    # the payload patch of the speed grade alone adds prx_tready_select
+    if [ "$file" = prx_tready_select ] && [ ! -f "$dir/rtl/$file.sv" ]; then
+      continue
+    fi
     files+=("$dir/rtl/$file.sv")
   done
   verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
@@ -42,7 +47,7 @@ run_bench() {
     "$sram_models/sky130_sram_2kbyte_1rw1r_32x512_8.v" "$sram_models/sky130_sram_1kbyte_1rw1r_32x256_8.v" \
     -v "$cell_models/primitives.v" -v "$cell_models/sky130_fd_sc_hd.v" \
     "${files[@]}" "$dir/tb/prx_tb.sv" > "$dir/build.log" 2>&1 || return 2
-  (cd "$root" && timeout 300 "$dir/obj/bench" +verilator+seed+1 $test_args +period_ns=10) > "$dir/run.log" 2>&1
+  (cd "$root" && timeout 300 "$dir/obj/bench" +verilator+seed+1 $test_args +period_ns=$period_ns) > "$dir/run.log" 2>&1
 }
 
 rm -rf "$work"

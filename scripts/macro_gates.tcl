@@ -2,12 +2,14 @@
 # nine macros' clock pins clk0 and clk1 is driven by its own clock gate of its wrapper
 # (u_NAME.u_clk0_gate.u_cell or u_clk1_gate), through no more than the clock buffers that the tree
 # builder puts below it, whose nets reach that pin alone, the gate's
-# test enable comes from test_mode through buffers alone, and the gate stands within
-# MACRO_GATE_DISTANCE um of the pin. Every fault is listed; any fault fails.
+# test enable comes from test_mode through buffers alone, and the gate stands within its bound
+# of the pin. A cell whose outputs are all open, which the router's antenna repair hangs on a long
+# net as a load, may sit on a gated net and is listed. Every fault is listed; any fault fails.
 #
 # CHECK_DB              the layout's database
-# MACRO_GATE_DISTANCE   most distance in um from a gate's centre to its pin's centre
-foreach name {CHECK_DB MACRO_GATE_DISTANCE} {
+# MACRO_GATE_DISTANCE   most distance in um from a gate's centre to its pin's centre, or
+# MACRO_GATE_TABLE      a tab-separated table whose columns pin and "bound um" give each pin's bound
+foreach name {CHECK_DB} {
   if {![info exists ::env($name)]} {
     error "macro gates: $name is not set"
   }
@@ -15,7 +17,43 @@ foreach name {CHECK_DB MACRO_GATE_DISTANCE} {
 read_db $::env(CHECK_DB)
 set block [ord::get_db_block]
 set dbu [expr {double([$block getDbUnitsPerMicron])}]
-set limit $::env(MACRO_GATE_DISTANCE)
+
+# each pin's bound
+set bounds [dict create]
+if {[info exists ::env(MACRO_GATE_TABLE)]} {
+  set table [open $::env(MACRO_GATE_TABLE)]
+  set header [split [gets $table] \t]
+  set pin_column [lsearch -exact $header pin]
+  set bound_column [lsearch -exact $header "bound um"]
+  if {$pin_column < 0 || $bound_column < 0} {
+    error "macro gates: $::env(MACRO_GATE_TABLE) has no column pin or \"bound um\""
+  }
+  while {[gets $table line] >= 0} {
+    set fields [split $line \t]
+    set bound [lindex $fields $bound_column]
+    if {![string is double -strict $bound]} {
+      error "macro gates: unreadable bound in '$line'"
+    }
+    dict set bounds [lindex $fields $pin_column] $bound
+  }
+  close $table
+  if {[dict size $bounds] != 18} {
+    error "macro gates: $::env(MACRO_GATE_TABLE) gives [dict size $bounds] pins, not 18"
+  }
+} elseif {![info exists ::env(MACRO_GATE_DISTANCE)]} {
+  error "macro gates: neither MACRO_GATE_DISTANCE nor MACRO_GATE_TABLE is set"
+}
+proc bound_of {pin} {
+  global bounds
+  if {[dict size $bounds] == 0} {
+    return $::env(MACRO_GATE_DISTANCE)
+  }
+  if {![dict exists $bounds $pin]} {
+    fault "$pin has no bound in $::env(MACRO_GATE_TABLE)"
+    return 0
+  }
+  return [dict get $bounds $pin]
+}
 set faults {}
 proc fault {text} {
   global faults
@@ -45,6 +83,20 @@ proc source_net {net} {
     set net [[$driver findITerm A] getNet]
   }
   return $net
+}
+
+# a cell whose every output is unconnected
+proc open_load {inst} {
+  set outputs 0
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      incr outputs
+      if {[$iterm getNet] ne "NULL"} {
+        return 0
+      }
+    }
+  }
+  return [expr {$outputs > 0}]
 }
 
 set macros {}
@@ -77,6 +129,8 @@ foreach macro $macros {
       foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} {
           lappend drivers [$iterm getInst]
+        } elseif {[$iterm isInputSignal] && [open_load [$iterm getInst]]} {
+          puts "macro gates: [[$iterm getInst] getName] ([[[$iterm getInst] getMaster] getName]) hangs on [$net getName] with its output open"
         } elseif {[$iterm isInputSignal]} {
           lappend loads "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
         }
@@ -116,6 +170,7 @@ foreach macro $macros {
     lassign [centre [$gate getBBox]] gate_x gate_y
     lassign [centre [$pin getBBox]] pin_x pin_y
     set distance [expr {hypot($gate_x - $pin_x, $gate_y - $pin_y) / $dbu}]
+    set limit [bound_of "[$macro getName]/clk$port"]
     if {$distance > $limit} {
       fault [format "%s stands %.1f um from %s/clk%d, more than %s um" $expected $distance [$macro getName] $port $limit]
     }
@@ -126,4 +181,4 @@ foreach macro $macros {
 if {[llength $faults]} {
   error "macro gates: [llength $faults] faults"
 }
-puts "macro gates: $checked clock pins, each behind its own gate within $limit um"
+puts "macro gates: $checked clock pins, each behind its own gate within its bound"

@@ -7,7 +7,7 @@ stage = "5_final"
 results = "build/prx_compact"
 
 [files]
-synth = "build/m1/synth/prx.v"
+synth = "build/compact/synth/prx.v"
 def = "$results/$stage.def"
 gds = "$results/5_final.gds"
 

@@ -8,7 +8,7 @@ base = "build/prx_compact"
 results = "build/prx_compact_east"
 
 [files]
-synth = "build/m1/synth/prx.v"
+synth = "build/compact/synth/prx.v"
 def = "$results/$stage.def"
 gds = "$results/5_final.gds"
 

@@ -1,8 +1,17 @@
-# Compact derivative (release 1.3): metal revision 1's synthesized netlist laid out at 60%
-# starting utilization by the base's stages with a floorplan of its own, in both pin forms.
+# Compact derivative (release 1.3, power recovered in release 1.6): metal revision 1's RTL with the
+# SRAM gate patch, synthesized in a folder of its own and laid out on release 1.3's outline by the
+# base's stages with a floorplan of its own, in both pin forms.
 COMPACT_DIR ?= build/prx_compact
 COMPACT_EAST_DIR ?= build/prx_compact_east
-COMPACT_NETLIST = $(M1_SYNTH_DIR)/prx.v
+COMPACT_SRC = build/compact/src
+COMPACT_SYNTH_DIR = build/compact/synth
+COMPACT_RTL = $(addprefix $(COMPACT_SRC)/,$(RTL_SOURCES))
+COMPACT_NETLIST = $(COMPACT_SYNTH_DIR)/prx.v
+
+# Release 1.3's outline, 698 rows of 5,791 sites (2,673.06 by 1,909.44 um), held, since the gated
+# netlist's larger cell area would solve to 699 rows and move the column, the decoder group, the
+# keep-out and the east pins (specification, section Compact derivative power: Outline)
+COMPACT_OUTLINE = 698 5791
 
 # The decap amount of the compact (specification, section Compact derivative: Spares and decaps) and
 # the east form's pin pitch (section Compact derivative: Arrangement)
@@ -21,8 +30,25 @@ COMPACT_EAST_DECAP_LOSS = 0.01
 COMPACT_SPARE_PITCH = 270
 
 COMPACT_LAYOUT = RESULTS_DIR=$(COMPACT_DIR) REPORTS_DIR=$(COMPACT_DIR)/reports NETLIST=$(COMPACT_NETLIST) \
-  DECAP_TARGET_PF=$(COMPACT_DECAP_PF) SPARE_REGION_PITCH=$(COMPACT_SPARE_PITCH) $(LAYOUT_RUN)
+  FLOORPLAN_OUTLINE="$(COMPACT_OUTLINE)" DECAP_TARGET_PF=$(COMPACT_DECAP_PF) SPARE_REGION_PITCH=$(COMPACT_SPARE_PITCH) $(LAYOUT_RUN)
 
+# metal revision 1's RTL and testbench, copied, with the SRAM gate patch
+compact-src: $(COMPACT_SRC)/patched
+$(COMPACT_SRC)/patched: $(M1_SRC)/patched $(SRAM_GATE_PATCH)
+	rm -rf $(COMPACT_SRC)
+	mkdir -p $(COMPACT_SRC)
+	cp -r $(M1_SRC)/rtl $(M1_SRC)/tb $(COMPACT_SRC)/
+	patch -p1 -s -d $(COMPACT_SRC) < $(SRAM_GATE_PATCH)
+	touch $@
+
+compact-synth: $(COMPACT_NETLIST)
+$(COMPACT_NETLIST): SYNTH_DIR := $(COMPACT_SYNTH_DIR)
+$(COMPACT_NETLIST): $(COMPACT_SRC)/patched constraints/func.sdc tools/synth.tcl $(SRAM_LIBS)
+	mkdir -p $(COMPACT_SYNTH_DIR)
+	$(SYNTH_RUN) $(COMPACT_SYNTH_DIR) $(COMPACT_RTL) > $(COMPACT_SYNTH_DIR)/synth.log 2>&1 || (tail -20 $(COMPACT_SYNTH_DIR)/synth.log ; exit 1)
+	grep -h "^cells\|^registers\|^area\|^worst" $(COMPACT_SYNTH_DIR)/results.rpt
+
+.PHONY: compact-src compact-synth compact-fourstate compact-gate-faults compact-macro-gates compact-gate-table
 .PHONY: compact compact-floorplan compact-place compact-route compact-east compact-check-clock \
   compact-check-floorplan compact-picture compact-early compact-ci-flow compact-check compact-east-check \
   compact-pin-table compact-readme-picture compact-gap-table layout-figures
@@ -52,7 +78,7 @@ compact-picture: $(COMPACT_DIR)/2_place.odb flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen RESULTS_DIR=$(COMPACT_DIR) REPORTS_DIR=$(COMPACT_DIR)/reports STAGE=$(or $(STAGE),2_place) \
 	  openroad -no_splash -exit flow/picture.tcl > $(COMPACT_DIR)/logs/picture.log 2>&1
 
-# the small picture of the routed compact beside the base's in the README
+# the small picture of the routed compact in the release notes
 compact-readme-picture: $(COMPACT_DIR)/5_final.gds flow/picture.tcl
 	mkdir -p doc/images
 	QT_QPA_PLATFORM=offscreen RESULTS_DIR=$(COMPACT_DIR) REPORTS_DIR=$(COMPACT_DIR)/reports STAGE=5_final \
@@ -71,14 +97,45 @@ compact-check-floorplan: $(COMPACT_DIR)/2_place.odb scripts/check_floorplan.tcl
 	CHECK_STAGE=place CHECK_DB=$(COMPACT_DIR)/2_place.odb \
 	  $(COMPACT_CHECK) -log $(COMPACT_DIR)/logs/check_place.log scripts/check_floorplan.tcl
 
-# the final layout's clock tree and scan chains, with the floorplan targets; every check runs
-# even when an earlier one fails
+# the final layout's clock tree, macro clock gates and scan chains, the floorplan targets and the
+# RTL from reset; every check runs even when an earlier one fails
 compact-check: $(COMPACT_DIR)/5_final.gds
 	status=0 ; \
 	$(MAKE) compact-check-clock || status=1 ; \
 	$(MAKE) compact-check-floorplan || status=1 ; \
+	$(MAKE) compact-macro-gates || status=1 ; \
+	$(MAKE) compact-fourstate || status=1 ; \
 	$(MAKE) scan-shift SCAN_NETLIST=$(COMPACT_DIR)/5_final.v SCAN_DIR=build/checks/scan_prx_compact || status=1 ; \
 	exit $$status
+
+# Each macro clock pin behind its own gate, within the bound of the specification's table (section
+# Compact derivative power: Macro clock gates), since the sample column's gaps have no rows beside
+# some pins. The table is written by make compact-gate-table.
+COMPACT_GATE_TABLE = doc/spec/compact_gates.tsv
+compact-macro-gates: $(COMPACT_DIR)/5_final.gds scripts/macro_gates.tcl $(COMPACT_GATE_TABLE)
+	CHECK_DB=$(COMPACT_DIR)/5_final.odb MACRO_GATE_TABLE=$(COMPACT_GATE_TABLE) $(LAYOUT_RUN) \
+	  -log $(COMPACT_DIR)/logs/macro_gates.log scripts/macro_gates.tcl
+
+# The gates' places that the floorplan's rows allow, each bound 10 um beyond for legalization, and
+# where the routed compact's gates stand, with their nets' length, slew at ss on the final stage's
+# extraction and buffers, for the specification
+COMPACT_GATE_ALLOWANCE = 10
+compact-gate-table: $(COMPACT_DIR)/5_final.gds scripts/macro_gate_table.tcl
+	for step in floorplan final ; do \
+	  GATE_STEP=$$step GATE_FLOORPLAN_DB=$(COMPACT_DIR)/1_floorplan.odb GATE_DB=$(COMPACT_DIR)/5_final.odb \
+	    GATE_SPEF=$(COMPACT_DIR)/5_final.spef GATE_SDC=constraints/func.sdc GATE_ALLOWANCE=$(COMPACT_GATE_ALLOWANCE) \
+	    GATE_OUT=$(COMPACT_DIR)/reports/macro_gates.tsv $(COMPACT_LAYOUT) -log $(COMPACT_DIR)/logs/gate_table_$$step.log \
+	    scripts/macro_gate_table.tcl > /dev/null || exit 1 ; \
+	done
+	cp $(COMPACT_DIR)/reports/macro_gates.tsv $(COMPACT_GATE_TABLE)
+
+# the compact's RTL from reset, with the kit's models
+compact-fourstate: $(COMPACT_SRC)/patched
+	$(MAKE) fourstate RTL_SOURCES="$(COMPACT_RTL)" FOURSTATE_DIR=build/checks/fourstate_prx_compact
+
+# the SRAM wrappers' gate assertions on the compact's copy, each seen to fail on a bad patch
+compact-gate-faults: $(COMPACT_SRC)/patched scripts/gate_faults.sh
+	scripts/gate_faults.sh build/checks/gate_faults_prx_compact $(COMPACT_SRC) $(CELL_MODELS) $(SRAM_MODELS) 12.5
 
 compact-early: $(COMPACT_DIR)/2_place.odb
 	signoff run signoff/prx_compact.toml --early $(COMPACT_DIR)/2_place.def --out build/signoff/prx_compact_early
@@ -101,8 +158,10 @@ $(COMPACT_EAST_DIR)/5_final.gds: $(COMPACT_EAST_DIR)/4_route.odb flow/finish.tcl
 	  $(COMPACT_EAST_LAYOUT) -log $(COMPACT_EAST_DIR)/logs/payload_timing.log eco/payload_timing.tcl
 
 # the east form's limits and description, its pins, macros, keep-out, spares and decaps against
-# the compact, its clock tree and its scan chains; every check runs even when an earlier one fails
-compact-east-check: $(COMPACT_EAST_DIR)/5_final.gds scripts/check_eco_limits.sh eco/check_eco.tcl scripts/clock_check.tcl
+# the compact, its clock tree, its macro clock gates and its scan chains; every check runs even
+# when an earlier one fails
+compact-east-check: $(COMPACT_EAST_DIR)/5_final.gds scripts/check_eco_limits.sh eco/check_eco.tcl scripts/clock_check.tcl \
+  scripts/macro_gates.tcl $(COMPACT_GATE_TABLE)
 	status=0 ; \
 	scripts/check_eco_limits.sh signoff/prx_compact.limits.toml signoff/prx_compact_east.limits.toml \
 	  signoff/prx_compact.design.json signoff/prx_compact_east.design.json || status=1 ; \
@@ -114,6 +173,8 @@ compact-east-check: $(COMPACT_EAST_DIR)/5_final.gds scripts/check_eco_limits.sh 
 	  $(LAYOUT_RUN) -log $(COMPACT_EAST_DIR)/logs/check_eco.log eco/check_eco.tcl || status=1 ; \
 	CHECK_DB=$(COMPACT_EAST_DIR)/5_final.odb $(COMPACT_EAST_LAYOUT) -log $(COMPACT_EAST_DIR)/logs/clock_check.log \
 	  scripts/clock_check.tcl || status=1 ; \
+	CHECK_DB=$(COMPACT_EAST_DIR)/5_final.odb MACRO_GATE_TABLE=$(COMPACT_GATE_TABLE) $(LAYOUT_RUN) \
+	  -log $(COMPACT_EAST_DIR)/logs/macro_gates.log scripts/macro_gates.tcl || status=1 ; \
 	$(MAKE) scan-shift SCAN_NETLIST=$(COMPACT_EAST_DIR)/5_final.v SCAN_DIR=build/checks/scan_prx_compact_east || status=1 ; \
 	exit $$status
 

@@ -50,6 +50,16 @@ for {set step 0} {$step < 30} {incr step} {
 set rows [expr {round(($height - 2 * $margin_y) / $row_height)}]
 set die_height [expr {$rows * $row_height + 2 * $margin_y}]
 set sites [expr {round(($aspect * $die_height - 2 * $margin_x) / $site_width)}]
+# A level that holds an earlier outline gives its rows and sites in FLOORPLAN_OUTLINE; the solved
+# outline is still reported beside it.
+if {[info exists ::env(FLOORPLAN_OUTLINE)] && $::env(FLOORPLAN_OUTLINE) ne ""} {
+  puts [format "floorplan: the cell area solves to %d rows of %d sites, held at %s" $rows $sites $::env(FLOORPLAN_OUTLINE)]
+  lassign $::env(FLOORPLAN_OUTLINE) rows sites
+  if {![string is integer -strict $rows] || ![string is integer -strict $sites]} {
+    error "floorplan: FLOORPLAN_OUTLINE is not two whole numbers of rows and sites"
+  }
+  set die_height [expr {$rows * $row_height + 2 * $margin_y}]
+}
 set die_width [expr {$sites * $site_width + 2 * $margin_x}]
 puts [format "floorplan: cells %.0f um2, macros %.0f um2, %d rows of %d sites, die %.2f x %.2f um" \
   $cell_area $macro_area $rows $sites $die_width $die_height]

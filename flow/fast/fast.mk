@@ -5,7 +5,7 @@ FAST_DIR ?= build/prx_fast
 FAST_EAST_DIR ?= build/prx_fast_east
 FAST_SRC = build/fast/src
 FAST_SYNTH_DIR = build/fast/synth
-FAST_PATCHES = $(sort $(wildcard flow/fast/rtl/*.patch))
+FAST_PATCHES = flow/fast/rtl/prx_payload.patch $(SRAM_GATE_PATCH)
 # the files that the patches add beside release 1.2's
 FAST_NEW_RTL = rtl/prx_tready_select.sv
 FAST_RTL = $(addprefix $(FAST_SRC)/,$(RTL_SOURCES) $(FAST_NEW_RTL))
@@ -233,7 +233,7 @@ fast-east-check: $(FAST_EAST_DIR)/5_final.gds scripts/check_eco_limits.sh eco/ch
 	$(MAKE) scan-shift SCAN_NETLIST=$(FAST_EAST_DIR)/5_final.v SCAN_DIR=build/checks/scan_prx_fast_east || status=1 ; \
 	exit $$status
 
-# the small picture of the routed grade in the README
+# the small picture of the routed grade in the release notes
 fast-readme-picture: $(FAST_DIR)/5_final.gds flow/picture.tcl
 	mkdir -p doc/images
 	QT_QPA_PLATFORM=offscreen RESULTS_DIR=$(FAST_DIR) REPORTS_DIR=$(FAST_DIR)/reports STAGE=5_final \
