@@ -126,29 +126,32 @@ ci: model-test sram-derate-check signoff-ci signoff-ci-m1 ci-flow compact-ci-flo
 
 # Every level from a clean checkout: both release 1.1 revisions (the base and the payload-east
 # revision), their metal revisions, both forms of the compact derivative and both forms of the
-# speed grade to GDS, their
-# hand-off views, the project's own checks on each, and the sign-off command on each. Make runs
-# three jobs side by side and keeps going past a failure, so every check runs and any failure
-# fails the target. Each sign-off run records its own figures in runs/signoff.csv as it ends. Four
-# sign-off runs at once took the machine's 47 GB of memory in run R5, and three at once took 46 GB
-# in run R8, where the kernel ended one of them; so sign-off runs go two at a time, in the waves
-# below, while layouts, views and checks take the third job.
+# speed grade to GDS, their hand-off views, the project's own checks on each, and the sign-off
+# command on each. Make keeps going past a failure, so every check runs and any failure fails the
+# target. Each sign-off run records its own figures in runs/signoff.csv as it ends.
+#
+# Every layout is built first, two at a time, since a layout takes minutes and a sign-off run
+# far longer. The sign-off runs then go SIGNOFF_PARALLEL at a time, each starting as soon as one
+# ends, while views and checks run one at a time beside them. A sign-off run alone peaked at
+# 17.2 GB; three at once took 46 of the machine's 47 GB in run R8, where the kernel ended one.
 SIGNOFF_CORES ?= 5
-SIGNOFF_LEVELS = prx prx_compact prx_fast prx_eco prx_m1 prx_compact_east prx_fast_east prx_eco_m1
-SIGNOFF_WAVES = prx prx_compact .WAIT prx_fast prx_eco .WAIT prx_fast_east prx_compact_east .WAIT prx_m1 prx_eco_m1
+SIGNOFF_PARALLEL ?= 2
+SIGNOFF_LAYOUT_JOBS ?= 2
+SIGNOFF_LEVELS = prx_fast prx_fast_east prx_compact prx_compact_east prx prx_eco prx_m1 prx_eco_m1
 SIGNOFF_CHECKS = check-clock check-floorplan fourstate scan-shift-final eco-check m1-check compact-check compact-east-check \
   fast-check fast-east-check
 SIGNOFF_RUN = $(JOB_RECORD) signoff run -j $(SIGNOFF_CORES) --record
 
-.PHONY: $(addprefix signoff-,$(SIGNOFF_LEVELS)) $(addprefix signoff-views-,$(SIGNOFF_LEVELS)) scan-shift-final signoff-levels
-
-# every level's sign-off, wave by wave
-signoff-levels: $(subst signoff-.WAIT,.WAIT,$(addprefix signoff-,$(SIGNOFF_WAVES)))
+.PHONY: $(addprefix signoff-,$(SIGNOFF_LEVELS)) $(addprefix signoff-views-,$(SIGNOFF_LEVELS)) scan-shift-final signoff-layouts
 
 signoff:
 	mkdir -p build/signoff
-	$(MAKE) -k -j 3 signoff-levels $(addprefix signoff-views-,$(SIGNOFF_LEVELS)) $(SIGNOFF_CHECKS) ; \
+	$(MAKE) -k -j $(SIGNOFF_LAYOUT_JOBS) signoff-layouts ; \
 	status=$$? ; \
+	$(MAKE) -k -j $(SIGNOFF_PARALLEL) $(addprefix signoff-,$(SIGNOFF_LEVELS)) & \
+	runs=$$! ; \
+	$(MAKE) -k $(addprefix signoff-views-,$(SIGNOFF_LEVELS)) $(SIGNOFF_CHECKS) || status=1 ; \
+	wait $$runs || status=1 ; \
 	tail -n 4 $(foreach level,$(SIGNOFF_LEVELS),build/signoff/$(level).log) ; \
 	exit $$status
 
@@ -252,6 +255,9 @@ include flow/compact/compact.mk
 include flow/fast/fast.mk
 
 # each level's sign-off, once every include has set its folders
+SIGNOFF_LAYOUTS = $(RESULTS_DIR)/5_final.gds $(ECO_DIR)/5_final.gds build/prx_m1/5_final.gds build/prx_eco_m1/5_final.gds \
+  $(COMPACT_DIR)/5_final.gds $(COMPACT_EAST_DIR)/5_final.gds $(FAST_DIR)/5_final.gds $(FAST_EAST_DIR)/5_final.gds
+signoff-layouts: $(SIGNOFF_LAYOUTS)
 $(eval $(call signoff_level,prx,$(RESULTS_DIR)/5_final.gds,-D results=$(RESULTS_DIR)))
 $(eval $(call signoff_level,prx_eco,$(ECO_DIR)/5_final.gds,-D base=$(BASE_DIR) -D results=$(ECO_DIR)))
 $(eval $(call signoff_level,prx_m1,build/prx_m1/5_final.gds,-D start=$(RESULTS_DIR)))

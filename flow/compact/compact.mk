@@ -7,6 +7,7 @@ COMPACT_SRC = build/compact/src
 COMPACT_SYNTH_DIR = build/compact/synth
 COMPACT_RTL = $(addprefix $(COMPACT_SRC)/,$(RTL_SOURCES))
 COMPACT_NETLIST = $(COMPACT_SYNTH_DIR)/prx.v
+COMPACT_LAYOUT_NETLIST = $(COMPACT_NETLIST)
 
 # Release 1.3's outline, 698 rows of 5,791 sites (2,673.06 by 1,909.44 um), held, since the gated
 # netlist's larger cell area would solve to 699 rows and move the column, the decoder group, the
@@ -29,8 +30,8 @@ COMPACT_EAST_DECAP_LOSS = 0.01
 # the smaller core (specification, section Compact derivative: Spares and decaps)
 COMPACT_SPARE_PITCH = 270
 
-COMPACT_LAYOUT = RESULTS_DIR=$(COMPACT_DIR) REPORTS_DIR=$(COMPACT_DIR)/reports NETLIST=$(COMPACT_NETLIST) \
-  FLOORPLAN_OUTLINE="$(COMPACT_OUTLINE)" DECAP_TARGET_PF=$(COMPACT_DECAP_PF) SPARE_REGION_PITCH=$(COMPACT_SPARE_PITCH) $(LAYOUT_RUN)
+COMPACT_LAYOUT = RESULTS_DIR=$(COMPACT_DIR) REPORTS_DIR=$(COMPACT_DIR)/reports NETLIST=$(COMPACT_LAYOUT_NETLIST) \
+  FLOORPLAN_OUTLINE="$(COMPACT_OUTLINE)" CTS_TREE_DB=$(COMPACT_DIR)/3_cts_tree.odb DECAP_TARGET_PF=$(COMPACT_DECAP_PF) SPARE_REGION_PITCH=$(COMPACT_SPARE_PITCH) $(LAYOUT_RUN)
 
 # metal revision 1's RTL and testbench, copied, with the SRAM gate patch
 compact-src: $(COMPACT_SRC)/patched
@@ -48,7 +49,7 @@ $(COMPACT_NETLIST): $(COMPACT_SRC)/patched constraints/func.sdc tools/synth.tcl 
 	$(SYNTH_RUN) $(COMPACT_SYNTH_DIR) $(COMPACT_RTL) > $(COMPACT_SYNTH_DIR)/synth.log 2>&1 || (tail -20 $(COMPACT_SYNTH_DIR)/synth.log ; exit 1)
 	grep -h "^cells\|^registers\|^area\|^worst" $(COMPACT_SYNTH_DIR)/results.rpt
 
-.PHONY: compact-src compact-synth compact-fourstate compact-gate-faults compact-macro-gates compact-gate-table
+.PHONY: compact-src compact-synth compact-fourstate compact-gate-faults compact-macro-gates compact-gate-table compact-r13 compact-classes
 .PHONY: compact compact-floorplan compact-place compact-route compact-east compact-check-clock \
   compact-check-floorplan compact-picture compact-early compact-ci-flow compact-check compact-east-check \
   compact-pin-table compact-readme-picture compact-gap-table layout-figures
@@ -58,7 +59,7 @@ compact-floorplan: $(COMPACT_DIR)/1_floorplan.odb
 compact-place: $(COMPACT_DIR)/2_place.odb
 compact-route: $(COMPACT_DIR)/4_route.odb
 
-$(COMPACT_DIR)/1_floorplan.odb: $(COMPACT_NETLIST) $(SRAM_LEFS) $(FLOW_COMMON) flow/compact/floorplan.tcl flow/pdn.tcl flow/pins.tcl flow/scan.tcl
+$(COMPACT_DIR)/1_floorplan.odb: $(COMPACT_LAYOUT_NETLIST) $(SRAM_LEFS) $(FLOW_COMMON) flow/compact/floorplan.tcl flow/pdn.tcl flow/pins.tcl flow/scan.tcl
 	mkdir -p $(COMPACT_DIR)/logs
 	$(COMPACT_LAYOUT) -log $(COMPACT_DIR)/logs/1_floorplan.log flow/compact/floorplan.tcl
 
@@ -194,6 +195,41 @@ layout-figures: $(RESULTS_DIR)/5_final.def $(COMPACT_DIR)/5_final.gds $(COMPACT_
 # the east pins' table for the interface manual, from the compact's floorplan
 compact-pin-table: $(COMPACT_DIR)/1_floorplan.odb scripts/payload_pins.py
 	python3 scripts/payload_pins.py --pitch $(COMPACT_EAST_PIN_PITCH) $(COMPACT_DIR)/1_floorplan.def > doc/compact_payload_pins.inc
+
+# Release 1.3's compact, ungated, laid out again from metal revision 1's netlist by the same stages
+# in a folder of its own, for the class report and the power before the gates
+COMPACT_R13_DIR = build/prx_compact_r13
+compact-r13:
+	$(MAKE) $(COMPACT_R13_DIR)/5_final.gds COMPACT_DIR=$(COMPACT_R13_DIR) COMPACT_LAYOUT_NETLIST=$(M1_SYNTH_DIR)/prx.v COMPACT_OUTLINE=
+
+# Setup slack at ss by path class of release 1.3's compact and the gated one, placed, on the first
+# tree before any repair and after the tree stage, and of the gated one on sign-off's extraction,
+# which make signoff-prx_compact leaves in build/signoff; runs/g_classes.inc is written from it
+COMPACT_CLASS_DIR = build/classes_compact
+COMPACT_CLASS_RUNS = \
+  r13_place:$(COMPACT_R13_DIR)/2_place.odb:0: r13_tree:$(COMPACT_R13_DIR)/3_cts_tree.odb:1: \
+  r13_cts:$(COMPACT_R13_DIR)/3_cts.odb:1: gated_place:$(COMPACT_DIR)/2_place.odb:0: \
+  gated_tree:$(COMPACT_DIR)/3_cts_tree.odb:1: gated_cts:$(COMPACT_DIR)/3_cts.odb:1: \
+  gated_final:$(COMPACT_DIR)/5_final.odb:1:$(CLASS_SIGNOFF_DIR)/prx_compact/$(CLASS_SPEF)
+compact-classes: scripts/timing_classes.tcl scripts/class_table.py
+	mkdir -p $(COMPACT_CLASS_DIR)
+	for run in $(COMPACT_CLASS_RUNS) ; do \
+	  old_ifs=$$IFS ; IFS=: ; set -- $$run ; IFS=$$old_ifs ; \
+	  label=$$1 database=$$2 propagated=$$3 spef=$${4:-} ; \
+	  [ -f "$$database" ] || { echo "classes: no $$database" ; exit 1 ; } ; \
+	  [ -z "$$spef" ] || [ -f "$$spef" ] || { echo "classes: no $$spef" ; exit 1 ; } ; \
+	  env CLASS_DB=$$database CLASS_SDC=constraints/func.sdc CLASS_EAST_SDC=$(ECO_SDC) \
+	    CLASS_OUT=$(COMPACT_CLASS_DIR)/$$label.tsv $$([ $$propagated = 1 ] && echo CLASS_PROPAGATED=1) \
+	    $${spef:+CLASS_SPEF=$$spef} RESULTS_DIR=$(COMPACT_CLASS_DIR) REPORTS_DIR=$(COMPACT_CLASS_DIR) \
+	    $(LAYOUT_RUN) -log $(COMPACT_CLASS_DIR)/$$label.log scripts/timing_classes.tcl > /dev/null || \
+	    { tail -5 $(COMPACT_CLASS_DIR)/$$label.log ; exit 1 ; } ; \
+	done
+	python3 scripts/class_table.py "Setup slack at ss by path class of the compact at 12.5 ns, ns (worst; failing endpoints where any)" \
+	  "release 1.3 placed=$(COMPACT_CLASS_DIR)/r13_place.tsv" "release 1.3 first tree=$(COMPACT_CLASS_DIR)/r13_tree.tsv" \
+	  "release 1.3 after the tree stage=$(COMPACT_CLASS_DIR)/r13_cts.tsv" "gated placed=$(COMPACT_CLASS_DIR)/gated_place.tsv" \
+	  "gated first tree=$(COMPACT_CLASS_DIR)/gated_tree.tsv" "gated after the tree stage=$(COMPACT_CLASS_DIR)/gated_cts.tsv" \
+	  "gated, sign-off's extraction=$(COMPACT_CLASS_DIR)/gated_final.tsv" > $(COMPACT_CLASS_DIR)/g_classes.inc
+	mv $(COMPACT_CLASS_DIR)/g_classes.inc runs/g_classes.inc
 
 # CI: the compact placed, its floorplan and scan targets, and its early sign-off run
 compact-ci-flow: compact-place compact-check-floorplan compact-early
