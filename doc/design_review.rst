@@ -543,9 +543,14 @@ release 1.5, the grade's power recovery, whose sign-off is run R9. Bench runs ar
        port's own enable (``we0``, ``en1``), and the gate enables' class
        stays non-negative from placement to sign-off. The specification
        tables each port's accessed cycles over the workload (section Speed
-       grade power: Where the power goes), and sign-off's power report shows
-       each port clocked in exactly those cycles.
+       grade power: Where the power goes). On the power item's simulation of
+       the final netlist, ``u_llr_par``'s ``clk1`` was counted edge by edge:
+       it rises at the 196,608 rising edges of ``core_clk`` at which its
+       chip select is low, and at no other. ``scripts/power_parts.py`` reads
+       every port's counts back from the activity file's six-digit densities
+       and gives each within one cycle of its accessed cycles (196,607 for
+       that port).
      - sign-off's power figure on both grade forms (run R9);
        ``scripts/power_parts.py``'s table of clocked and accessed cycles per
-       port on run R9's sign-off folders; the class report's gate-enable class
-       (record R9)
+       port on run R9's sign-off folders; the edge count of record F7; the
+       class report's gate-enable class (record R9)

@@ -163,9 +163,10 @@ with each macro port's clocked and accessed cycles), ``make fast-classes`` for
 the class row (``runs/f_classes.inc``) and the project's clock check. The
 droop bound is the specification's Q / C: 0.656 nC at 118.1 mW and 100 MHz
 over 7.0 nF. Power, IR drop and the SRAM paths rest on the macros'
-typical-only views and are estimates. Each macro port is clocked in exactly
-its accessed cycles but one: ``u_llr_par``'s ``clk1``, 196,607 clocked against
-196,608 accessed, a cycle not traced. The trunk clones' 0.38 pF threshold was
+typical-only views and are estimates. The table of clocked and accessed
+cycles matches for every macro port but ``u_llr_par``'s ``clk1``, 196,607
+clocked against 196,608 accessed, which record F7 traced to the script's
+reading of six-digit densities: the pin rises at all 196,608 accessed edges. The trunk clones' 0.38 pF threshold was
 taken from R8's largest trunk net and not varied. The first tree's copies of
 the estimator's gate still fail by about 10 ns before the tree stage's repair
 (record F4), which mends them.

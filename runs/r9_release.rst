@@ -91,8 +91,11 @@ placement through the first tree to sign-off's extraction is
 ``runs/f_classes.inc`` (``make fast-classes`` on R9's build). Each port is
 clocked in the cycles in which its chip select is low, but for
 ``u_llr_par``'s ``clk1``, clocked in 196,607 cycles against 196,608 accessed;
-that one cycle was not traced (the bench's assertions, which hold the gate
-open in every accessed cycle, passed in the same run).
+that one cycle was not traced in this run (the bench's assertions, which hold
+the gate open in every accessed cycle, passed in the same run). Record F7
+later counted the pin's edges in the power item's simulation: it rises at all
+196,608 accessed edges, and the missing cycle is the script's reading of the
+activity file's six-digit densities.
 
 Clock at ss by the project's clock check: ``prx_fast`` latest 2.970 ns, mean
 2.722 ns, skew 0.490 ns; ``prx_fast_east`` latest 2.970 ns, mean 2.721 ns,

@@ -573,3 +573,13 @@ taps and macros.
      - 0
      - 716,097 and 714,957
      - SIGNOFF PASS for the six released levels, the metal revisions open on the li1 'tool:' row alone; grade 118.12 and 118.11 mW; 271 minutes, at most 38.9 GB, see record R9
+   * - F7
+     - 511213a with the compact's make file changed
+     - release 1.5's grade: sign-off's power item alone, and its simulation again with a monitor on ``u_llr_par``'s ``clk1`` and ``csb1``
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - not run
+     - n/a
+     - 118.12 mW as R9; ``clk1`` rises at all 196,608 accessed edges, the 196,607 of R9's table is the script's reading of six-digit densities, see record F7

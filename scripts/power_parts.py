@@ -11,7 +11,9 @@ the fixed figure that sign-off adds to each macro), the fixed figure, the clock 
 (clock_power_mw), the registers (sequential_power_mw) and the logic (combinational_power_mw); they
 must add up to power_mw within 0.01 mW. A port's clocked cycles are the rising edges at its macro
 clock pin, half its transitions over the workload, and its accessed cycles those with its chip
-select low, by the select's duty over the workload's cycles at the core_clk port. A missing file, figure or pin stops the script.
+select low, by the select's duty over the workload's cycles at the core_clk port. The activity
+file prints six significant digits, so above 1e8 transitions a second a port's figure is good to
+about one cycle (record F7). A missing file, figure or pin stops the script.
 """
 
 import json
@@ -136,7 +138,8 @@ def main():
                 [f"{round(sum(level['cycles'].values())):,} ({round(sum(level['accessed'].values())):,})"
                  for _, _, level in levels])
     table("Clocked cycles of each macro port over the workload (in brackets, the cycles in which its chip "
-          "select is low)", ["Port"] + header[1:], rows)
+          "select is low), read back from the activity file's six-digit densities and duties, so good to "
+          "about one cycle a port", ["Port"] + header[1:], rows)
 
 
 if __name__ == "__main__":
