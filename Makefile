@@ -162,7 +162,7 @@ signoff-views-$(1): $(2)
 
 signoff-$(1): $(2)
 	mkdir -p build/signoff
-	$(SIGNOFF_RUN) signoff/$(1).toml $(3) --out build/signoff/$(1) > build/signoff/$(1).log 2>&1 ; \
+	$$(SIGNOFF_RUN) signoff/$(1).toml $(3) --out build/signoff/$(1) > build/signoff/$(1).log 2>&1 ; \
 	status=$$$$? ; tail -n 2 build/signoff/$(1).log ; exit $$$$status
 endef
 # the final stage writes the database, DEF and netlist beside the GDS, which the later levels start from

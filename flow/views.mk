@@ -31,7 +31,7 @@ $(2)/$(1).gds: $(3)/5_final.gds
 $(2)/$(1).lef $(2)/$(1).v $(2)/$(1)_pwr.v &: $(3)/5_final.odb flow/views.tcl
 	mkdir -p $(2)/logs
 	VIEWS_STEP=abstract VIEWS_DB=$(3)/5_final.odb VIEWS_OUT=$(2) VIEWS_NAME=$(1) \
-	  $(LAYOUT_RUN) -log $(2)/logs/abstract.log flow/views.tcl > /dev/null || \
+	  $$(LAYOUT_RUN) -log $(2)/logs/abstract.log flow/views.tcl > /dev/null || \
 	  (tail -20 $(2)/logs/abstract.log ; exit 1)
 
 # the functional mode for the timing models, without the lines that drive the inputs with a
@@ -92,7 +92,7 @@ $(2)/$(1)_$(4).spef: $(3)/5_final.def flow/views_spef.tcl $(SRAM_LEFS)
 
 $(2)/$(1)_$(4).lib: $(3)/5_final.odb $(2)/$(1)_$(4).spef $(2)/work/func_views.sdc flow/views.tcl $(SRAM_LIBS)
 	VIEWS_STEP=corner VIEWS_CORNER=$(4) VIEWS_SDC=$(2)/work/func_views.sdc VIEWS_DB=$(3)/5_final.odb \
-	  VIEWS_OUT=$(2) VIEWS_NAME=$(1) $(LAYOUT_RUN) -log $(2)/logs/$(4).log flow/views.tcl > /dev/null || \
+	  VIEWS_OUT=$(2) VIEWS_NAME=$(1) $$(LAYOUT_RUN) -log $(2)/logs/$(4).log flow/views.tcl > /dev/null || \
 	  (tail -20 $(2)/logs/$(4).log ; exit 1)
 	sed -i '0,/^  comment : "";/s//  comment : "$(1) at $(4), functional mode; the SRAM macros have a typical view only (TT_1p8V_25C), which stands for them at every corner scaled by the macro derate of the SDC, with the SDC hold margin on their clock pins, so arcs through them are an estimate";/' $(2)/$(1)_$(4).lib
 	grep -q 'are an estimate' $(2)/$(1)_$(4).lib
@@ -103,7 +103,7 @@ define views_of_mode
 $(2)/$(1)_$(5).sdc: $(4)/$(5).sdc $(3)/5_final.odb flow/views.tcl $(SRAM_LIBS) \
   $(foreach corner,$(VIEW_CORNERS),$(2)/$(1)_$(corner).spef)
 	VIEWS_STEP=sdc VIEWS_MODE=$(5) VIEWS_SDC=$(4)/$(5).sdc VIEWS_DB=$(3)/5_final.odb \
-	  VIEWS_OUT=$(2) VIEWS_NAME=$(1) $(LAYOUT_RUN) -log $(2)/logs/$(5).log flow/views.tcl > /dev/null || \
+	  VIEWS_OUT=$(2) VIEWS_NAME=$(1) $$(LAYOUT_RUN) -log $(2)/logs/$(5).log flow/views.tcl > /dev/null || \
 	  (tail -20 $(2)/logs/$(5).log ; exit 1)
 endef
 

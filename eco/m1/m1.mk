@@ -55,7 +55,7 @@ build/$(1)/eco/routed.def: $(2)/5_final.odb $(2)/5_final.def $(2)/5_final.v $(3)
 	python3 scripts/eco_nets.py bind $(2)/5_final.v $(LIB_SLOW) build/$(1)/eco/bind.tcl > build/$(1)/logs/eco_bind.log
 	ECO_START=$(2)/5_final.odb ECO_BIND=build/$(1)/eco/bind.tcl ECO_EDIT_DEF=build/$(1)/eco/edit.def \
 	  ECO_CUTS=build/$(1)/eco/cuts.txt ECO_ROUTE_NETS=build/$(1)/eco/gained.txt ECO_SPARES=build/$(1)/eco/spares.tsv \
-	  ECO_USED=build/$(1)/eco/used.tcl $(LAYOUT_RUN) -log build/$(1)/logs/eco_patch.log eco/m1/patch.tcl > /dev/null
+	  ECO_USED=build/$(1)/eco/used.tcl $$(LAYOUT_RUN) -log build/$(1)/logs/eco_patch.log eco/m1/patch.tcl > /dev/null
 	grep "^eco" build/$(1)/logs/eco_patch.log
 	python3 scripts/eco_wires.py cut build/$(1)/eco/edit.def build/$(1)/eco/cuts.txt $(TECH_LEF) $(CELL_LEF) \
 	  build/$(1)/eco/cut.def > build/$(1)/logs/eco_cut.log
@@ -64,7 +64,7 @@ build/$(1)/eco/routed.def: $(2)/5_final.odb $(2)/5_final.def $(2)/5_final.v $(3)
 	  python3 scripts/eco_wires.py scratch build/$(1)/eco/cut.def build/$(1)/eco/gained.txt $(TECH_LEF) $(CELL_LEF) \
 	    build/$(1)/eco/scratch.def build/$(1)/eco/branches.txt build/$(1)/eco/cuts.txt build/$(1)/eco/exclude.txt || exit 1 ; \
 	  ECO_SCRATCH_DEF=build/$(1)/eco/scratch.def ECO_ROUTED_SCRATCH_DEF=build/$(1)/eco/routed_scratch.def \
-	    REPORTS_DIR=build/$(1)/reports $(LAYOUT_RUN) -log build/$(1)/logs/eco_route_$$$$round.log eco/m1/route.tcl > /dev/null || exit 1 ; \
+	    REPORTS_DIR=build/$(1)/reports $$(LAYOUT_RUN) -log build/$(1)/logs/eco_route_$$$$round.log eco/m1/route.tcl > /dev/null || exit 1 ; \
 	  if python3 scripts/eco_wires.py moved build/$(1)/eco/scratch.def build/$(1)/eco/routed_scratch.def \
 	      build/$(1)/eco/branches.txt build/$(1)/eco/exclude.txt ; then break ; fi ; \
 	  if [ $$$$round = $(M1_ROUNDS) ] ; then echo "eco: branches still lose their pin vias" ; exit 1 ; fi ; \
@@ -76,7 +76,7 @@ build/$(1)/eco/routed.def: $(2)/5_final.odb $(2)/5_final.def $(2)/5_final.v $(3)
 
 build/$(1)/4_route.odb: build/$(1)/eco/routed.def eco/m1/load.tcl
 	ECO_ROUTED_DEF=build/$(1)/eco/routed.def RESULTS_DIR=build/$(1) REPORTS_DIR=build/$(1)/reports \
-	  $(LAYOUT_RUN) -log build/$(1)/logs/4_route.log eco/m1/load.tcl > /dev/null
+	  $$(LAYOUT_RUN) -log build/$(1)/logs/4_route.log eco/m1/load.tcl > /dev/null
 	grep "Violations left\|violations = " build/$(1)/logs/4_route.log | tail -1
 
 # fill (none is free to add), extraction, timing and the GDS as release 1.1 has them; the reused
@@ -84,7 +84,7 @@ build/$(1)/4_route.odb: build/$(1)/eco/routed.def eco/m1/load.tcl
 # and the masks that differ tabled
 build/$(1)/5_final.gds: build/$(1)/4_route.odb flow/finish.tcl
 	RESULTS_DIR=build/$(1) REPORTS_DIR=build/$(1)/reports SDC=$(4)/func.sdc SHIFT_SDC=$(4)/shift.sdc \
-	  $(LAYOUT_RUN) -log build/$(1)/logs/5_final.log flow/finish.tcl > /dev/null
+	  $$(LAYOUT_RUN) -log build/$(1)/logs/5_final.log flow/finish.tcl > /dev/null
 	python3 scripts/eco_nets.py prove build/$(1)/5_final.v $(LIB_SLOW) build/$(1)/eco/bind.tcl build/$(1)/eco/used.tcl
 	python3 scripts/eco_wires.py verify build/$(1)/eco/cut.def build/$(1)/5_final.def build/$(1)/eco/gained.txt \
 	  $(TECH_LEF) build/$(1)/eco/final_nets.tsv
@@ -96,7 +96,7 @@ build/$(1)/5_final.gds: build/$(1)/4_route.odb flow/finish.tcl
 m1-check-$(1): build/$(1)/5_final.gds $(M1_SRC)/patched
 	status=0 ; \
 	CHECK_DB=build/$(1)/5_final.odb RESULTS_DIR=build/$(1) REPORTS_DIR=build/$(1)/reports SDC=$(4)/func.sdc \
-	  $(LAYOUT_RUN) -log build/$(1)/logs/clock_check.log scripts/clock_check.tcl || status=1 ; \
+	  $$(LAYOUT_RUN) -log build/$(1)/logs/clock_check.log scripts/clock_check.tcl || status=1 ; \
 	$(MAKE) scan-shift SCAN_NETLIST=build/$(1)/5_final.v SCAN_DIR=build/checks/scan_$(1) || status=1 ; \
 	exit $$$$status
 endef
