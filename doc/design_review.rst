@@ -15,7 +15,8 @@ R5 (``make signoff`` on all four levels) is that release's sign-off. Rows
 R36 to R42 belong to release 1.3, the compact derivative, and rows R43 and
 R44 are faults found in the plan of release 1.4, the 100 MHz speed grade,
 whose sign-off is run R8. Rows R45 to R47 are faults found in the plan of
-release 1.5, the grade's power recovery, whose sign-off is run R9. Bench runs are named by their plusarg (``test=...``) and read cases from
+release 1.5, the grade's power recovery, whose sign-off is run R9, and rows
+R48 to R51 belong to release 1.6, the compact's power recovery. Bench runs are named by their plusarg (``test=...``) and read cases from
 ``tests/cases``.
 
 .. list-table::
@@ -554,3 +555,59 @@ release 1.5, the grade's power recovery, whose sign-off is run R9. Bench runs ar
        ``scripts/power_parts.py``'s table of clocked and accessed cycles per
        port on run R9's sign-off folders; the edge count of record F7; the
        class report's gate-enable class (record R9)
+   * - R48
+     - The compact's floorplan script solves the outline from the netlist's
+       cell area. Release 1.3's 532,936 um2 gives 697.87 rows, rounded to
+       698 rows of 5,791 sites; a growth of 5,350 um2 (1.0%) gives 699 rows
+       of 5,800 sites, which moves ``u_sb3`` 6.9 um up, the decoder group
+       4.14 um east and the keep-out and east pins about 1.9 um. Only the
+       east pin table at the end of the release run would catch it.
+     - medium
+     - The compact passes release 1.3's 698 rows of 5,791 sites to its
+       floorplan script (``COMPACT_OUTLINE``), and no other level does;
+       utilization floats within the check's 0.25%. The limits hold
+       ``die_area_um2`` between 5,104,000 and 5,104,100 um2 (specification,
+       section Compact derivative power: Outline).
+     - sign-off's die goal on both compact forms and the compact's floorplan
+       check, 60.02% (record G1); the east form's pin comparison
+   * - R49
+     - The compact was laid out from metal revision 1's RTL copy and
+       netlist, which are also the reference of both metal revisions and the
+       start of the grade's copy. Patching that copy would apply the gate
+       patch twice in the grade's copy (the patch refuses) and compare the
+       ungated metal revisions with gated RTL and netlist.
+     - medium
+     - The compact has its own RTL copy (metal revision 1's with the gate
+       patch) and synthesis folder, named by its netlist setting, both
+       sign-off configurations and both design descriptions; the patch is
+       one file that both make includes name. CI synthesizes the compact's
+       copy in place of metal revision 1's.
+     - record G1 (both compact forms); the full runs of record T2, all eight
+       levels built and signed off, the metal revisions and the grade with
+       their earlier figures
+   * - R50
+     - The plan arranged the release run's schedule from each job's start,
+       end and peak memory, but no run recorded them: run R9's record gives
+       the whole run's time and the machine's memory once a minute, and the
+       recipes recorded neither.
+     - low
+     - Every synthesis, layout stage, layout check and sign-off run records
+       its start, end, minutes and peak memory in the job log
+       (``scripts/job_record.py``), and ``make job-table`` tables them by
+       level. R9's build folder was gone, so the schedule is arranged from
+       a full run in the build folder.
+     - the job table of record T2
+   * - R51
+     - The plan said that the gates free no rows. On the grade the same patch
+       cut the free rows at insertion from 2.366 to 2.251 mm2, and the
+       compact's 3.0 nF target sat 1.7% below what its rows held in run D1,
+       so a loss of about 0.025 mm2 would stop the first gated compact.
+     - low
+     - The target is derived again from the gated compact's free rows before
+       its first full build, with the droop bound from the new capacitance
+       and power. The rows held 3.04 nF (1.044 mm2 free, as in release 1.3's
+       compact laid out by the same stages), so the target stays 3.0 nF;
+       release 1.3's decap rules stand.
+     - the route stage's decap report on both compact forms and its trial at
+       a 6,000 pF target (record G1); the droop bound of the specification,
+       section Compact derivative power: Decaps and droop

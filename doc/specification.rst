@@ -907,3 +907,5 @@ sign-off configuration with the same limits and the tighter port targets.
 .. include:: spec/speed_grade.rst
 
 .. include:: spec/speed_grade_power.rst
+
+.. include:: spec/compact_power.rst

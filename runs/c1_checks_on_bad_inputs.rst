@@ -160,6 +160,26 @@ rows name their input.
      - a sign-off folder without ``power/instances.tsv``, and a copy whose
        parts were changed so that they no longer sum to the total
      - exit 1 each time, the missing file and the mismatch named
+   * - macro gates against the compact's table (``make compact-macro-gates``,
+       ``MACRO_GATE_TABLE``)
+     - record G1's layout with a copy of the table in which ``u_sb0``'s
+       ``clk0`` bound was lowered from 408 to 390 um
+     - exit 1, ``u_sb0.u_clk0_gate.u_cell stands 397.7 um from
+       u_sb0.u_macro/clk0, more than 390 um``
+   * - macro gate assertions on the compact's copy (``make compact-gate-faults``)
+     - the same eight faults on the compact's RTL copy, at 12.5 ns (record G1)
+     - all eight caught; the unbroken copy passes
+   * - gate table (scripts/macro_gate_table.tcl)
+     - no settings
+     - exit 1, ``GATE_STEP is not set``
+   * - job record (scripts/job_record.py)
+     - a job without a name (the first full run of record T2's schedule, whose
+       rule templates expanded the name too early), and a job that fails
+     - the record refuses the job with its usage line and exit 1; a failing
+       job's exit status is kept and recorded
+   * - job table (scripts/job_table.py)
+     - a job log whose start time does not parse
+     - exit 1, the row named
    * - class report, the macro gate enables' class (scripts/timing_classes.tcl)
      - run R8's grade placement, which has no macro gates
      - the class row ``0 0 - -``, which the class table prints as n/a rather

@@ -583,3 +583,23 @@ taps and macros.
      - not run
      - n/a
      - 118.12 mW as R9; ``clk1`` rises at all 196,608 accessed edges, the 196,607 of R9's table is the script's reading of six-digit densities, see record F7
+   * - G1
+     - 511213a
+     - release 1.6: the first gated compact in both forms, in the build folder, sign-off's whole run on each without recording; release 1.3's compact laid out again beside it
+     - +0.250, +0.250
+     - 0
+     - +0.087, +0.087
+     - n/a
+     - 0
+     - 694,580 and 697,070
+     - 104.92 and 104.94 mW (release 1.3 laid out again: 138.24 mW); every check passed but the record comparison; decaps 3.0 nF of 3.04 nF that the rows hold, see record G1
+   * - T2a
+     - 246e85a
+     - release 1.6: ``make signoff`` on a clean clone with every layout first and sign-off runs two at a time as a pool
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - stopped after 12 minutes: the job record refused the jobs of the rule templates (metal revision ECO stages, sign-off runs, views), whose names were expanded empty; fixed in bb09816, see record C1
