@@ -130,14 +130,15 @@ ci: model-test sram-derate-check signoff-ci signoff-ci-m1 ci-flow compact-ci-flo
 # command on each. Make keeps going past a failure, so every check runs and any failure fails the
 # target. Each sign-off run records its own figures in runs/signoff.csv as it ends.
 #
-# Every layout is built first, two at a time, since a layout takes minutes and a sign-off run
-# far longer. The sign-off runs then go SIGNOFF_PARALLEL at a time, each starting as soon as one
-# ends, while views and checks run one at a time beside them. A sign-off run alone peaked at
-# 17.2 GB; three at once took 46 of the machine's 47 GB in run R8, where the kernel ended one.
+# Every layout is built first, two at a time: in run T2 the eight took 7 minutes, and a sign-off
+# run 21.6 to 30.8 minutes. The sign-off runs then go SIGNOFF_PARALLEL at a time, longest first,
+# each starting as soon as one ends, while views and checks run one at a time beside them. One
+# sign-off run peaked at 17.5 to 23.7 GB and two at once at 36.3 GB of the machine's 47 GB in T2;
+# three at once took 46 GB in run R8, where the kernel ended one.
 SIGNOFF_CORES ?= 5
 SIGNOFF_PARALLEL ?= 2
 SIGNOFF_LAYOUT_JOBS ?= 2
-SIGNOFF_LEVELS = prx_fast prx_fast_east prx_compact prx_compact_east prx prx_eco prx_m1 prx_eco_m1
+SIGNOFF_LEVELS = prx_m1 prx_eco_m1 prx prx_eco prx_fast prx_fast_east prx_compact prx_compact_east
 SIGNOFF_CHECKS = check-clock check-floorplan fourstate scan-shift-final eco-check m1-check compact-check compact-east-check \
   fast-check fast-east-check
 SIGNOFF_RUN = $(JOB_RECORD) signoff run -j $(SIGNOFF_CORES) --record
@@ -257,7 +258,10 @@ include flow/fast/fast.mk
 # each level's sign-off, once every include has set its folders
 SIGNOFF_LAYOUTS = $(RESULTS_DIR)/5_final.gds $(ECO_DIR)/5_final.gds build/prx_m1/5_final.gds build/prx_eco_m1/5_final.gds \
   $(COMPACT_DIR)/5_final.gds $(COMPACT_EAST_DIR)/5_final.gds $(FAST_DIR)/5_final.gds $(FAST_EAST_DIR)/5_final.gds
-signoff-layouts: $(SIGNOFF_LAYOUTS)
+signoff-layouts: $(SIGNOFF_LAYOUTS) $(M1_SYNTH_DIR)/prx.v
+
+# the metal revisions' sign-off compares their layouts with metal revision 1's netlist
+signoff-prx_m1 signoff-prx_eco_m1: $(M1_SYNTH_DIR)/prx.v
 $(eval $(call signoff_level,prx,$(RESULTS_DIR)/5_final.gds,-D results=$(RESULTS_DIR)))
 $(eval $(call signoff_level,prx_eco,$(ECO_DIR)/5_final.gds,-D base=$(BASE_DIR) -D results=$(ECO_DIR)))
 $(eval $(call signoff_level,prx_m1,build/prx_m1/5_final.gds,-D start=$(RESULTS_DIR)))
