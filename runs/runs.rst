@@ -603,3 +603,13 @@ taps and macros.
      - n/a
      - n/a
      - stopped after 12 minutes: the job record refused the jobs of the rule templates (metal revision ECO stages, sign-off runs, views), whose names were expanded empty; fixed in bb09816, see record C1
+   * - T2
+     - bb09816
+     - release 1.6: ``make signoff`` on a clean clone with the job record, every layout first and sign-off runs two at a time as a pool
+     - +0.250, +0.250
+     - 0
+     - +0.087, +0.087
+     - 0
+     - 0
+     - n/a
+     - 116 minutes, at most 36.3 GB; six levels SIGNOFF PASS (compact 104.92 and 104.94 mW); both metal revisions failed on the missing metal revision 1 netlist; each job's time and memory, see record T2
