@@ -16,7 +16,8 @@ R36 to R42 belong to release 1.3, the compact derivative, and rows R43 and
 R44 are faults found in the plan of release 1.4, the 100 MHz speed grade,
 whose sign-off is run R8. Rows R45 to R47 are faults found in the plan of
 release 1.5, the grade's power recovery, whose sign-off is run R9, and rows
-R48 to R51 belong to release 1.6, the compact's power recovery. Bench runs are named by their plusarg (``test=...``) and read cases from
+R48 to R51 belong to release 1.6, the compact's power recovery, whose
+sign-off is run R10. Bench runs are named by their plusarg (``test=...``) and read cases from
 ``tests/cases``.
 
 .. list-table::
@@ -569,7 +570,8 @@ R48 to R51 belong to release 1.6, the compact's power recovery. Bench runs are n
        ``die_area_um2`` between 5,104,000 and 5,104,100 um2 (specification,
        section Compact derivative power: Outline).
      - sign-off's die goal on both compact forms and the compact's floorplan
-       check, 60.02% (record G1); the east form's pin comparison
+       check, 60.02% (record G1, run R10); the east form's pin comparison
+       (run R10)
    * - R49
      - The compact was laid out from metal revision 1's RTL copy and
        netlist, which are also the reference of both metal revisions and the
@@ -582,9 +584,9 @@ R48 to R51 belong to release 1.6, the compact's power recovery. Bench runs are n
        sign-off configurations and both design descriptions; the patch is
        one file that both make includes name. CI synthesizes the compact's
        copy in place of metal revision 1's.
-     - record G1 (both compact forms); the full runs of record T2, all eight
-       levels built and signed off, the metal revisions and the grade with
-       their earlier figures
+     - record G1 (both compact forms); run R10, all eight levels built and
+       signed off, the metal revisions and the grade with their R9 figures
+       (record T2 found the metal revisions' missing netlist)
    * - R50
      - The plan arranged the release run's schedule from each job's start,
        end and peak memory, but no run recorded them: run R9's record gives
@@ -596,7 +598,7 @@ R48 to R51 belong to release 1.6, the compact's power recovery. Bench runs are n
        (``scripts/job_record.py``), and ``make job-table`` tables them by
        level. R9's build folder was gone, so the schedule is arranged from
        a full run in the build folder.
-     - the job table of record T2
+     - the job tables of record T2 and run R10
    * - R51
      - The plan said that the gates free no rows. On the grade the same patch
        cut the free rows at insertion from 2.366 to 2.251 mm2, and the
@@ -609,5 +611,5 @@ R48 to R51 belong to release 1.6, the compact's power recovery. Bench runs are n
        compact laid out by the same stages), so the target stays 3.0 nF;
        release 1.3's decap rules stand.
      - the route stage's decap report on both compact forms and its trial at
-       a 6,000 pF target (record G1); the droop bound of the specification,
+       a 6,000 pF target (record G1, run R10); the droop bound of the specification,
        section Compact derivative power: Decaps and droop

@@ -285,9 +285,12 @@ revision is on the base's, so both share every cell except those that the
 change adds, removes, resizes or moves. Its views replace the compact's once
 the link-layer block's owner approves the east placement.
 
-The figures of both forms in run R7 (commit 9cf6ea4) against the base's. The
-top balances its clock to the block's insertion and budgets the ports as for
-the base. Setup, hold, power and IR drop rest on the SRAMs' typical-only views,
+Release 1.6 gates each SRAM macro's clock pins in both compact forms, so
+that a compact instance draws less than a base one; pins, die, port budgets
+and function are unchanged. The figures of both forms in run R10 (commit
+8eab161, release 1.6) against the base's, with release 1.3's (run R7, commit
+9cf6ea4) where they differ. The top balances its clock to the block's
+insertion and budgets the ports as for the base. Setup, hold, power and IR drop rest on the SRAMs' typical-only views,
 so they are estimates.
 
 .. list-table::
@@ -303,37 +306,39 @@ so they are estimates.
      - the compact's
    * - core_clk insertion at ss, latest and mean; skew
      - 3.355 ns, 3.154 ns; 0.395 ns
-     - 3.139 ns, 2.899 ns; 0.472 ns
-     - 3.143 ns, 2.902 ns; 0.470 ns
+     - 2.956 ns, 2.743 ns; 0.350 ns (release 1.3: 3.139 ns, 2.899 ns;
+       0.472 ns)
+     - 2.958 ns, 2.746 ns; 0.340 ns (release 1.3: 3.143 ns, 2.902 ns;
+       0.470 ns)
    * - setup, hold (every mode and corner)
      - +0.598 ns, +0.068 ns
-     - +0.442 ns, +0.089 ns
-     - +0.247 ns, +0.089 ns
+     - +0.250 ns, +0.087 ns
+     - +0.250 ns, +0.087 ns
    * - power at tt over the workload, of it in the clock tree
      - 132.0 mW, 14.2 mW
-     - 138.2 mW, 20.1 mW
-     - 138.3 mW
+     - 104.9 mW, 18.7 mW (release 1.3: 138.2 mW, 20.1 mW)
+     - 104.9 mW, 18.7 mW (release 1.3: 138.3 mW)
    * - static IR drop on each rail
      - 0.085%
-     - 0.083%
-     - 0.083%
-   * - decap cells
-     - 6.9 nF
-     - 3.0 nF
-     - 3.0 nF less 7.55 pF
+     - 0.062%
+     - 0.062%
+   * - decap cells; droop bound of the specification
+     - 6.9 nF; 133 mV
+     - 3.0 nF; 243 mV (release 1.3: 305 mV)
+     - 3.0 nF less 72 decaps; 243 mV
    * - spare cells
      - 46 groups, 644 cells
      - 41 groups, 574 cells
      - the compact's, none used
 
 The compact has less than half the base's on-die decoupling, and the
-specification's droop bound rises from 133 mV to 305 mV: the chip's grid and
-package decoupling must make up the difference at each compact instance. Its
-core_clk insertion is about 0.25 ns shorter than the base's, so a top that
-mixes compact and base instances balances each to its own figure. The east
-form changed 726 of the compact's 63,953 standard cells (1.14%, 208 of them
-decaps removed to make room for grown cells; specification, section Compact
-derivative: East form).
+specification's droop bound is 243 mV at its own power against the base's
+133 mV: the chip's grid and package decoupling must make up the difference at
+each compact instance. Its core_clk insertion is about 0.4 ns shorter than the
+base's, so a top that mixes compact and base instances balances each to its
+own figure. In R10 the east form changed 0.75% of the compact's standard cells
+by sign-off's count, 72 of them decaps removed to make room for grown cells
+(specification, section Compact derivative: East form).
 
 Speed grade
 ===========

@@ -6,6 +6,161 @@ The release notes of the Powellite-RX hard block give, for each release and
 newest first, what the release changes, the run that signed it off and that
 run's figures against the targets.
 
+Release 1.6
+===========
+
+Release 1.6 changes ``prx_compact`` and ``prx_compact_east`` in place so that
+the compact derivative, meant for the chip's next spin, draws no more than
+the base, for which that spin's supply and thermal plan are sized:
+``power_mw`` at most 132.0 at tt over the workload, as sign-off counts it, on
+both forms, with every limit of release 1.3 still met and the die held in a
+window of 5,104,000 to 5,104,100 um2 (release 1.3's outline). Die, outline,
+keep-out, macros, pins, the east band, port budgets, clock, scan chains, the
+east form's method, function (release 1.2's) and ID (0x5052_0011) are release
+1.3's, which stays buildable from commit 9cf6ea4. The specification's section
+Compact derivative power gives the design and its reasons.
+
+What brought the power down (records G1 and T2):
+
+* Where it went (release 1.3's compact laid out again by the same stages,
+  138.24 mW as in R9): the macros' own views 38.7 mW, the fixed 6 mW per
+  macro 54.0 mW, the clock tree 20.1 mW, registers 16.9 mW, logic 8.5 mW.
+* Release 1.5's SRAM gate patch, unchanged, on the compact's own RTL copy
+  (metal revision 1's with the patch) and synthesis folder, so that the
+  metal revisions keep their ungated reference and the grade's copy is
+  patched once. The compact's netlist setting, sign-off configurations and
+  design descriptions name the new copy, and CI synthesizes it in place of
+  metal revision 1's.
+* The outline is held at release 1.3's 698 rows of 5,791 sites by a setting
+  that only the compact passes to its floorplan script
+  (``COMPACT_OUTLINE``); the gated netlist, 534,581 um2 of cells, would also
+  solve to 698 rows.
+* The gates stand where the floorplan's rows allow: 4 to 9 um from the pins
+  that have rows beside them, 24 to 29 um for the sample buffers' ``clk1``
+  pins on the read strips, 68 to 70 um for the ``clk0`` pins of ``u_sb1`` and
+  ``u_sb2`` on the west channel's strip and 398 um for those of ``u_sb0`` and
+  ``u_sb3`` on the column's strips. The gate check takes each pin's bound from
+  the specification's table (``make compact-macro-gates``, in both compact
+  checks).
+* Decaps derived again: the gated compact's rows hold 3.04 nF at insertion,
+  as release 1.3's did, so the target stays 3.0 nF.
+* No other part was changed: the gates alone left 27 mW of margin.
+
+Run R10 is ``make signoff`` on a clean clone of commit 8eab161, alone on the
+machine, with every layout first and the sign-off runs two at a time, longest
+first: 117 minutes, exit 0, at most 37.0 GB of the machine's
+47 GB in use (record R10, with each job's time and memory against run T2).
+The eight runs end:
+
+.. code-block:: text
+
+    SIGNOFF PASS prx: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS prx_eco: 30 passed; not applicable: rebuilt, levels, faults, record
+    SIGNOFF OPEN prx_m1 (not signed off): 29 passed; open: frozen; not applicable: rebuilt, levels, faults, record
+    SIGNOFF OPEN prx_eco_m1 (not signed off): 29 passed; open: frozen; not applicable: rebuilt, levels, faults, record
+    SIGNOFF PASS prx_compact: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS prx_compact_east: 30 passed; not applicable: rebuilt, levels, faults, record
+    SIGNOFF PASS prx_fast: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS prx_fast_east: 30 passed; not applicable: rebuilt, levels, faults, record
+
+Release 1.6 is signed off: both compact forms end ``SIGNOFF PASS`` within
+132.0 mW and the die window, as do ``prx``, ``prx_eco``, ``prx_fast`` and
+``prx_fast_east``; ``prx_m1`` and ``prx_eco_m1`` end ``SIGNOFF OPEN`` only
+on the li1 'tool:' row of ``signoff/pending``, as in R9. Every one of the
+project's own checks passed on all eight levels, the compact's gate check and
+four-state run added, and ``make views`` built and read back both compact
+forms' views. The six other levels recorded R9's figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Limit
+     - ``prx`` (base)
+     - release 1.3 ``prx_compact`` (R9)
+     - release 1.3 ``prx_compact_east`` (R9)
+     - ``prx_compact`` (R10)
+     - ``prx_compact_east`` (R10)
+   * - Power at tt over the workload (estimate)
+     - at most 132.0 mW
+     - 131.97 mW
+     - 138.24 mW
+     - 138.26 mW
+     - 104.92 mW
+     - 104.94 mW
+   * - of it: macros' own share; fixed 6 mW each
+     -
+     - 38.6; 54.0 mW
+     - 38.7; 54.0 mW
+     - n/a
+     - 6.8; 54.0 mW
+     - 6.8; 54.0 mW
+   * - of it: clock tree; registers; logic
+     -
+     - 14.2; 16.9; 8.2 mW
+     - 20.1; 16.9; 8.5 mW
+     - n/a
+     - 18.7; 16.9; 8.5 mW
+     - 18.7; 16.9; 8.5 mW
+   * - Setup; hold, every mode and corner (estimate)
+     - met
+     - +0.598; +0.068 ns
+     - +0.442; +0.089 ns
+     - +0.247; +0.089 ns
+     - +0.250; +0.087 ns
+     - +0.250; +0.087 ns
+   * - Clock insertion latest; skew, core_clk at ss (own check)
+     - 3.5 ns; 0.6 ns
+     - 3.355; 0.395 ns
+     - 3.139; 0.472 ns
+     - 3.143; 0.470 ns
+     - 2.956; 0.350 ns
+     - 2.958; 0.340 ns
+   * - Die
+     - 5,104,000 to 5,104,100 um2
+     - n/a
+     - 5,104,048 um2
+     - 5,104,048 um2
+     - 5,104,048 um2
+     - 5,104,048 um2
+   * - Static IR drop (estimate)
+     - 2.5% per rail
+     - 0.085%
+     - 0.083%
+     - 0.083%
+     - 0.062% (1.12 mV)
+     - 0.062%
+   * - Decaps; droop bound Q / C
+     - derived again
+     - 6.9 nF; 133 mV
+     - 3.0 nF; 305 mV
+     - 3.0 nF less 7.55 pF; 305 mV
+     - 3.0 nF; 243 mV
+     - 3.0 nF less 72 decaps (0.09%); 243 mV
+   * - Standard cells changed by the east form
+     - at most 3%
+     - n/a
+     - n/a
+     - 0.0090
+     - n/a
+     - 0.0075
+
+Figures of the base are from run R8 and those of release 1.3's compact from
+run R9 (its power by part from the same stages laid out again, record G1);
+those of release 1.6 from run R10: sign-off's reports,
+``scripts/power_parts.py`` on R10's sign-off folders for power by part
+(``runs/g_power_parts.inc`` gives each macro port's clocked and accessed
+cycles), and the project's clock check. The droop bound is the
+specification's Q / C at 80 MHz and 1.8 V. Release 1.3's droop bound took the
+base's charge (0.916 nC); release 1.6's takes the compact's own at its power.
+Power, IR drop and the SRAM paths rest on the macros' typical-only views and
+are estimates. The class report (``runs/g_classes.inc``) gives the gate
+enables +3.45 ns and the half-period reads +2.61 ns at sign-off on record
+G1's layout, which R10 rebuilt; setup at sign-off is +0.250 ns against
+release 1.3's +0.442 ns, bound by the estimator and equalizer class. The
+router's antenna repair hangs one buf_1 with its output open on the 442 um
+gated net of ``u_sb0``'s ``clk0``; the gate check lists and allows it.
+
 Release 1.5
 ===========
 

@@ -613,3 +613,13 @@ taps and macros.
      - 0
      - n/a
      - 116 minutes, at most 36.3 GB; six levels SIGNOFF PASS (compact 104.92 and 104.94 mW); both metal revisions failed on the missing metal revision 1 netlist; each job's time and memory, see record T2
+   * - R10
+     - 8eab161
+     - release 1.6: ``make signoff`` on a clean clone, all eight levels, every layout first and two sign-off runs at a time as a pool, alone on the machine
+     - +0.250, +0.250
+     - 0
+     - +0.087, +0.087
+     - 0
+     - 0
+     - 694,582 and 697,075
+     - SIGNOFF PASS for the six released levels, the metal revisions open on the li1 'tool:' row alone; compact 104.92 and 104.94 mW; 117 minutes, at most 37.0 GB, see record R10

@@ -16,35 +16,35 @@ prx,timed_endpoints,48027
 prx,wire_length_um,2.84384e+06
 prx_compact,bench_burst_cycles,64213
 prx_compact,bench_cycles,307171
-prx_compact,cell_area_um2,694676
+prx_compact,cell_area_um2,694582
 prx_compact,core_area_um2,5.0575e+06
 prx_compact,die_area_um2,5.10405e+06
 prx_compact,excepted_endpoints,646
 prx_compact,exceptions,14
-prx_compact,hold_slack_ns,0.08947
+prx_compact,hold_slack_ns,0.08673
 prx_compact,max_delays_ns,52.5
 prx_compact,period_ns,12.5
-prx_compact,power_mw,138.243
-prx_compact,setup_slack_ns,0.442089
-prx_compact,synth_cells,44305
-prx_compact,timed_endpoints,48138
-prx_compact,wire_length_um,2.82556e+06
+prx_compact,power_mw,104.92
+prx_compact,setup_slack_ns,0.249829
+prx_compact,synth_cells,44566
+prx_compact,timed_endpoints,48164
+prx_compact,wire_length_um,2.81913e+06
 prx_compact_east,bench_burst_cycles,64213
 prx_compact_east,bench_cycles,307171
-prx_compact_east,cell_area_um2,697356
-prx_compact_east,changed_cells_share,0.00897174
+prx_compact_east,cell_area_um2,697075
+prx_compact_east,changed_cells_share,0.00751252
 prx_compact_east,core_area_um2,5.0575e+06
 prx_compact_east,die_area_um2,5.10405e+06
 prx_compact_east,excepted_endpoints,646
 prx_compact_east,exceptions,14
-prx_compact_east,hold_slack_ns,0.08947
+prx_compact_east,hold_slack_ns,0.087094
 prx_compact_east,max_delays_ns,52.5
 prx_compact_east,period_ns,12.5
-prx_compact_east,power_mw,138.264
-prx_compact_east,setup_slack_ns,0.246588
-prx_compact_east,synth_cells,44305
-prx_compact_east,timed_endpoints,48138
-prx_compact_east,wire_length_um,2.92458e+06
+prx_compact_east,power_mw,104.941
+prx_compact_east,setup_slack_ns,0.249776
+prx_compact_east,synth_cells,44566
+prx_compact_east,timed_endpoints,48164
+prx_compact_east,wire_length_um,2.91544e+06
 prx_eco,bench_burst_cycles,64213
 prx_eco,bench_cycles,307171
 prx_eco,cell_area_um2,679639

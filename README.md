@@ -28,7 +28,8 @@ spin, at 60% starting utilization on a 5.104 mm2 die, in both pin forms:
 `prx_compact` and `prx_compact_east`. Release 1.4 adds a 100 MHz speed grade
 of release 1.2 on the base's die, also in both pin forms: `prx_fast` and
 `prx_fast_east`. Release 1.5 brings the grade's power within the base's by
-gating each SRAM macro's clock pins with its ports' enables.
+gating each SRAM macro's clock pins with its ports' enables, and release 1.6
+does the same for both compact forms.
 
 Each release's account, with its run and its figures against the targets, is
 in the [release notes](doc/release_notes.rst), newest first. The
@@ -75,29 +76,48 @@ notes give the same table for `prx_eco` and the figures of every later run.
 
 ## Levels
 
-| Level | Release | Release commit and run | Sign-off in run R9 | `power_mw` | `setup_slack_ns` |
+| Level | Release | Release commit and run | Sign-off in run R10 | `power_mw` | `setup_slack_ns` |
 |---|---|---|---|---|---|
 | `prx` | 1.1 | 181067d, R4 | SIGNOFF PASS | 131.975 | 0.598269 |
 | `prx_eco` | 1.1 | 181067d, R4 | SIGNOFF PASS | 131.986 | 0.598562 |
 | `prx_m1` | 1.2 | 13cd397, R5 | SIGNOFF OPEN (not signed off) | 131.988 | 0.598269 |
 | `prx_eco_m1` | 1.2 | 13cd397, R5 | SIGNOFF OPEN (not signed off) | 131.999 | 0.59856 |
-| `prx_compact` | 1.3 | 9cf6ea4, R7 | SIGNOFF PASS | 138.243 | 0.442089 |
-| `prx_compact_east` | 1.3 | 9cf6ea4, R7 | SIGNOFF PASS | 138.264 | 0.246588 |
+| `prx_compact` | 1.6 (added in 1.3) | 8eab161, R10 (1.3: 9cf6ea4, R7) | SIGNOFF PASS | 104.92 | 0.249829 |
+| `prx_compact_east` | 1.6 (added in 1.3) | 8eab161, R10 (1.3: 9cf6ea4, R7) | SIGNOFF PASS | 104.941 | 0.249776 |
 | `prx_fast` | 1.5 (added in 1.4) | 91e7c48, R9 (1.4: 9aa1358, R8) | SIGNOFF PASS | 118.116 | 0.328765 |
 | `prx_fast_east` | 1.5 (added in 1.4) | 91e7c48, R9 (1.4: 9aa1358, R8) | SIGNOFF PASS | 118.115 | 0.237727 |
 
-The sign-off state is that of run R9, `make signoff` on a clean clone of
-commit 91e7c48. Power (mW at tt over the workload, an estimate) and setup
+The sign-off state is that of run R10, `make signoff` on a clean clone of
+commit 8eab161. Power (mW at tt over the workload, an estimate) and setup
 slack (ns, every mode and corner) are sign-off's figures in
-`runs/signoff.csv`. Those of `prx_fast` and `prx_fast_east` are from run R9,
-and those of the other six levels are from run R8, which R9 recorded again
-unchanged. `prx_m1` and `prx_eco_m1` end `SIGNOFF OPEN` only on the frozen
-table's li1 item, which stands in `signoff/pending` as a 'tool:' row. The ECO
-stage's held-mask check stands in for it, and the flat XOR of li1 between each
-new GDS and its start is empty. Releases 1.2 (commit 13cd397), 1.1 (commit
+`runs/signoff.csv`. Those of `prx_compact` and `prx_compact_east` are from
+run R10. The other six levels recorded the same figures in R10 as in R9, and
+those of the grade come from R9, those of the other four from R8. `prx_m1` and
+`prx_eco_m1` end `SIGNOFF OPEN` only on the frozen table's li1 item, which
+stands in `signoff/pending` as a 'tool:' row. The ECO stage's held-mask check
+stands in for it, and the flat XOR of li1 between each new GDS and its start
+is empty. Releases 1.5 (commit 91e7c48), 1.2 (commit 13cd397), 1.1 (commit
 181067d) and 1.0 (commit 657d689, run R2) can still be rebuilt with
 `make signoff` from their commits, and release 1.4's grade from commit
 9aa1358.
+
+Release 1.6 brings the compact derivative within the base's power by gating
+each SRAM macro's clock pins with its ports' enables, as release 1.5 did for
+the grade. Both compact forms against release 1.3's and the base:
+
+| Figure | Limit | `prx` (base) | `prx_compact` 1.3 (R9) | `prx_compact_east` 1.3 (R9) | `prx_compact` 1.6 (R10) | `prx_compact_east` 1.6 (R10) |
+|---|---|---|---|---|---|---|
+| Power at tt over the workload (estimate) | 132.0 mW | 131.97 mW | 138.24 mW | 138.26 mW | 104.92 mW | 104.94 mW |
+| Setup; hold, every mode and corner | met | +0.598; +0.068 ns | +0.442; +0.089 ns | +0.247; +0.089 ns | +0.250; +0.087 ns | +0.250; +0.087 ns |
+| Clock insertion latest, core_clk at ss (own check) | 3.5 ns | 3.355 ns | 3.139 ns | 3.143 ns | 2.956 ns | 2.958 ns |
+| Clock skew, core_clk at ss (own check) | 0.6 ns | 0.395 ns | 0.472 ns | 0.470 ns | 0.350 ns | 0.340 ns |
+| Decaps | derived | 6.9 nF | 3.0 nF | 3.0 nF less 7.55 pF | 3.0 nF | 3.0 nF less 72 decaps (0.09%) |
+| Droop bound Q / C | | 133 mV | 305 mV | 305 mV | 243 mV | 243 mV |
+
+Base figures are from run R4 (power from R8), release 1.3's from run R9 and
+record D2 (clock), release 1.6's from run R10. Release 1.3's droop bound
+counted the base's charge per cycle; release 1.6's counts the compact's own at
+104.9 mW. The release notes give the full account.
 
 ## Building and testing
 
@@ -115,7 +135,9 @@ shift simulations.
 `make signoff` builds all eight levels from a clean checkout, with the
 project's own checks on each final layout, the whole sign-off command on each
 level and the hand-off views of all eight. Each sign-off run records its
-figures in `runs/signoff.csv`. Run R9 took 271 minutes. `make views` writes
+figures in `runs/signoff.csv`. Run R10 took 117 minutes (R9, on the earlier
+schedule, 271); make records every job's time and peak memory in
+`build/jobs.csv`, and `make job-table` tables them. `make views` writes
 and reads back the hand-off views of the built levels (integration notes,
 section Hand-off views). The integration notes' section Make targets describes
 both commands in full and lists every other target.
