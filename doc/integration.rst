@@ -584,18 +584,19 @@ sign-off command, the patched testbench of metal revision 1 on the patched
 RTL, synthesis, floorplan and placement with the floorplan and scan check,
 equivalence of the placed netlist to the RTL, the early sign-off run on the
 placed design, the same placement with its floorplan check and early sign-off
-run for the compact derivative (from the patched RTL's netlist), the speed
+run for the compact derivative (from its own gated copy's netlist), the speed
 grade's synthesis, placement, floorplan check and early sign-off run with its
 payload unit's equality to release 1.2's, a four-state reset simulation and a
 scan shift simulation through all eight chains. On a clean clone of commit
-79812a5 (release 1.5's design; the later commits change documents only) with
-an empty HOME it passed in 20 minutes on this machine, against 11.1 minutes
-for commit 560faee (the added time was not broken down by step).
+c339c6a (release 1.6) with an empty HOME it passed in 10 minutes on this
+machine, beside no other run; on commit 79812a5 it had taken 20 minutes, and
+that time was not broken down by step.
 
 ``make signoff`` builds all eight levels from a clean checkout: the base to
 GDS, the payload-east revision from the base's routed database, both metal
 revisions from those (``make m1``, and ``make m1-synth`` for the patched RTL's
-netlist), the compact derivative from that netlist (``make compact``) and its
+netlist), the compact derivative from its own gated copy's netlist (``make
+compact-synth``, ``make compact``) and its
 east form from the compact's routed database (``make compact-east``), the
 speed grade from its own patched RTL (``make fast``, ``make fast-synth``) and
 its east form from the grade's routed database (``make fast-east``), and the
