@@ -42,7 +42,7 @@ module prx #(
   logic [11:0] cfg_k;
   logic [9:0]  cfg_f1;
   logic [9:0]  cfg_f2;
-  logic        cmd_toggle;
+  logic        cmd_request;
   logic        cmd_ack;
   logic        status_req;
   logic        status_ack;
@@ -231,7 +231,7 @@ module prx #(
     .cfg_k             (cfg_k),
     .cfg_f1            (cfg_f1),
     .cfg_f2            (cfg_f2),
-    .cmd_toggle        (cmd_toggle),
+    .cmd_request        (cmd_request),
     .cmd_ack           (cmd_ack),
     .status_req        (status_req),
     .status_ack        (status_ack),
@@ -254,7 +254,7 @@ module prx #(
     .cfg_k                (cfg_k),
     .cfg_f1               (cfg_f1),
     .cfg_f2               (cfg_f2),
-    .cmd_toggle           (cmd_toggle),
+    .cmd_request           (cmd_request),
     .cmd_ack              (cmd_ack),
     .status_req           (status_req),
     .status_ack           (status_ack),

@@ -20,7 +20,7 @@ module prx_apb_regs (
   output logic [11:0] cfg_k,
   output logic [9:0]  cfg_f1,
   output logic [9:0]  cfg_f2,
-  output logic        cmd_toggle,
+  output logic        cmd_request,
   input  logic        cmd_ack,
 
   input  logic        status_req,
@@ -50,10 +50,13 @@ module prx_apb_regs (
   localparam logic [9:0] INDEX_ID          = 10'd10;
 
   logic       rst_n;
+  logic       core_released;
   logic       core_alive;
   logic [2:0] holdoff_count;
   logic       holdoff;
 
+  logic       req_crossed;
+  logic [1:0] req_delay;
   logic       req_sync;
   logic       req_seen;
   logic       capture;
@@ -98,7 +101,15 @@ module prx_apb_regs (
     .clk       (pclk),
     .arst_n    (core_rst_n),
     .test_mode (test_mode),
-    .rst_n     (core_alive)
+    .rst_n     (core_released)
+  );
+
+  // core_rst_n clears the indicator at any moment, so its fall is synchronized before it fans out
+  prx_sync #(.WIDTH(1)) u_core_alive_sync (
+    .clk   (pclk),
+    .rst_n (rst_n),
+    .d     (core_released),
+    .q     (core_alive)
   );
 
   always_ff @(posedge pclk or negedge rst_n) begin
@@ -118,8 +129,20 @@ module prx_apb_regs (
     .clk   (pclk),
     .rst_n (rst_n),
     .d     (status_req),
-    .q     (req_sync)
+    .q     (req_crossed)
   );
+
+  // core_rst_n clears the request toggle and the indicator together, so the toggle is two flops
+  // later than the indicator, and a toggle undone by the reset never captures a snapshot again
+  always_ff @(posedge pclk or negedge rst_n) begin
+    if (!rst_n) begin
+      req_delay <= 2'd0;
+    end else begin
+      req_delay <= {req_delay[0], req_crossed};
+    end
+  end
+
+  assign req_sync = req_delay[1];
 
   prx_sync #(.WIDTH(1)) u_ack_sync (
     .clk   (pclk),
@@ -174,7 +197,7 @@ module prx_apb_regs (
   assign ready_seen   = core_ready && !holdoff;
   assign enabled_seen = core_enabled && !holdoff;
   assign idle_seen    = core_idle && !holdoff;
-  assign command_busy = cmd_toggle != ack_sync;
+  assign command_busy = cmd_request || ack_sync;
   assign config_open  = !ctrl_enable && ready_seen && !enabled_seen && idle_seen;
 
   // decode in the setup phase
@@ -251,7 +274,6 @@ module prx_apb_regs (
       cfg_f1      <= 10'd0;
       cfg_f2      <= 10'd0;
       irq_enable  <= 4'd0;
-      cmd_toggle  <= 1'b0;
     end else if (write_commit) begin
       case (index)
         INDEX_CTRL: begin
@@ -286,14 +308,20 @@ module prx_apb_regs (
             irq_enable <= apb_pwdata[3:0];
           end
         end
-        INDEX_COMMAND: begin
-          if (apb_pstrb[0] && apb_pwdata[0]) begin
-            cmd_toggle <= !cmd_toggle;
-          end
-        end
         default: begin
         end
       endcase
+    end
+  end
+
+  // command request, held until the core acknowledges it
+  always_ff @(posedge pclk or negedge rst_n) begin
+    if (!rst_n) begin
+      cmd_request <= 1'b0;
+    end else if (ack_sync) begin
+      cmd_request <= 1'b0;
+    end else if (write_byte0 && (index == INDEX_COMMAND) && apb_pwdata[0]) begin
+      cmd_request <= 1'b1;
     end
   end
 

@@ -8,7 +8,7 @@ module prx_sequencer (
   input  logic [11:0] cfg_k,
   input  logic [9:0]  cfg_f1,
   input  logic [9:0]  cfg_f2,
-  input  logic        cmd_toggle,
+  input  logic        cmd_request,
   output logic        cmd_ack,
   output logic        status_req,
   input  logic        status_ack,
@@ -86,6 +86,7 @@ module prx_sequencer (
   localparam logic [4:0] EDGE_HOLDOFF = 5'd4;
   localparam logic [4:0] ARMED_COUNT  = 5'd31;
 
+  logic       apb_released;
   logic       apb_alive;
   logic [4:0] settle_count;
   logic       holdoff;
@@ -96,6 +97,7 @@ module prx_sequencer (
   logic       enable_request;
   logic       enabled;
   logic       deriving;
+  logic [1:0] derive_settle;
   logic [11:0] derive_remainder;
   logic [10:0] derive_length;
   logic       idle;
@@ -135,7 +137,15 @@ module prx_sequencer (
     .clk       (clk),
     .arst_n    (presetn),
     .test_mode (test_mode),
-    .rst_n     (apb_alive)
+    .rst_n     (apb_released)
+  );
+
+  // presetn clears the indicator at any moment, so its fall is synchronized before it fans out
+  prx_sync #(.WIDTH(1)) u_apb_alive_sync (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .d     (apb_released),
+    .q     (apb_alive)
   );
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -162,7 +172,7 @@ module prx_sequencer (
   prx_sync #(.WIDTH(1)) u_cmd_sync (
     .clk   (clk),
     .rst_n (rst_n),
-    .d     (cmd_toggle),
+    .d     (cmd_request),
     .q     (cmd_sync)
   );
 
@@ -207,9 +217,12 @@ module prx_sequencer (
   end
 
   // burst length by repeated subtraction, 16 symbols for every 15 data symbols
+  // presetn clears the configuration at any moment, so a derivation lasts at least four cycles,
+  // by which time ENABLE, cleared by the same reset, has crossed and stopped it
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       deriving         <= 1'b0;
+      derive_settle    <= 2'd0;
       derive_remainder <= 12'd0;
       derive_length    <= 11'd0;
       length           <= 11'd0;
@@ -219,13 +232,17 @@ module prx_sequencer (
       enabled  <= 1'b0;
     end else if (enable_request && idle && armed) begin
       deriving         <= 1'b1;
+      derive_settle    <= 2'd3;
       derive_remainder <= {1'b0, cfg_k[11:1]} - 12'd6;
       derive_length    <= 11'd32;
     end else if (deriving) begin
+      if (derive_settle != 2'd0) begin
+        derive_settle <= derive_settle - 2'd1;
+      end
       if (derive_remainder >= 12'd15) begin
         derive_remainder <= derive_remainder - 12'd15;
         derive_length    <= derive_length + 11'd16;
-      end else begin
+      end else if (derive_settle == 2'd0) begin
         deriving <= 1'b0;
         enabled  <= 1'b1;
         if (derive_remainder != 12'd0) begin
@@ -240,8 +257,10 @@ module prx_sequencer (
   assign ingest_enable = enabled;
   assign idle = (state == STATE_IDLE) && !desc_valid && pay_idle && !ingest_open;
 
-  // command edge and acknowledge
-  assign cmd_edge = !holdoff && !cmd_waiting && (cmd_sync != cmd_seen);
+  // Commands use a four-phase handshake, and only a rising request is a command. presetn clears
+  // the request at any moment, and its fall is followed without acting on it, so no command is
+  // made or repeated by the reset, whichever crossing arrives first.
+  assign cmd_edge = !holdoff && !cmd_waiting && cmd_sync && !cmd_seen;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -265,6 +284,9 @@ module prx_sequencer (
       end else if (send) begin
         cmd_sent <= 1'b1;
       end
+    end else if (!cmd_sync && cmd_seen) begin
+      cmd_seen <= 1'b0;
+      cmd_ack  <= 1'b0;
     end
   end
 
@@ -330,18 +352,18 @@ module prx_sequencer (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      status_req        <= 1'b0;
-      snap_ready        <= 1'b0;
-      snap_enabled      <= 1'b0;
-      snap_idle         <= 1'b0;
-      snap_burst_count  <= 16'd0;
-      snap_drop_samples <= 16'd0;
-      snap_drop_bursts  <= 16'd0;
-      snap_last_status  <= 16'd0;
-      snap_events       <= 4'd0;
+      status_req <= 1'b0;
     end else if (send) begin
-      status_req        <= !status_req;
-      snap_ready        <= 1'b1;
+      status_req <= !status_req;
+    end
+  end
+
+  // only an armed core sends, so every snapshot reports it ready
+  assign snap_ready = 1'b1;
+
+  // the snapshot has no reset, so that core_rst_n never changes it under the APB side's capture
+  always_ff @(posedge clk) begin
+    if (send) begin
       snap_enabled      <= enabled;
       snap_idle         <= idle;
       snap_burst_count  <= burst_count;

@@ -52,32 +52,32 @@ reason = "no register has a field in these write-data bits"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_apb_regs.cmd_toggle", "u_apb_regs.ctrl_enable", "u_apb_regs.req_seen", "u_sequencer.cmd_ack", "u_sequencer.status_req"]
-reason = "the command and status toggles, their acknowledges and the enable level each cross through a two-flop synchronizer"
+from = ["u_apb_regs.cmd_request", "u_apb_regs.ctrl_enable", "u_apb_regs.req_seen", "u_sequencer.cmd_ack", "u_sequencer.status_req"]
+reason = "the command request, the status toggle, their acknowledges and the enable level each cross through a two-flop synchronizer"
 
 [[crossing]]
 scheme = "reset"
 modes = ["func"]
 from = ["presetn"]
 to = ["u_apb_regs.u_reset_sync.stage1", "u_apb_regs.u_reset_sync.stage2", "u_sequencer.u_apb_reset_seen.stage1", "u_sequencer.u_apb_reset_seen.stage2"]
-reason = "presetn reaches its own reset synchronizer and the core's indicator of an APB-side reset, both asserted asynchronously and released through two flops"
+reason = "presetn reaches its own reset synchronizer and the core's indicator of an APB-side reset, both asserted asynchronously and released through two flops; the indicator reaches the core's logic through a two-flop synchronizer of the core"
 
 [[crossing]]
 scheme = "reset"
 modes = ["func"]
 from = ["core_rst_n"]
 to = ["u_apb_regs.u_core_reset_seen.stage1", "u_apb_regs.u_core_reset_seen.stage2", "u_core_reset_sync.stage1", "u_core_reset_sync.stage2"]
-reason = "core_rst_n reaches its own reset synchronizer and the APB side's indicator of a core reset, both asserted asynchronously and released through two flops"
+reason = "core_rst_n reaches its own reset synchronizer and the APB side's indicator of a core reset, both asserted asynchronously and released through two flops; the indicator reaches the register file through a two-flop synchronizer of pclk"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_apb_regs.cfg_k", "u_apb_regs.cfg_f1", "u_apb_regs.cfg_f2"]
-reason = "the configuration is held while the receiver is disabled and idle, and the core copies it on the synchronized rise of ENABLE"
+reason = "the configuration is held while the receiver is disabled and idle, and the core copies it on the synchronized rise of ENABLE; a derivation lasts at least four core_clk cycles, so ENABLE, cleared by the same presetn as the configuration, has crossed and stops any derivation from a copy taken while presetn was clearing it"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_sequencer.snap_*"]
-reason = "the status snapshot is held by the core from its request toggle to the acknowledge, and the APB side captures it on the synchronized request edge"
+reason = "the status snapshot is held by the core from its request toggle to the acknowledge and has no reset, so core_rst_n never changes it, and the APB side captures it on the synchronized request edge"
 
 [[timing.macro_pin]]
 name = ["*.u_macro/addr0*", "*.u_macro/addr1*", "*.u_macro/wmask0*"]

@@ -38,7 +38,7 @@ module control_tb;
   logic [11:0] cfg_k;
   logic [9:0]  cfg_f1;
   logic [9:0]  cfg_f2;
-  logic        cmd_toggle;
+  logic        cmd_request;
   logic        cmd_ack;
   logic        status_req;
   logic        status_ack;
@@ -123,7 +123,7 @@ module control_tb;
     .cfg_k             (cfg_k),
     .cfg_f1            (cfg_f1),
     .cfg_f2            (cfg_f2),
-    .cmd_toggle        (cmd_toggle),
+    .cmd_request        (cmd_request),
     .cmd_ack           (cmd_ack),
     .status_req        (status_req),
     .status_ack        (status_ack),
@@ -146,7 +146,7 @@ module control_tb;
     .cfg_k                (cfg_k),
     .cfg_f1               (cfg_f1),
     .cfg_f2               (cfg_f2),
-    .cmd_toggle           (cmd_toggle),
+    .cmd_request           (cmd_request),
     .cmd_ack              (cmd_ack),
     .status_req           (status_req),
     .status_ack           (status_ack),
@@ -429,12 +429,12 @@ module control_tb;
     wait_status(32'h17, 32'h15, 400);
   endtask
 
-  // leaves the command toggle at the given value with no command in flight
-  task automatic set_toggle(input logic value);
-    if (cmd_toggle != value) begin
-      write_register(ADDRESS_COMMAND, 32'd1, 1'b0);
-      wait_status(32'h8, 32'h0, 50);
-    end
+  // a command performed, with the request and the acknowledge both still high
+  task automatic command_acknowledged();
+    commands_before = commands_done;
+    write_register(ADDRESS_COMMAND, 32'd1, 1'b0);
+    wait (cmd_ack && cmd_request);
+    check(commands_done == commands_before + 1, "command performed before the reset");
   endtask
 
   task automatic queue_burst();
@@ -587,36 +587,34 @@ module control_tb;
     enable_core(12'd40, 10'd3, 10'd10);
     check(length == 11'd47, "L(40) = 47");
 
-    $display("case: core reset alone with the command toggle at 1");
-    set_toggle(1'b1);
-    commands_before = commands_done;
+    $display("case: core reset alone with a command acknowledged");
+    command_acknowledged();
     core_rst_n = 1'b0;
     repeat (3) @(posedge core_clk);
     core_rst_n = 1'b1;
     write_register(ADDRESS_CTRL, 32'd0, 1'b0);
     wait_status(32'h1f, 32'h15, 200);
-    check(commands_done == commands_before, "no command invented by the core reset");
+    check(commands_done == commands_before + 1, "no command repeated by the core reset");
     check_register(ADDRESS_STATUS, 32'h8, 32'h0);
     enable_core(12'd40, 10'd3, 10'd10);
 
-    $display("case: APB reset alone with the command toggle at 1");
-    set_toggle(1'b1);
-    commands_before = commands_done;
+    $display("case: APB reset alone with a command acknowledged");
+    command_acknowledged();
     presetn = 1'b0;
     #25;
     presetn = 1'b1;
     wait_status(32'h1f, 32'h15, 200);
-    check(commands_done == commands_before, "no command invented by the APB reset");
+    check(commands_done == commands_before + 1, "no command repeated by the APB reset");
     check_register(ADDRESS_STATUS, 32'h8, 32'h0);
     enable_core(12'd40, 10'd3, 10'd10);
 
     $display("case: core reset alone during a command");
-    set_toggle(1'b0);
     commands_before = commands_done;
     write_register(ADDRESS_COMMAND, 32'd1, 1'b0);
     core_rst_n = 1'b0;
+    repeat (3) @(posedge pclk);
     @(negedge pclk);
-    check(u_regs.holdoff, "reset indicator asserted at once");
+    check(u_regs.holdoff, "reset indicator asserted within three pclk edges");
     check_register(ADDRESS_STATUS, 32'h1, 32'h0);
     write_register(ADDRESS_COMMAND, 32'd1, 1'b1);
     write_register(ADDRESS_CTRL, 32'd0, 1'b0);
