@@ -179,7 +179,9 @@ spare-table: $(RESULTS_DIR)/5_final.def scripts/spare_table.py
 
 # the SRAM macros' corner derates and their clock pins' hold margin, from the kit's Liberty views,
 # with the margin compared with each revision's SDC
-SDC_FILES = constraints/func.sdc constraints/shift.sdc constraints/prx_eco/func.sdc constraints/prx_eco/shift.sdc
+SDC_FILES = constraints/func.sdc constraints/shift.sdc constraints/prx_eco/func.sdc constraints/prx_eco/shift.sdc \
+  constraints/prx_fast/func.sdc constraints/prx_fast/shift.sdc constraints/prx_fast_east/func.sdc \
+  constraints/prx_fast_east/shift.sdc
 sram-derate: scripts/sram_derate.py $(SDC_FILES)
 	python3 scripts/sram_derate.py doc/spec/sram_derate.inc $(SDC_FILES)
 

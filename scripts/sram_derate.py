@@ -10,8 +10,9 @@ table, or a table that does not parse, stops the script with an error.
 It also lists every setup and hold constraint of the macros in use and derives the hold margin
 on their clock pins: the clocks' hold uncertainty plus the most negative hold constraint, which
 takes that constraint as zero. It stops on a negative setup constraint, which the late check
-factor would ease, and on an SDC whose clocks' hold uncertainties differ, or whose hold
-uncertainty on the macros' clock pins is not the derived margin.
+factor would ease, and on an SDC whose clocks' hold uncertainties differ, whose hold
+uncertainty on the macros' clock pins is not the derived margin, or whose setup uncertainty on
+those pins is not core_clk's own, since a pin's uncertainty replaces its clock's.
 """
 
 import bisect
@@ -32,6 +33,8 @@ CHECKED_PINS = [("csb0", "clk0"), ("web0", "clk0"), ("addr0", "clk0"), ("din0", 
                 ("csb1", "clk1"), ("addr1", "clk1")]
 CLOCK_HOLD_UNCERTAINTY = re.compile(r"^set_clock_uncertainty\s+-hold\s+(\S+)\s+\[get_clocks\s+(\S+)\]\s*$")
 PIN_HOLD_UNCERTAINTY = re.compile(r"^set_clock_uncertainty\s+-hold\s+(\S+)\s+\$sram_clock_pins\s*$")
+MACRO_CLOCK_SETUP_UNCERTAINTY = re.compile(r"^set_clock_uncertainty\s+-setup\s+(\S+)\s+\[get_clocks\s+core_clk\]\s*$")
+PIN_SETUP_UNCERTAINTY = re.compile(r"^set_clock_uncertainty\s+-setup\s+(\S+)\s+\$sram_clock_pins\s*$")
 
 # view, what it varies, use
 MACRO_VIEWS = [
@@ -313,12 +316,21 @@ def main():
     for sdc in sdcs:
         if not os.path.isfile(sdc):
             fail(f"no file {sdc}")
-        clocks, pins = {}, []
+        clocks, pins, clock_setup, pin_setup = {}, [], [], []
         for line in open(sdc):
             if match := CLOCK_HOLD_UNCERTAINTY.match(line):
                 clocks[match.group(2)] = float(match.group(1))
             elif match := PIN_HOLD_UNCERTAINTY.match(line):
                 pins.append(float(match.group(1)))
+            elif match := MACRO_CLOCK_SETUP_UNCERTAINTY.match(line):
+                clock_setup.append(float(match.group(1)))
+            elif match := PIN_SETUP_UNCERTAINTY.match(line):
+                pin_setup.append(float(match.group(1)))
+        if len(clock_setup) != 1:
+            fail(f"{sdc}: core_clk's setup uncertainty is {clock_setup or 'not set'}, not one value")
+        if pin_setup != clock_setup:
+            fail(f"{sdc}: setup uncertainty on the macros' clock pins {pin_setup or 'not set'}, expected "
+                 f"core_clk's {clock_setup[0]:g}")
         if not clocks or len(set(clocks.values())) != 1:
             fail(f"{sdc}: the clocks' hold uncertainties are {clocks or 'not set'}, not one value")
         if clock_hold is not None and clocks and set(clocks.values()) != {clock_hold}:
