@@ -355,7 +355,8 @@ STATUS fields
    * - CORE_IDLE
      - no burst is open in ingest, queued, decoding or draining on the stream
    * - COMMAND_BUSY
-     - a command has been written and its acknowledge has not yet returned
+     - a command has been written and its handshake with the core has not
+       yet ended
    * - CONFIG_OPEN
      - CTRL.ENABLE is 0 and the latest snapshot says ready, not enabled and
        idle, so configuration writes are accepted
@@ -479,8 +480,9 @@ next packet starts with its first beat.
        configuration and is not enabled, although CTRL.ENABLE still reads 1.
        The counters and the sequence number restart from 0, and a command not
        yet performed is dropped. On the APB side CORE_READY, CORE_ENABLED,
-       CORE_IDLE, BURST_COUNT, DROP_COUNT and LAST_STATUS read 0 until the
-       armed core sends a snapshot, and COMMAND writes and ENABLE 0 to 1
+       CORE_IDLE, BURST_COUNT, DROP_COUNT and LAST_STATUS read 0 from the
+       third pclk edge after the assertion at the latest until the armed
+       core sends a snapshot, and COMMAND writes and ENABLE 0 to 1
        writes are refused. The other registers keep their values.
    * - ``presetn``
      - All registers clear, ENABLE included, and ``irq`` falls. The core

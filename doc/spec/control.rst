@@ -96,7 +96,7 @@ On port 0 of the sample buffer, ingest has priority. The soft mapper sees the wr
 Configuration and enable
 ------------------------
 
-K, F1 and F2 are written into FORMAT and QPP while the receiver is disabled. The core copies them when it sees ENABLE rise while it is idle and armed, and it then derives the burst length L(K) by repeated subtraction, which takes at most 110 core cycles. The core reports CORE_ENABLED, and ingest accepts bursts, once L(K) is ready. A burst whose first symbol arrives before then is ignored.
+K, F1 and F2 are written into FORMAT and QPP while the receiver is disabled. The core copies them when it sees ENABLE rise while it is idle and armed, and it then derives the burst length L(K) by repeated subtraction, which takes at least 4 and at most 110 core cycles. The core reports CORE_ENABLED, and ingest accepts bursts, once L(K) is ready. A burst whose first symbol arrives before then is ignored.
 
 A rise of ENABLE seen while the core is busy or not yet armed is kept, and the copy is made once the core is idle and armed, provided ENABLE is still 1. When ENABLE is cleared, the core leaves the enabled state at once. Ingest accepts no new burst but completes one that is open, and the sequencer decodes and delivers every burst already queued. The core reports idle when the queue is empty, no burst is open in ingest, the sequencer has nothing to decode and the payload unit has sent every beat.
 
@@ -203,9 +203,9 @@ The enable, the configuration, commands and status cross between ``core_clk`` an
    ===================  =========  ============================================================
    ENABLE               to core    synchronized level, edge-detected in the core
    K, F1, F2            to core    held data, copied on the synchronized rise of ENABLE
-   command toggle       to core    synchronized, edge-detected in the core
-   command acknowledge  to APB     synchronized level, compared with the command toggle
-   status request       to APB     synchronized toggle, edge-detected in the APB domain
+   command request      to core    synchronized level, rise detected in the core
+   command acknowledge  to APB     synchronized level
+   status request       to APB     synchronized toggle, two flops more, edge-detected in the APB domain
    status snapshot      to APB     held data, copied on the synchronized edge of the request
    status acknowledge   to core    synchronized level, compared with the request
    ===================  =========  ============================================================
@@ -213,12 +213,12 @@ The enable, the configuration, commands and status cross between ``core_clk`` an
 Commands
 ~~~~~~~~
 
-An accepted CLEAR_COUNTERS write inverts the command toggle in the APB domain. The core keeps a copy of the synchronized toggle, and a difference between the two is a command. The core performs it, takes the new toggle value into its copy, and, once the snapshot with the cleared counters has been taken, sets its acknowledge level to that value. COMMAND_BUSY is 1 while the command toggle differs from the synchronized acknowledge.
+Commands use a four-phase handshake. An accepted CLEAR_COUNTERS write sets the command request in the APB domain. The core performs the command on the rise of the synchronized request and raises its acknowledge once the snapshot with the cleared counters has been taken. The APB side clears the request when it sees the acknowledge, and the core lowers the acknowledge when it sees the request fall. COMMAND_BUSY is 1 while the request or the synchronized acknowledge is 1. A fall of the request is never a command, so a request cleared by ``presetn`` is followed without one, however the crossings of the request and of the reset indicator fall against each other.
 
 Status
 ~~~~~~
 
-The core holds a snapshot of its status, and the snapshot registers do not change while a transfer is open.
+The core holds a snapshot of its status, and the snapshot registers do not change while a transfer is open. They have no reset, so that ``core_rst_n`` cannot change them while the APB side copies them.
 
 .. table:: Snapshot
 
@@ -232,16 +232,18 @@ The core holds a snapshot of its status, and the snapshot registers do not chang
    events             BURST_DONE, OVERRUN, MALFORMED and CRC_FAIL since the last snapshot
    =================  ============================================================
 
-The core opens a transfer by inverting its status request. The APB side copies the snapshot on the synchronized edge of the request, ORs the events into IRQ_STATUS, and returns the request value as its acknowledge. The transfer is closed when the synchronized acknowledge equals the request. The core sends a new snapshot, after the previous transfer is closed, whenever a flag or counter differs from the last snapshot sent, an event is pending, a command waits for its snapshot, or a reset asks for one.
+The core opens a transfer by inverting its status request. The request passes two more ``pclk`` flops after its synchronizer, so that a request cleared by ``core_rst_n`` reaches the APB side after the indicator of that reset and never copies the snapshot, or raises its events, a second time. The APB side copies the snapshot on the synchronized edge of the request, ORs the events into IRQ_STATUS, and returns the request value as its acknowledge. The transfer is closed when the synchronized acknowledge equals the request. The core sends a new snapshot, after the previous transfer is closed, whenever a flag or counter differs from the last snapshot sent, an event is pending, a command waits for its snapshot, or a reset asks for one.
 
 Resets
 ------
 
 Each domain has its own reset, asserted asynchronously and released through a ``prx_reset_sync`` chain of two flops in its own domain. When ``test_mode`` is 1, every reset is taken straight from its port.
 
-Each domain also has an indicator of the other domain's reset. It is a ``prx_reset_sync`` chain clocked by its own clock and cleared asynchronously by the other domain's reset port, so it is active while that reset is asserted and for two cycles after it is released. While a domain's own reset or its indicator is active, and for 4 cycles after both have ended, every edge detector of the domain loads its synchronizer's output, so no command, enable or status transfer is created by the reset. In the APB domain CORE_READY, CORE_ENABLED and CORE_IDLE read 0 over the same cycles, from the moment the core reset is asserted, and the captured counters and LAST_STATUS are cleared on the first ``pclk`` edge of that time.
+Each domain also has an indicator of the other domain's reset. It is a ``prx_reset_sync`` chain clocked by its own clock and cleared asynchronously by the other domain's reset port, followed by a ``prx_sync`` of the same domain, because the chain falls at any moment and one edge must not be split between the flops that use it. The indicator is therefore active from the second edge after the other reset is asserted (the third when the assertion meets an edge's setup window) until four edges after it is released. While a domain's own reset or its indicator is active, and for 4 cycles after both have ended, every edge detector of the domain loads its synchronizer's output, so no command, enable or status transfer is created by the reset. In the APB domain CORE_READY, CORE_ENABLED and CORE_IDLE read 0 over the same cycles, and the captured counters and LAST_STATUS are cleared on the first ``pclk`` edge of that time.
 
-The core arms 31 ``core_clk`` cycles after its own reset and its indicator of the APB reset have ended. Until then it reports not ready and sends no snapshot. At armed time it sends a snapshot whether or not anything changed, and that snapshot brings CORE_READY to 1 on the APB side. The delay is longer than the 6 ``pclk`` cycles that the APB side takes to resume after either reset, with room for the synchronizers, at the specified clock frequencies, so the first request of the core is never lost in the APB side's hold-off.
+``presetn`` also clears K, F1 and F2 at any moment, and the core may be copying them. A derivation of L(K) therefore lasts at least four ``core_clk`` cycles, by which time ENABLE, cleared by the same reset, has crossed and stopped it, so the core is never enabled with a configuration copied while it was being cleared.
+
+The core arms 31 ``core_clk`` cycles after its own reset and its indicator of the APB reset have ended. Until then it reports not ready and sends no snapshot. At armed time it sends a snapshot whether or not anything changed, and that snapshot brings CORE_READY to 1 on the APB side. The delay is longer than the 8 ``pclk`` cycles that the APB side takes to resume after either reset, with room for the synchronizers, at the specified clock frequencies, so the first request of the core is never lost in the APB side's hold-off.
 
 .. table:: Reset of one domain alone
 
