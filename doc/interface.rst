@@ -184,13 +184,16 @@ well-formed burst has exactly L(K) samples for the configured K.
 
 A discarded burst sends nothing on the payload stream. It adds 1 to
 DROP_COUNT[31:16] and raises MALFORMED or OVERRUN. Dropped samples add to
-DROP_COUNT[15:0]. A discarded burst frees the words it had written.
+DROP_COUNT[15:0]. A discarded burst frees the words it had written for the
+sample that discards it and every later one. A burst that overruns for lack
+of a word has freed them already with its first dropped sample.
 When a one-sample burst starts while another burst is open and the core is
 enabled, both bursts are discarded in one cycle and each adds 1 to
 DROP_COUNT[31:16]. Release 1.1 adds only 1 for the pair (see Metal revision).
 
-The sample buffer holds 2,048 words, one a sample, and the descriptor queue
-holds at least four complete bursts. A burst's words are freed when its output
+The sample buffer holds 2,048 words, one a sample. The descriptor queue holds
+four complete bursts waiting beside the one being decoded, which has left the
+queue, so a ``smp_sob`` that finds four bursts waiting overruns. A burst's words are freed when its output
 sweep starts. The largest burst (1,664 samples) therefore leaves 384 words for
 the next burst while it decodes. A full-size burst that arrives while another
 full-size burst decodes overruns if more than 384 of its samples come before
@@ -356,15 +359,22 @@ STATUS fields
      - no burst is open in ingest, queued, decoding or draining on the stream
    * - COMMAND_BUSY
      - a command has been written and its handshake with the core has not
-       yet ended
+       yet ended. From the assertion of ``core_rst_n`` until CORE_READY
+       returns it reads 1 only while a command written before the reset is
+       still in its handshake, which the core then ends without performing
+       the command, before CORE_READY returns.
    * - CONFIG_OPEN
      - CTRL.ENABLE is 0 and the latest snapshot says ready, not enabled and
        idle, so configuration writes are accepted
 
 CORE_READY, CORE_ENABLED, CORE_IDLE, BURST_COUNT, DROP_COUNT and LAST_STATUS
 are copies of a status snapshot that the core sends whenever something has
-changed. They reach the APB side a few cycles of each clock after the event,
-so software polls them rather than counting cycles. All fields of one read
+changed. A count, LAST_STATUS and the IRQ_STATUS bit of an event reach the
+APB side within 6 core_clk plus 12 pclk cycles of the event at the ports (the
+transfer of the TLAST beat, or of the sample that causes the discard or the
+drop), and a flag within the same time of the change in the core. The bound
+covers a snapshot transfer in flight, its acknowledge, the next request and
+its capture. Software polls these fields rather than counting cycles. All fields of one read
 come from one snapshot. The counters are kept in the core and wrap modulo
 65,536. CLEAR_COUNTERS sets BURST_COUNT and both DROP_COUNT fields to 0, and
 leaves LAST_STATUS and the sequence number as they are.
@@ -402,8 +412,10 @@ Configuration and enable
 ------------------------
 
 K, F1 and F2 must be a row of 3GPP TS 36.212, Table 5.1.3-3 with
-40 <= K <= 3,072. The registers take any value, and the payload of a burst
-decoded with any other setting is undefined.
+40 <= K <= 3,072. The registers take any value. With any other setting the
+payload bits and TUSER[7:2] and [0] are undefined. L(K) and the packet follow
+the formulas for an even K of at least 12 and are undefined for other K. The
+register rules hold for any setting.
 
 1. Wait for CONFIG_OPEN = 1.
 2. Write FORMAT and QPP.
@@ -412,10 +424,20 @@ decoded with any other setting is undefined.
 
 The core copies K, F1 and F2 when it sees ENABLE rise while it is idle and
 armed, derives L(K) in at most 110 core_clk cycles, and then reports
-CORE_ENABLED. To change the configuration, clear ENABLE and wait for
-CONFIG_OPEN = 1. The core stops taking new bursts at once, decodes and
-delivers the bursts already queued or open, and then reports idle and not
-enabled. Configuration writes are refused until then.
+CORE_ENABLED. Counted from the pclk edge that ends the write that sets ENABLE,
+with CONFIG_OPEN = 1 before the write, a ``smp_sob`` transferred
+6 + max(3, floor((K/2 - 6)/15)) or more core_clk edges later is taken, and an
+earlier one may be ignored. The count is 9 for K up to 130 and 108 for
+K = 3,072. It covers the two-flop synchronizer with one edge for
+metastability, the edge detection and the derivation.
+
+To change the configuration, clear ENABLE and wait for CONFIG_OPEN = 1. A
+``smp_sob`` transferred 4 or more core_clk edges after the pclk edge that ends
+the write that clears ENABLE is ignored, and an earlier one may be taken. The
+core decodes and delivers the bursts already queued or open, and then reports
+idle and not enabled. Configuration writes are refused until then. A burst
+left open keeps CONFIG_OPEN at 0 until its ``smp_eob``, a new ``smp_sob`` or
+``core_rst_n`` ends it.
 
 Commands
 --------
@@ -502,9 +524,10 @@ First access after a reset
    * - Access
      - Outcome
    * - APB access begun in the first pclk cycles after ``presetn`` rises
-     - ``apb_pready`` stays 0 until the synchronizer releases the register
-       file, two pclk cycles after the rise, and the access then completes
-       normally. Reads return reset values. A COMMAND write is refused until
+     - ``apb_pready`` is 0 at the first three pclk edges after ``presetn``
+       rises (at four when the rise meets the setup window of the first
+       edge), because it is a register cleared by the synchronized reset, and
+       the access then completes normally. Reads return reset values. A COMMAND write is refused until
        CORE_READY = 1.
    * - APB access right after ``core_rst_n`` rises
      - completes without wait states. CORE_READY reads 0, and COMMAND and
@@ -840,10 +863,11 @@ A one-sample burst (``smp_sob`` and ``smp_eob`` on one valid sample) that
 arrives while another burst is open, with the core enabled, discards two
 bursts in one cycle. The open burst is discarded as malformed, or as an
 overrun when it was dropping samples. The one-sample burst is discarded as
-malformed, or as an overrun when the descriptor queue is full. Each discard
+malformed, or as an overrun when the descriptor queue is full or no buffer
+word is free for it. Each discard
 adds 1 to DROP_COUNT[31:16]. The second is added one core_clk cycle after the
-first, or in the first later cycle without a discard, which is within the few
-cycles that any count takes to reach the APB side. MALFORMED, OVERRUN,
+first, or in the first later cycle without a discard, and reaches the APB
+side within the bound of section STATUS fields counted from that cycle. MALFORMED, OVERRUN,
 ``irq``, DROP_COUNT[15:0] and every other behaviour are as in release 1.1.
 Where the pair meets CLEAR_COUNTERS, the outcome is given under Concurrent
 requests.

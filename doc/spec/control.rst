@@ -98,14 +98,14 @@ Configuration and enable
 
 K, F1 and F2 are written into FORMAT and QPP while the receiver is disabled. The core copies them when it sees ENABLE rise while it is idle and armed, and it then derives the burst length L(K) by repeated subtraction, which takes at least 4 and at most 110 core cycles. The core reports CORE_ENABLED, and ingest accepts bursts, once L(K) is ready. A burst whose first symbol arrives before then is ignored.
 
-A rise of ENABLE seen while the core is busy or not yet armed is kept, and the copy is made once the core is idle and armed, provided ENABLE is still 1. When ENABLE is cleared, the core leaves the enabled state at once. Ingest accepts no new burst but completes one that is open, and the sequencer decodes and delivers every burst already queued. The core reports idle when the queue is empty, no burst is open in ingest, the sequencer has nothing to decode and the payload unit has sent every beat.
+A rise of ENABLE seen while the core is busy or not yet armed is kept, and the copy is made once the core is idle and armed, provided ENABLE is still 1. When ENABLE is cleared, the core leaves the enabled state as soon as the cleared level has crossed, with the latency given in the interface manual, section Configuration and enable. Ingest accepts no new burst but completes one that is open, and the sequencer decodes and delivers every burst already queued. The core reports idle when the queue is empty, no burst is open in ingest, the sequencer has nothing to decode and the payload unit has sent every beat.
 
 After ``core_rst_n`` alone, the core is not enabled although CTRL.ENABLE still reads 1, because the core takes only a rising ENABLE. Software clears ENABLE and sets it again.
 
 Register file
 -------------
 
-The register file is an APB4 slave in the ``pclk`` domain. Only ``apb_paddr[11:2]`` is decoded, and ``apb_pprot`` has no effect. ``apb_pready`` is 0 while the APB side is in reset and 1 otherwise, so every access takes no wait state, except that an access begun in the two ``pclk`` cycles after ``presetn`` rises is extended until the reset synchronizer releases. Read data and the error response are decided at the end of the setup phase (or of a wait cycle) and held in registers for the access phase. A write takes effect at the end of its access phase.
+The register file is an APB4 slave in the ``pclk`` domain. Only ``apb_paddr[11:2]`` is decoded, and ``apb_pprot`` has no effect. ``apb_pready`` is 0 while the APB side is in reset and 1 otherwise, so every access takes no wait state, except that ``apb_pready`` is 0 at the first three ``pclk`` edges after ``presetn`` rises (at four when the rise meets the setup window of the first edge), which extends an access begun then. Read data and the error response are decided at the end of the setup phase (or of a wait cycle) and held in registers for the access phase. A write takes effect at the end of its access phase.
 
 ``apb_pslverr`` is 1 for an access to an address outside the map, a write to a read-only register, or a refused write. A refused write changes nothing. A read of an address outside the map returns 0. A write to a register changes only the bytes whose ``apb_pstrb`` bit is set. Bits not listed read as 0.
 
@@ -166,7 +166,7 @@ Interrupt
    CRC_FAIL     the TLAST beat of a burst is transferred with ``m_axis_tuser[0]`` = 0
    ===========  =============================================================
 
-BURST_COUNT counts transferred TLAST beats, and DROP_COUNT[31:16] counts every burst that ingest discards, malformed or overrun. DROP_COUNT[15:0] counts the samples that ingest dropped for lack of buffer space. Events and counts reach the register file with the next status snapshot, a few ``pclk`` cycles after they occur in the core.
+BURST_COUNT counts transferred TLAST beats, and DROP_COUNT[31:16] counts every burst that ingest discards, malformed or overrun. DROP_COUNT[15:0] counts the samples that ingest dropped for lack of buffer space. Events and counts reach the register file with the next status snapshot, within the bound given in the interface manual, section STATUS fields.
 
 Double discard count
 ~~~~~~~~~~~~~~~~~~~~

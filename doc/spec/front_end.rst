@@ -77,7 +77,9 @@ released words count already for the registered sample of the cycle in which
 ``release_words`` is high, and not for the sample of the cycle before. A
 discarded burst gives its stored words back and rewinds the write pointer to
 its base, so the next burst starts there. The descriptor queue holds four
-bursts. A burst that opens while the queue is full stores nothing. A sample
+waiting bursts beside the one being decoded, as the interface manual states in
+section Sample stream. A burst that opens while four are waiting stores
+nothing. A sample
 that finds no free word is dropped, and from then on every sample of its burst
 is dropped and the burst is discarded as an overrun.
 
