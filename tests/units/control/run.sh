@@ -21,4 +21,6 @@ status=0
 run_bench control_tb tests/units/control/control_tb.sv rtl/prx_apb_regs.sv rtl/prx_sequencer.sv \
   rtl/prx_sync.sv rtl/prx_reset_sync.sv || status=1
 run_bench payload_tb tests/units/control/payload_tb.sv rtl/prx_payload.sv rtl/prx_crc.sv || status=1
+run_bench reset_crossing_tb tests/units/control/reset_crossing_tb.sv rtl/prx_apb_regs.sv rtl/prx_sequencer.sv \
+  rtl/prx_sync.sv rtl/prx_reset_sync.sv || status=1
 exit $status
