@@ -235,12 +235,22 @@ DECODE = ["apb_psel", "apb_penable", "apb_pwrite", "u_apb_regs.apb_pready"]
 ID_INDEX = 10
 
 
-def index_of(values):
-    return sum(values[f"apb_paddr[{bit}]"] << (bit - 2) for bit in range(2, 12))
-
-
-def not_id_index(values):
-    return int(index_of(values) != ID_INDEX)
+def id_among_bit5_set(design, net):
+    """Rows of a net over the address that, where apb_paddr[5] is 1 and apb_paddr[4] is 0, is 1
+    at the identifier's index alone, so that with those two bits it decodes the index."""
+    cone = design.cone_leaves(net)
+    if not cone <= set(ADDRESS):
+        raise NetlistError(f"{net} depends on {sorted(cone - set(ADDRESS))}")
+    leaves = sorted(cone)
+    rows = 0
+    for index in range(1 << len(ADDRESS)):
+        values = {f"apb_paddr[{bit}]": (index >> (bit - 2)) & 1 for bit in range(2, 12)}
+        if not (values["apb_paddr[5]"] and not values["apb_paddr[4]"]):
+            continue
+        if design.evaluate(net, {leaf: values[leaf] for leaf in leaves}, {}) != int(index == ID_INDEX):
+            raise NetlistError(f"{net} differs from the identifier's index at index {index}")
+        rows += 1
+    return rows
 
 
 def not_read_decode(values):
@@ -254,6 +264,11 @@ def no_discard(values):
 
 def find_by_function(design, start_nets, expected, leaves, depth=8):
     """Nets in the fan-in of the start nets whose function over the leaves is the expected one."""
+    return find_by_test(design, start_nets, lambda net: prove(design, net, expected, leaves), depth)
+
+
+def find_by_test(design, start_nets, test, depth=8):
+    """Nets in the fan-in of the start nets that pass the test, which raises on a net that fails."""
     found = []
     seen = set()
     frontier = [(net, 0) for net in start_nets]
@@ -263,7 +278,7 @@ def find_by_function(design, start_nets, expected, leaves, depth=8):
             continue
         seen.add(net)
         try:
-            prove(design, net, expected, leaves)
+            test(net)
             found.append(net)
         except NetlistError:
             pass
@@ -359,18 +374,24 @@ def bind(design):
     put("no_discard", flag)
     put("counter_loads", " ".join(f"{name}/{pin}" for name, pin in counter_loads))
 
-    # the identifier's read decode, from the nets that the read data already uses
+    # The identifier's read decode, from the nets that the read data already uses. Synthesis
+    # need not leave the whole index decode on one net, so the spares complete it from a net that
+    # decodes the index among the addresses with bit 5 set and bit 4 clear, and from those bits.
     prdata = [design.instances[name][1]["D"] for name in design.instances
               if re.match(r"u_apb_regs\.apb_prdata\[(30|28|22|20)\]\$", name)]
     if len(prdata) != 4:
         raise NetlistError("apb_prdata's identifier bits not found")
     starts = [net_name(net) for net in prdata]
-    not_id = find_by_function(design, starts, not_id_index, ADDRESS)
+    id_partial = find_by_test(design, starts, lambda net: id_among_bit5_set(design, net), depth=12)
     not_read = find_by_function(design, starts, not_read_decode, DECODE)
-    if not not_id or not not_read:
+    if not id_partial or not not_read:
         raise NetlistError("no net carries the identifier's index or the read decode")
-    put("not_id_index", " ".join(not_id))
+    put("id_partial", " ".join(id_partial))
     put("not_read_decode", " ".join(not_read))
+    for bit in (4, 5):
+        port = f"apb_paddr[{bit}]"
+        buffered = [net for net in design.copies(port) if net != port]
+        put(f"address_{bit}", " ".join(buffered or [port]))
     bit4 = [name for name in design.instances if re.match(r"u_apb_regs\.apb_prdata\[4\]\$", name)]
     put("prdata4_register", bit4[0])
     return lines
@@ -414,8 +435,12 @@ def main():
     for binding_file in [path] + extra:
         bindings.update(read_bindings(binding_file))
     rows = 0
-    for net in bindings["not_id_index"].split():
-        rows += prove(design, net, not_id_index, ADDRESS)
+    for net in bindings["id_partial"].split():
+        rows += id_among_bit5_set(design, net)
+    for bit in (4, 5):
+        port = f"apb_paddr[{bit}]"
+        for net in bindings[f"address_{bit}"].split():
+            rows += prove(design, net, lambda values, port=port: values[port], [port])
     for net in bindings["not_read_decode"].split():
         rows += prove(design, net, not_read_decode, DECODE)
     for net in bindings["start_open"].split():

@@ -24,7 +24,7 @@ sdc = ["constraints/shift.sdc"]
 start = "$start/5_final.def"
 keep = ["base_layers", "pins", "pin_order", "ports", "outline", "clock_tree"]
 layers = ["li1", "via3", "met4", "via4", "met5"]
-except = ["spare_03_sdfrtp_b", "spare_07_sdfrtp_b"]
+except = ["spare_03_sdfrtp_b", "spare_02_sdfrtp_a"]
 reason = "the two spare flops that the change takes into service, the double-discard event in ingest and the pending count in the sequencer, become sinks of ungated core_clk leaves beside them; the tree's cells and places are unchanged"
 
 [[macro]]

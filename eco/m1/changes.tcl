@@ -23,8 +23,11 @@ set eco_changes {
   {pending_next  mux2    sequencer  {S pending_hold A0 discard}}
   {u_sequencer.drop_pending  sdfrtp  sequencer  {D pending_next}}
   {increment_n   nor2    sequencer  {A discard B u_sequencer.drop_pending}}
+  {id_partial_n  nand2   apb        {A id_partial B address_5}}
+  {index_read    nor2    apb        {A address_4 B not_read_decode}}
+  {index_read_n  inv     apb        {A index_read}}
   {id_hold_n     inv     apb        {A prdata4_next}}
-  {id_next       o21ai   apb        {A1 not_id_index A2 not_read_decode B1 id_hold_n}}
+  {id_next       o21ai   apb        {A1 id_partial_n A2 index_read_n B1 id_hold_n}}
 }
 
 # existing loads that move to a new output, cut from their old net at the pin

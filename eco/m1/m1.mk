@@ -6,6 +6,8 @@ M1_RTL = $(addprefix $(M1_SRC)/,$(RTL_SOURCES))
 M1_SYNTH_DIR = $(M1_DIR)/synth
 M1_LEVELS = prx_m1 prx_eco_m1
 M1_ROUNDS = 4
+# A source net whose pins all lose their vias to the router is avoided, and the patch runs again
+M1_ATTEMPTS = 3
 PYTHON_EXE ?= python3
 CELL_LEF = $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef
 # li1, via3, met4, via4 and met5
@@ -53,21 +55,36 @@ build/$(1)/eco/routed.def: $(2)/5_final.odb $(2)/5_final.def $(2)/5_final.v $(3)
 	mkdir -p build/$(1)/eco build/$(1)/logs build/$(1)/reports
 	python3 scripts/layout_digest.py check $(2)/5_final.def $(3)
 	python3 scripts/eco_nets.py bind $(2)/5_final.v $(LIB_SLOW) build/$(1)/eco/bind.tcl > build/$(1)/logs/eco_bind.log
-	ECO_START=$(2)/5_final.odb ECO_BIND=build/$(1)/eco/bind.tcl ECO_EDIT_DEF=build/$(1)/eco/edit.def \
-	  ECO_CUTS=build/$(1)/eco/cuts.txt ECO_ROUTE_NETS=build/$(1)/eco/gained.txt ECO_SPARES=build/$(1)/eco/spares.tsv \
-	  ECO_USED=build/$(1)/eco/used.tcl $$(LAYOUT_RUN) -log build/$(1)/logs/eco_patch.log eco/m1/patch.tcl > /dev/null
-	grep "^eco" build/$(1)/logs/eco_patch.log
-	python3 scripts/eco_wires.py cut build/$(1)/eco/edit.def build/$(1)/eco/cuts.txt $(TECH_LEF) $(CELL_LEF) \
-	  build/$(1)/eco/cut.def > build/$(1)/logs/eco_cut.log
-	: > build/$(1)/eco/exclude.txt
-	for round in $$$$(seq $(M1_ROUNDS)) ; do \
-	  python3 scripts/eco_wires.py scratch build/$(1)/eco/cut.def build/$(1)/eco/gained.txt $(TECH_LEF) $(CELL_LEF) \
-	    build/$(1)/eco/scratch.def build/$(1)/eco/branches.txt build/$(1)/eco/cuts.txt build/$(1)/eco/exclude.txt || exit 1 ; \
-	  ECO_SCRATCH_DEF=build/$(1)/eco/scratch.def ECO_ROUTED_SCRATCH_DEF=build/$(1)/eco/routed_scratch.def \
-	    REPORTS_DIR=build/$(1)/reports $$(LAYOUT_RUN) -log build/$(1)/logs/eco_route_$$$$round.log eco/m1/route.tcl > /dev/null || exit 1 ; \
-	  if python3 scripts/eco_wires.py moved build/$(1)/eco/scratch.def build/$(1)/eco/routed_scratch.def \
-	      build/$(1)/eco/branches.txt build/$(1)/eco/exclude.txt ; then break ; fi ; \
-	  if [ $$$$round = $(M1_ROUNDS) ] ; then echo "eco: branches still lose their pin vias" ; exit 1 ; fi ; \
+	: > build/$(1)/eco/avoid.txt
+	for attempt in $$$$(seq $(M1_ATTEMPTS)) ; do \
+	  ECO_AVOID_NETS="$$$$(cat build/$(1)/eco/avoid.txt)" \
+	  ECO_START=$(2)/5_final.odb ECO_BIND=build/$(1)/eco/bind.tcl ECO_EDIT_DEF=build/$(1)/eco/edit.def \
+	    ECO_CUTS=build/$(1)/eco/cuts.txt ECO_ROUTE_NETS=build/$(1)/eco/gained.txt ECO_SPARES=build/$(1)/eco/spares.tsv \
+	    ECO_USED=build/$(1)/eco/used.tcl $$(LAYOUT_RUN) -log build/$(1)/logs/eco_patch.log eco/m1/patch.tcl > /dev/null || exit 1 ; \
+	  grep "^eco" build/$(1)/logs/eco_patch.log ; \
+	  python3 scripts/eco_wires.py cut build/$(1)/eco/edit.def build/$(1)/eco/cuts.txt $(TECH_LEF) $(CELL_LEF) \
+	    build/$(1)/eco/cut.def > build/$(1)/logs/eco_cut.log || exit 1 ; \
+	  : > build/$(1)/eco/exclude.txt ; \
+	  routed=0 ; \
+	  for round in $$$$(seq $(M1_ROUNDS)) ; do \
+	    if ! python3 scripts/eco_wires.py scratch build/$(1)/eco/cut.def build/$(1)/eco/gained.txt $(TECH_LEF) $(CELL_LEF) \
+	        build/$(1)/eco/scratch.def build/$(1)/eco/branches.txt build/$(1)/eco/cuts.txt build/$(1)/eco/exclude.txt \
+	        2> build/$(1)/logs/eco_scratch.err ; then \
+	      cat build/$(1)/logs/eco_scratch.err ; \
+	      net=$$$$(sed -n 's/^eco wires: \(.*\): no pin with a via to branch from$$$$/\1/p' build/$(1)/logs/eco_scratch.err) ; \
+	      [ -n "$$$$net" ] || exit 1 ; \
+	      echo "eco: attempt $$$$attempt: $$$$net is avoided from here on" ; \
+	      echo "$$$$net" >> build/$(1)/eco/avoid.txt ; \
+	      break ; \
+	    fi ; \
+	    ECO_SCRATCH_DEF=build/$(1)/eco/scratch.def ECO_ROUTED_SCRATCH_DEF=build/$(1)/eco/routed_scratch.def \
+	      REPORTS_DIR=build/$(1)/reports $$(LAYOUT_RUN) -log build/$(1)/logs/eco_route_$$$$round.log eco/m1/route.tcl > /dev/null || exit 1 ; \
+	    if python3 scripts/eco_wires.py moved build/$(1)/eco/scratch.def build/$(1)/eco/routed_scratch.def \
+	        build/$(1)/eco/branches.txt build/$(1)/eco/exclude.txt ; then routed=1 ; break ; fi ; \
+	    if [ $$$$round = $(M1_ROUNDS) ] ; then echo "eco: branches still lose their pin vias" ; exit 1 ; fi ; \
+	  done ; \
+	  if [ $$$$routed = 1 ] ; then break ; fi ; \
+	  if [ $$$$attempt = $(M1_ATTEMPTS) ] ; then echo "eco: every attempt left a net with no pin to branch from" ; exit 1 ; fi ; \
 	done
 	python3 scripts/eco_wires.py splice build/$(1)/eco/cut.def build/$(1)/eco/routed_scratch.def build/$(1)/eco/gained.txt \
 	  build/$(1)/eco/branches.txt build/$(1)/eco/routed.def

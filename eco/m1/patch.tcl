@@ -91,9 +91,18 @@ proc nearest_spare {type point} {
 
 # the copy of a bound signal whose pins lie nearest the point
 proc nearest_net {names point} {
+  set usable {}
+  foreach name $names {
+    if {![info exists ::env(ECO_AVOID_NETS)] || $name ni $::env(ECO_AVOID_NETS)} {
+      lappend usable $name
+    }
+  }
+  if {![llength $usable]} {
+    error "eco: every net of {$names} is avoided"
+  }
   set best ""
   set best_distance 0
-  foreach name $names {
+  foreach name $usable {
     set candidate [net $name]
     foreach iterm [$candidate getITerms] {
       set d [distance [centre [$iterm getInst]] $point]
