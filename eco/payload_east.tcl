@@ -180,10 +180,20 @@ if {[info exists ::env(DECAP_ROOM_DISTANCE)]} {
     dict set before_repair [$inst getName] [$inst getLocation]
   }
 }
+# Where the rows have room, the repair also swaps pins and sizes every cell of a failing path, with
+# a margin, because sizing the worst cells alone stalled 0.22 ns short on the TREADY tree of both
+# east forms, and their extracted wires read up to 0.06 ns slower than the estimates of the final
+# stage. The compact's packed rows take the full repair only once its grown cells are back
+# beside their places (below), since sizing them all here moves them hundreds of um.
+set eco_setup_margin 0.15
 global_route -start_incremental
 repair_design
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin 0.0 -skip_pin_swap -skip_last_gasp
+if {[info exists ::env(ECO_REPAIR_MARGINS)] && ![info exists ::env(DECAP_ROOM_DISTANCE)]} {
+  repair_timing -setup -setup_margin $eco_setup_margin
+} else {
+  repair_timing -setup -setup_margin 0.0 -skip_pin_swap -skip_last_gasp
+}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $base_cells $name] && [[$inst getMaster] getName] ne [lindex [dict get $base_cells $name] 0]} {
@@ -197,7 +207,7 @@ detailed_placement
 if {[info exists ::env(DECAP_ROOM_DISTANCE)]} {
   keep_cells_near $::env(DECAP_ROOM_DISTANCE)
   estimate_parasitics -global_routing
-  repair_timing -setup -setup_margin 0.0 -skip_pin_swap -skip_last_gasp
+  repair_timing -setup -setup_margin $eco_setup_margin
   # with the compact's tree stage's margins, since routing adds to the long payload nets
   repair_design -slew_margin 30 -cap_margin 15
   detailed_placement
