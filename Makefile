@@ -37,7 +37,7 @@ FLOW_COMMON = flow/setup.tcl constraints/func.sdc
 # grade's and the compact's RTL copies both take
 SRAM_GATE_PATCH = flow/fast/rtl/prx_sram_gates.patch
 
-.PHONY: job-table sram-libs sram-lefs cts route gds check-clock readme-picture synth floorplan place picture check-floorplan equiv early ci-flow clean cases model-test signoff-ci signoff-ci-m1 ci signoff spare-table sram-derate sram-derate-check sram-paths hold-endpoints
+.PHONY: unit-benches job-table sram-libs sram-lefs cts route gds check-clock readme-picture synth floorplan place picture check-floorplan equiv early ci-flow clean cases model-test signoff-ci signoff-ci-m1 ci signoff spare-table sram-derate sram-derate-check sram-paths hold-endpoints
 
 # the macro views without their 0.04 ns address slew limit, which no driver meets; the
 # constraints hold those pins to a limit of their own
@@ -122,7 +122,11 @@ signoff-ci:
 signoff-ci-m1: m1-src
 	signoff run signoff/prx_m1.toml --only lock,design,bench --out build/signoff/ci_m1
 
-ci: model-test sram-derate-check signoff-ci signoff-ci-m1 ci-flow compact-ci-flow fast-ci-flow fast-equiv fourstate scan-shift
+# the control unit's benches, the payload unit's and the reset-domain crossing bench
+unit-benches:
+	tests/units/control/run.sh
+
+ci: model-test unit-benches sram-derate-check signoff-ci signoff-ci-m1 ci-flow compact-ci-flow fast-ci-flow fast-equiv fourstate scan-shift
 
 # Every level from a clean checkout: both release 1.1 revisions (the base and the payload-east
 # revision), their metal revisions, both forms of the compact derivative and both forms of the
@@ -139,7 +143,7 @@ SIGNOFF_CORES ?= 5
 SIGNOFF_PARALLEL ?= 2
 SIGNOFF_LAYOUT_JOBS ?= 2
 SIGNOFF_LEVELS = prx_m1 prx_eco_m1 prx prx_eco prx_fast prx_fast_east prx_compact prx_compact_east
-SIGNOFF_CHECKS = check-clock check-floorplan fourstate scan-shift-final eco-check m1-check compact-check compact-east-check \
+SIGNOFF_CHECKS = unit-benches sram-derate-check check-clock check-floorplan fourstate scan-shift-final eco-check m1-check compact-check compact-east-check \
   fast-check fast-east-check
 SIGNOFF_RUN = $(JOB_RECORD) signoff run -j $(SIGNOFF_CORES) --record
 
