@@ -11,8 +11,9 @@ It also lists every setup and hold constraint of the macros in use and derives t
 on their clock pins: the clocks' hold uncertainty plus the most negative hold constraint, which
 takes that constraint as zero. It stops on a negative setup constraint, which the late check
 factor would ease, and on an SDC whose clocks' hold uncertainties differ, whose hold
-uncertainty on the macros' clock pins is not the derived margin, or whose setup uncertainty on
-those pins is not core_clk's own, since a pin's uncertainty replaces its clock's.
+uncertainty on the macros' clock pins is not the derived margin, or which does not give
+core_clk's setup uncertainty again from core_clk to core_clk, since sign-off's timer drops the
+clock's own from the setup checks at a pin with an uncertainty of its own.
 """
 
 import bisect
@@ -34,7 +35,8 @@ CHECKED_PINS = [("csb0", "clk0"), ("web0", "clk0"), ("addr0", "clk0"), ("din0", 
 CLOCK_HOLD_UNCERTAINTY = re.compile(r"^set_clock_uncertainty\s+-hold\s+(\S+)\s+\[get_clocks\s+(\S+)\]\s*$")
 PIN_HOLD_UNCERTAINTY = re.compile(r"^set_clock_uncertainty\s+-hold\s+(\S+)\s+\$sram_clock_pins\s*$")
 MACRO_CLOCK_SETUP_UNCERTAINTY = re.compile(r"^set_clock_uncertainty\s+-setup\s+(\S+)\s+\[get_clocks\s+core_clk\]\s*$")
-PIN_SETUP_UNCERTAINTY = re.compile(r"^set_clock_uncertainty\s+-setup\s+(\S+)\s+\$sram_clock_pins\s*$")
+INTER_CLOCK_SETUP_UNCERTAINTY = re.compile(
+    r"^set_clock_uncertainty\s+-setup\s+(\S+)\s+-from\s+\[get_clocks\s+core_clk\]\s+-to\s+\[get_clocks\s+core_clk\]\s*$")
 
 # view, what it varies, use
 MACRO_VIEWS = [
@@ -316,7 +318,7 @@ def main():
     for sdc in sdcs:
         if not os.path.isfile(sdc):
             fail(f"no file {sdc}")
-        clocks, pins, clock_setup, pin_setup = {}, [], [], []
+        clocks, pins, clock_setup, inter_setup = {}, [], [], []
         for line in open(sdc):
             if match := CLOCK_HOLD_UNCERTAINTY.match(line):
                 clocks[match.group(2)] = float(match.group(1))
@@ -324,12 +326,12 @@ def main():
                 pins.append(float(match.group(1)))
             elif match := MACRO_CLOCK_SETUP_UNCERTAINTY.match(line):
                 clock_setup.append(float(match.group(1)))
-            elif match := PIN_SETUP_UNCERTAINTY.match(line):
-                pin_setup.append(float(match.group(1)))
+            elif match := INTER_CLOCK_SETUP_UNCERTAINTY.match(line):
+                inter_setup.append(float(match.group(1)))
         if len(clock_setup) != 1:
             fail(f"{sdc}: core_clk's setup uncertainty is {clock_setup or 'not set'}, not one value")
-        if pin_setup != clock_setup:
-            fail(f"{sdc}: setup uncertainty on the macros' clock pins {pin_setup or 'not set'}, expected "
+        if inter_setup != clock_setup:
+            fail(f"{sdc}: setup uncertainty from core_clk to core_clk {inter_setup or 'not set'}, expected "
                  f"core_clk's {clock_setup[0]:g}")
         if not clocks or len(set(clocks.values())) != 1:
             fail(f"{sdc}: the clocks' hold uncertainties are {clocks or 'not set'}, not one value")
