@@ -36,6 +36,9 @@ if {[info exists ::env(SYNTH_CORE_MARGIN)]} {
   set synth_core_margin $::env(SYNTH_CORE_MARGIN)
 }
 set_clock_uncertainty -setup $synth_core_margin [get_clocks core_clk]
+# the SDC's uncertainty from core_clk to core_clk comes before the clock's own, so it takes the
+# margin too
+set_clock_uncertainty -setup $synth_core_margin -from [get_clocks core_clk] -to [get_clocks core_clk]
 
 # the instantiated clock gates stay, even where an enable is constant
 set_dont_touch [get_cells -hierarchical -filter "ref_name =~ sky130_fd_sc_hd__sdlclkp_*"]
