@@ -74,7 +74,7 @@ $(RESULTS_DIR)/3_cts.odb: $(RESULTS_DIR)/2_place.odb $(FLOW_COMMON) constraints/
 	$(LAYOUT_RUN) -log $(LOG_DIR)/3_cts.log flow/cts.tcl
 
 route: $(RESULTS_DIR)/4_route.odb
-$(RESULTS_DIR)/4_route.odb: $(RESULTS_DIR)/3_cts.odb $(FLOW_COMMON) flow/route.tcl flow/decap.tcl flow/payload.tcl
+$(RESULTS_DIR)/4_route.odb: $(RESULTS_DIR)/3_cts.odb $(FLOW_COMMON) flow/route.tcl flow/routed_repair.tcl flow/decap.tcl flow/payload.tcl
 	$(LAYOUT_RUN) -log $(LOG_DIR)/4_route.log flow/route.tcl
 
 gds: $(RESULTS_DIR)/5_final.gds
@@ -200,21 +200,24 @@ sram-derate-check:
 # and with its own SDC, tabled for the run records. Sign-off times every macro path; this judges
 # none, and runs after make signoff, which it does not belong to.
 SRAM_PATHS_DIR = build/checks/sram_paths
+# level, results folder and constraints folder of each level with a layout of its own
+SRAM_PATHS_LEVELS = prx:$(RESULTS_DIR):constraints prx_eco:$(ECO_DIR):constraints/prx_eco \
+  prx_compact:$(COMPACT_DIR):constraints prx_compact_east:$(COMPACT_EAST_DIR):constraints/prx_eco \
+  prx_fast:$(FAST_DIR):constraints/prx_fast prx_fast_east:$(FAST_EAST_DIR):constraints/prx_fast_east
 sram-paths:
 	mkdir -p $(SRAM_PATHS_DIR)
-	for revision in prx prx_eco ; do \
-	  netlist=$$([ $$revision = prx ] && echo $(RESULTS_DIR) || echo $(ECO_DIR))/5_final.v ; \
-	  sdc=$$([ $$revision = prx ] && echo constraints || echo constraints/prx_eco)/func.sdc ; \
+	for entry in $(SRAM_PATHS_LEVELS) ; do \
+	  level=$${entry%%:*} ; rest=$${entry#*:} ; results=$${rest%%:*} ; sdc=$${rest#*:}/func.sdc ; \
 	  for corner in ss_100C_1v60 ff_n40C_1v95 ; do \
-	    PATHS_NETLIST=$$netlist PATHS_SPEF=build/signoff/$$revision/parasitics/$$corner.spef PATHS_SDC=$$sdc \
-	      PATHS_CORNER=$$corner PATHS_OUT=$(SRAM_PATHS_DIR)/$${revision}_$$corner.tsv \
-	      sta -no_splash -exit scripts/sram_paths.tcl > $(SRAM_PATHS_DIR)/$${revision}_$$corner.log 2>&1 || \
-	      { tail -5 $(SRAM_PATHS_DIR)/$${revision}_$$corner.log ; exit 1 ; } ; \
+	    PATHS_NETLIST=$$results/5_final.v PATHS_SPEF=build/signoff/$$level/parasitics/$$corner.spef PATHS_SDC=$$sdc \
+	      PATHS_CORNER=$$corner PATHS_OUT=$(SRAM_PATHS_DIR)/$${level}_$$corner.tsv \
+	      sta -no_splash -exit scripts/sram_paths.tcl > $(SRAM_PATHS_DIR)/$${level}_$$corner.log 2>&1 || \
+	      { tail -5 $(SRAM_PATHS_DIR)/$${level}_$$corner.log ; exit 1 ; } ; \
 	  done ; \
 	done
 	python3 scripts/sram_paths.py $(SRAM_PATHS_DIR)/sram_paths.inc \
-	  prx $(SRAM_PATHS_DIR)/prx_ss_100C_1v60.tsv $(SRAM_PATHS_DIR)/prx_ff_n40C_1v95.tsv \
-	  prx_eco $(SRAM_PATHS_DIR)/prx_eco_ss_100C_1v60.tsv $(SRAM_PATHS_DIR)/prx_eco_ff_n40C_1v95.tsv
+	  $(foreach entry,$(SRAM_PATHS_LEVELS),$(word 1,$(subst :, ,$(entry))) \
+	  $(SRAM_PATHS_DIR)/$(word 1,$(subst :, ,$(entry)))_ss_100C_1v60.tsv $(SRAM_PATHS_DIR)/$(word 1,$(subst :, ,$(entry)))_ff_n40C_1v95.tsv)
 
 # Every hold, removal and output-hold endpoint of each revision at ff in both modes, on sign-off's
 # extraction and with the revision's SDC, listed for the run records; scripts/hold_endpoints.py

@@ -295,66 +295,9 @@ for {set round 1} {[check_antennas -report_file $reports_dir/eco.antenna.rpt]} {
   route_detail
 }
 
-# Slew and capacitance on the routed wires. Where extraction finds a net over its limit that the
-# estimates passed (a 1.3 mm net from one buf_12 on the compact's east form read 0.53 ns), the
-# net's driver is sized or the net buffered with every other net held, and the nets of the cells
-# that changed or moved are routed again.
-proc routed_cells {} {
-  global block
-  set cells [dict create]
-  foreach inst [$block getInsts] {
-    dict set cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-  }
-  return $cells
-}
-extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
-report_check_types -max_slew -max_capacitance -violators > $reports_dir/eco.routed_limits.rpt
-set over [dict create]
-set file [open $reports_dir/eco.routed_limits.rpt]
-foreach line [split [read $file] \n] {
-  # the macros' address and mask pins are held to the SDC's limit by their drivers' nets
-  if {[regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> pin_name] && ![string match *u_macro/* $pin_name]} {
-    dict set over [get_full_name [get_nets -of_objects [get_pins $pin_name]]] 1
-  }
-}
-close $file
-puts "eco: [dict size $over] routed nets over their slew or capacitance limit: [dict keys $over]"
-if {[dict size $over]} {
-  set before_routed_repair [routed_cells]
-  set held {}
-  foreach net [$block getNets] {
-    if {![dict exists $over [$net getName]] && ![$net isDoNotTouch]} {
-      $net setDoNotTouch 1
-      lappend held $net
-    }
-  }
-  global_route -start_incremental
-  repair_design -slew_margin 20 -cap_margin 10
-  repair_timing -setup -setup_margin $eco_setup_margin
-  foreach net $held {
-    $net setDoNotTouch 0
-  }
-  detailed_placement
-  check_placement -verbose
-  set touched [dict create]
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $before_routed_repair $name] &&
-        [dict get $before_routed_repair $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} continue
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-        dict set touched [$net getName] $net
-      }
-    }
-  }
-  dict for {name net} $touched {
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-  puts "eco: [dict size $touched] nets routed again after the routed repair"
-  global_route -end_incremental
+# slew and capacitance on the routed wires, the antenna loop after any net routed again
+proc route_with_antennas {} {
+  global reports_dir
   route_detail
   for {set round 1} {[check_antennas -report_file $reports_dir/eco.antenna.rpt]} {incr round} {
     if {$round > 3} {
@@ -366,6 +309,8 @@ if {[dict size $over]} {
     route_detail
   }
 }
+source flow/routed_repair.tcl
+repair_routed_limits $reports_dir/eco.routed_limits.rpt $eco_setup_margin 30 route_with_antennas
 
 # the change against the base, with the router's antenna cells
 set changes [changes_since_base]

@@ -71,21 +71,28 @@ report_tns -max -digits 3 >> $summary
 report_worst_slack -min -digits 3 >> $summary
 report_tns -min -digits 3 >> $summary
 
-file delete $reports_dir/4_route.drc.rpt
-detailed_route \
-  -bottom_routing_layer met1 \
-  -top_routing_layer met4 \
-  -output_drc $reports_dir/4_route.drc.rpt \
-  -verbose 1
+proc route_detail {} {
+  global reports_dir
+  file delete $reports_dir/4_route.drc.rpt
+  detailed_route \
+    -bottom_routing_layer met1 \
+    -top_routing_layer met4 \
+    -output_drc $reports_dir/4_route.drc.rpt \
+    -verbose 1
 
-# the router lists what it leaves behind, and an empty report means a clean route
-set drc_report [open $reports_dir/4_route.drc.rpt]
-set violations [regexp -all {violation type} [read $drc_report]]
-close $drc_report
-if {$violations} {
-  error "route: $violations violations left, see $reports_dir/4_route.drc.rpt"
+  # the router lists what it leaves behind, and an empty report means a clean route
+  set drc_report [open $reports_dir/4_route.drc.rpt]
+  set violations [regexp -all {violation type} [read $drc_report]]
+  close $drc_report
+  if {$violations} {
+    error "route: $violations violations left, see $reports_dir/4_route.drc.rpt"
+  }
+  if {[check_antennas -report_file $reports_dir/4_route.antenna.rpt]} {
+    error "route: antenna violations left, see $reports_dir/4_route.antenna.rpt"
+  }
 }
-if {[check_antennas -report_file $reports_dir/4_route.antenna.rpt]} {
-  error "route: antenna violations left, see $reports_dir/4_route.antenna.rpt"
-}
+route_detail
+
+source flow/routed_repair.tcl
+repair_routed_limits $reports_dir/4_route.routed_limits.rpt 0.15 5 route_detail
 write_stage 4_route

@@ -86,7 +86,7 @@ $(FAST_DIR)/2_place.odb: $(FAST_DIR)/1_floorplan.odb $(FAST_DIR)/base_pins.tcl $
 $(FAST_DIR)/3_cts.odb: $(FAST_DIR)/2_place.odb $(FAST_SDC) $(FAST_SHIFT_SDC) flow/setup.tcl flow/compact/cts.tcl flow/clock_trunk.tcl
 	$(FAST_LAYOUT) -log $(FAST_DIR)/logs/3_cts.log flow/compact/cts.tcl
 
-$(FAST_DIR)/4_route.odb: $(FAST_DIR)/3_cts.odb $(FAST_SDC) flow/setup.tcl flow/route.tcl flow/decap.tcl flow/payload.tcl
+$(FAST_DIR)/4_route.odb: $(FAST_DIR)/3_cts.odb $(FAST_SDC) flow/setup.tcl flow/route.tcl flow/routed_repair.tcl flow/decap.tcl flow/payload.tcl
 	$(FAST_LAYOUT) -log $(FAST_DIR)/logs/4_route.log flow/route.tcl
 
 $(FAST_DIR)/5_final.gds: $(FAST_DIR)/4_route.odb $(FAST_SDC) flow/setup.tcl flow/finish.tcl $(SRAM_LEFS)
@@ -198,7 +198,7 @@ FAST_EAST_LAYOUT = RESULTS_DIR=$(FAST_EAST_DIR) REPORTS_DIR=$(FAST_EAST_DIR)/rep
 
 fast-east: $(FAST_EAST_DIR)/5_final.gds
 
-$(FAST_EAST_DIR)/4_route.odb: $(FAST_DIR)/5_final.gds eco/payload_east.tcl eco/decap_room.tcl flow/payload.tcl flow/setup.tcl $(FAST_EAST_SDC) $(FAST_EAST_SHIFT_SDC) $(SRAM_LIBS) $(SRAM_LEFS)
+$(FAST_EAST_DIR)/4_route.odb: $(FAST_DIR)/5_final.gds eco/payload_east.tcl eco/decap_room.tcl flow/payload.tcl flow/routed_repair.tcl flow/setup.tcl $(FAST_EAST_SDC) $(FAST_EAST_SHIFT_SDC) $(SRAM_LIBS) $(SRAM_LEFS)
 	mkdir -p $(FAST_EAST_DIR)/logs
 	BASE_DIR=$(FAST_DIR) $(FAST_EAST_LAYOUT) -log $(FAST_EAST_DIR)/logs/4_route.log eco/payload_east.tcl
 
