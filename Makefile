@@ -273,8 +273,8 @@ signoff-layouts: $(SIGNOFF_LAYOUTS) $(M1_SYNTH_DIR)/prx.v
 signoff-prx_m1 signoff-prx_eco_m1: $(M1_SYNTH_DIR)/prx.v
 $(eval $(call signoff_level,prx,$(RESULTS_DIR)/5_final.gds,-D results=$(RESULTS_DIR)))
 $(eval $(call signoff_level,prx_eco,$(ECO_DIR)/5_final.gds,-D base=$(BASE_DIR) -D results=$(ECO_DIR)))
-$(eval $(call signoff_level,prx_m1,build/prx_m1/5_final.gds,-D start=$(RESULTS_DIR)))
-$(eval $(call signoff_level,prx_eco_m1,build/prx_eco_m1/5_final.gds,-D start=$(ECO_DIR)))
+$(eval $(call signoff_level,prx_m1,build/prx_m1/5_final.gds,-D results=build/prx_m1))
+$(eval $(call signoff_level,prx_eco_m1,build/prx_eco_m1/5_final.gds,-D base=build/prx_m1 -D results=build/prx_eco_m1))
 $(eval $(call signoff_level,prx_compact,$(COMPACT_DIR)/5_final.gds,-D results=$(COMPACT_DIR)))
 $(eval $(call signoff_level,prx_compact_east,$(COMPACT_EAST_DIR)/5_final.gds,-D base=$(COMPACT_DIR) -D results=$(COMPACT_EAST_DIR)))
 $(eval $(call signoff_level,prx_fast,$(FAST_DIR)/5_final.gds,-D results=$(FAST_DIR)))

@@ -115,8 +115,9 @@ with the pin form. The SRAM derate check requires the inter-clock line at
 Metal revision 1
 ----------------
 
-The metal revisions start from the new base and payload-east layouts, so
-their digests were taken again. Two stages of the ECO needed changes:
+The metal revisions first started from the new base and payload-east
+layouts, with their digests taken again. Two stages of the ECO needed
+changes:
 
 * No net of the new netlist carries the identifier's whole index decode. One
   decodes it among the addresses with bit 5 set and bit 4 clear (indices 2,
@@ -126,8 +127,28 @@ their digests were taken again. Two stages of the ECO needed changes:
   and the scratch route stopped with ``net1870: no pin with a via to branch
   from``. The patch now avoids such a net and runs again. Both revisions
   routed on the second attempt, every net outside the change unchanged and
-  the flat XOR of li1, via3, met4, via4 and met5 empty. 15 spares were used,
-  and the spare flops are now ``spare_03_sdfrtp_b`` and ``spare_02_sdfrtp_a``.
+  the flat XOR of li1, via3, met4, via4 and met5 empty. 15 spares were used.
+
+Run R11 then failed both metal revisions on sign-off's electrical item, with
+14 pins over the 0.5 ns slew limit. The spares that the new layout offers
+stand farther from the register file and the sequencer than release 1.1's
+did. The new wires run 100 to 960 um from weak drivers, and their slews
+reach 0.82 ns at a spare's input:
+
+.. code-block:: text
+
+    fail slew/func/ss_100C_1v60: 14 pins over; worst spare_02_nor2_a/A 0.8218 ns (at most 0.5),
+      spare_18_buf_a/X 0.806 ns (at most 0.5)
+
+A metal-only change keeps the base layers of its start. The mends change the
+base layers of every level, so no level keeps release 1.1's, and the metal
+revisions have no taped-out start left to keep. Both are now laid out in
+full from metal revision 1's patched netlist by the base's stages, and the
+payload-east form by the east stage on that layout. Their sign-off
+configurations are those of the base and the payload-east revision with the
+patched RTL and netlist, so the frozen table's li1 row has nothing left to
+judge. The metal-only ECO stays in the tree as ``eco/m1/metal.mk`` with its
+scripts, outside the build, and runs at commit 6c7ed8d.
 
 East forms
 ----------
@@ -181,9 +202,15 @@ over its limit with every other net held, then routes the changed cells'
 nets again. On the compact's east form that repair resized two cells, added
 two buffers and routed 31 nets again. Without a timing repair after it, the
 final stage read +0.017 ns; with one, +0.144 ns. The sign-off run on that
-layout passed ``electrical``, ``slack``, ``sdc`` and ``exceptions``. The
-base's payload-east revision and the grade's east form have no net over a
-limit, and their final DEFs are unchanged. Two more tries broke the compact
+layout passed ``electrical``, ``slack``, ``sdc`` and ``exceptions``. Run
+R11 then failed ``prx_compact`` on ``electrical`` alone, on the same buf_1
+(``_042138_/A`` at 0.5205 ns), which the compact's own route stage had left.
+The routed repair therefore runs in the route stage of every level as well
+(``flow/routed_repair.tcl``). On the compact it sized that buf_1 (the
+farthest cell moved 0.5 um, 2 nets routed again), and the compact's east form
+then had no net over its limit and ended at +0.275 ns at the final stage.
+The base, its payload-east revision and both grade forms have no net over a
+limit at either stage, and their final DEFs are unchanged. Two more tries broke the compact
 and were dropped: a 50% slew margin (the router left 3,130,217 violations)
 and a wire-length cap of 800 um (-1.972 ns).
 

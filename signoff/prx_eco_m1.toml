@@ -4,7 +4,7 @@ patience = 3
 
 [vars]
 stage = "5_final"
-start = "build/prx_eco"
+base = "build/prx_m1"
 results = "build/prx_eco_m1"
 
 [files]
@@ -21,11 +21,10 @@ name = "shift"
 sdc = ["constraints/prx_eco/shift.sdc"]
 
 [frozen]
-start = "$start/5_final.def"
-keep = ["base_layers", "pins", "pin_order", "ports", "outline", "clock_tree"]
-layers = ["li1", "via3", "met4", "via4", "met5"]
-except = ["spare_03_sdfrtp_b", "spare_02_sdfrtp_a"]
-reason = "the two spare flops that the change takes into service, the double-discard event in ingest and the pending count in the sequencer, become sinks of ungated core_clk leaves beside them; the tree's cells and places are unchanged"
+start = "$base/5_final.def"
+keep = ["clock_tree", "logic", "outline", "pins"]
+except = ["m_axis_tdata", "m_axis_tuser", "m_axis_tlast", "m_axis_tvalid", "m_axis_tready"]
+reason = "the revision moves the 51 payload pins from the north edge to the east band south of the keep-out, and every other pin stays"
 
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"

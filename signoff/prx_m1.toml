@@ -4,7 +4,6 @@ patience = 3
 
 [vars]
 stage = "5_final"
-start = "build/prx"
 results = "build/prx_m1"
 
 [files]
@@ -19,13 +18,6 @@ sdc = ["constraints/func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
-
-[frozen]
-start = "$start/5_final.def"
-keep = ["base_layers", "pins", "pin_order", "ports", "outline", "clock_tree"]
-layers = ["li1", "via3", "met4", "via4", "met5"]
-except = ["spare_03_sdfrtp_b", "spare_02_sdfrtp_a"]
-reason = "the two spare flops that the change takes into service, the double-discard event in ingest and the pending count in the sequencer, become sinks of ungated core_clk leaves beside them; the tree's cells and places are unchanged"
 
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
