@@ -582,7 +582,8 @@ Make targets
 ============
 
 ``make ci`` is the test command, which CI runs through ``.ci/run``. It runs
-the model self-tests, the testbench with coverage and mutants through the
+the model self-tests, the unit benches with the bench of the reset-domain
+crossings, the testbench with coverage and mutants through the
 sign-off command, the patched testbench of metal revision 1 on the patched
 RTL, synthesis, floorplan and placement with the floorplan and scan check,
 equivalence of the placed netlist to the RTL, the early sign-off run on the
@@ -597,8 +598,8 @@ that time was not broken down by step.
 
 ``make signoff`` builds all eight levels from a clean checkout: the base to
 GDS, the payload-east revision from the base's routed database, both metal
-revisions from those (``make m1``, and ``make m1-synth`` for the patched RTL's
-netlist), the compact derivative from its own gated copy's netlist (``make
+revisions from the patched RTL's netlist by the same two steps (``make m1``,
+and ``make m1-synth`` for the netlist), the compact derivative from its own gated copy's netlist (``make
 compact-synth``, ``make compact``) and its
 east form from the compact's routed database (``make compact-east``), the
 speed grade from its own patched RTL (``make fast``, ``make fast-synth``) and
@@ -634,9 +635,9 @@ The other targets are these.
    * - ``m1``, ``m1-synth``, ``m1-check-prx_m1``, ``m1-check-prx_eco_m1``
      - the metal revisions, the patched RTL's netlist and each revision's
        check
-   * - ``m1-tables``
-     - the metal revisions' tables of spares, changed nets, slack and masks,
-       after ``make signoff``
+   * - ``unit-benches``
+     - the control unit's and the payload unit's benches and the bench of the
+       reset-domain crossings
    * - ``compact``, ``compact-east``, ``compact-place``, ``compact-check``,
        ``compact-east-check``, ``compact-early``, ``compact-picture``,
        ``compact-readme-picture``

@@ -623,3 +623,23 @@ taps and macros.
      - 0
      - 694,582 and 697,075
      - SIGNOFF PASS for the six released levels, the metal revisions open on the li1 'tool:' row alone; compact 104.92 and 104.94 mW; 117 minutes, at most 37.0 GB, see record R10
+   * - N1
+     - 87da12a to 2d20ec8
+     - release 1.7: the reset mend and the macros' setup uncertainty; sign-off runs of both east forms and a run of the constraint item alone, in the main build folder
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - crossing bench fails 56 checks on the old RTL and passes on the new; east forms repaired with pin swaps and last-gasp sizing and a routed repair; see record N1
+   * - R11
+     - d1c0c92
+     - release 1.7: ``make signoff`` on a clean clone, all eight levels
+     - +0.4545 (base)
+     - 0
+     - +0.0383 (base)
+     - 0
+     - 0
+     - 675,359 (base)
+     - 72 minutes, exit 2; five levels SIGNOFF PASS; prx_compact failed electrical on one routed net, both metal revisions on the metal ECO's wires; the compact's gate check failed on three clk1 gates; see record R11
