@@ -310,7 +310,7 @@ proc route_with_antennas {} {
   }
 }
 source flow/routed_repair.tcl
-repair_routed_limits $reports_dir/eco.routed_limits.rpt $eco_setup_margin 30 route_with_antennas
+repair_routed_limits $reports_dir/eco.routed_limits.rpt $eco_setup_margin 30 route_with_antennas 0.425 0.5
 
 # the change against the base, with the router's antenna cells
 set changes [changes_since_base]

@@ -94,5 +94,5 @@ proc route_detail {} {
 route_detail
 
 source flow/routed_repair.tcl
-repair_routed_limits $reports_dir/4_route.routed_limits.rpt 0.15 5 route_detail
+repair_routed_limits $reports_dir/4_route.routed_limits.rpt 0.15 20 route_detail 0.425 0.5
 write_stage 4_route

@@ -4,11 +4,15 @@
 # paths are repaired for timing. The cells are legalized, and the nets of every cell that changed
 # or moved are routed again by the caller's route command. A cell of the layout moved further
 # than move_limit um stops the stage, since rows packed with decaps can push a grown cell far
-# along its row. Returns the count of nets that were over.
-proc repair_routed_limits {report setup_margin move_limit route_command} {
+# along its row. The layout's extraction reads slews up to 15% below sign-off's (0.53 against
+# 0.607 ns, and under 0.5 against 0.539 ns), so nets are judged and repaired against judged_slew
+# (ns), below the SDC's limit, which is set again afterwards. Returns the count of nets that
+# were over.
+proc repair_routed_limits {report setup_margin move_limit route_command judged_slew sdc_slew} {
   global block platform
   set dbu [$block getDbUnitsPerMicron]
   extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+  set_max_transition $judged_slew [current_design]
   report_check_types -max_slew -max_capacitance -violators > $report
   set over [dict create]
   set file [open $report]
@@ -19,8 +23,9 @@ proc repair_routed_limits {report setup_margin move_limit route_command} {
     }
   }
   close $file
-  puts "routed repair: [dict size $over] nets over their slew or capacitance limit: [dict keys $over]"
+  puts "routed repair: [dict size $over] nets over $judged_slew ns of slew or their capacitance limit: [dict keys $over]"
   if {![dict size $over]} {
+    set_max_transition $sdc_slew [current_design]
     return 0
   }
 
@@ -74,5 +79,6 @@ proc repair_routed_limits {report setup_margin move_limit route_command} {
   puts "routed repair: [dict size $touched] nets routed again"
   global_route -end_incremental
   uplevel #0 $route_command
+  set_max_transition $sdc_slew [current_design]
   return [dict size $over]
 }
