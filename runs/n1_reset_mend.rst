@@ -210,7 +210,20 @@ The routed repair therefore runs in the route stage of every level as well
 farthest cell moved 0.5 um, 2 nets routed again), and the compact's east form
 then had no net over its limit and ended at +0.275 ns at the final stage.
 The base, its payload-east revision and both grade forms have no net over a
-limit at either stage, and their final DEFs are unchanged. Two more tries broke the compact
+limit at either stage, and their final DEFs are unchanged.
+
+A second release run on commit 2d20ec8 was stopped after 30 minutes, when
+both metal revisions, now laid out in full, failed ``electrical`` with five
+pins at 0.539 ns, on a scan-enable net to a clock gate copy in the soft
+mapper. The layout's extraction had read that net under 0.5 ns, so the
+routed repair found nothing to do. It reads slews up to 15% below sign-off's
+(0.53 against 0.607 ns on the compact's east form), so the repair now judges
+and repairs nets against 0.425 ns, 85% of the SDC's limit. It also allows a
+cell to move 20 um in the route stage, after it moved one 6.4 um on the metal
+revision, past the first 5 um stop. With that, the base, its payload-east
+revision and both grade forms still have no net over and keep run R11's
+final DEFs. Each metal revision has one net over and the compact three; every
+level's final stage reads no pin over 0.5 ns. Two more tries broke the compact
 and were dropped: a 50% slew margin (the router left 3,130,217 violations)
 and a wire-length cap of 800 um (-1.972 ns).
 

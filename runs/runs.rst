@@ -643,3 +643,13 @@ taps and macros.
      - 0
      - 675,359 (base)
      - 72 minutes, exit 2; five levels SIGNOFF PASS; prx_compact failed electrical on one routed net, both metal revisions on the metal ECO's wires; the compact's gate check failed on three clk1 gates; see record R11
+   * - R12
+     - 2d20ec8
+     - release 1.7: ``make signoff`` on a clean clone, all eight levels, the metal revisions laid out in full
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - stopped after 30 minutes: both metal revisions failed electrical on five pins at 0.539 ns that the layout's extraction read under 0.5 ns; the routed repair now judges slew at 0.425 ns, see record N1
