@@ -221,30 +221,26 @@ timing models, gate netlist, SPEF and SDC, as the next section describes.
 Metal revision 1
 ================
 
-Release 1.2 is metal revision 1 of both revisions: ``prx_m1`` is made from
-``prx`` and ``prx_eco_m1`` from ``prx_eco``, each from its revision's routed
-release 1.1 database, as the interface manual's section Metal revision
-describes. Each level keeps its revision's pins, budgets, cells and clock tree,
-so it replaces that revision in the chip with no change at the top, and the
-top's views of it differ only in the timing of the changed paths.
+The levels ``prx_m1`` and ``prx_eco_m1`` carry metal revision 1's function,
+the double-discard count and ID 0x5052_0011 (interface manual, section Metal
+revision), on the pins, budgets, floorplan and pin forms of ``prx`` and
+``prx_eco``. From release 1.7 both are laid out in full from metal revision
+1's patched RTL: ``prx_m1`` by the base's stages and ``prx_eco_m1`` by the
+payload-east stage on it. The mends of release 1.7 change the base layers of
+every level, so no taped-out base layers remain for a metal-only change to
+keep, and every mask of both levels is new.In run R13 both levels recorded +0.290 and +0.289 ns of setup,
++0.072 ns of hold, 132.7 mW and 3.307 ns of core_clk insertion at ss with
+0.475 ns of skew. Both fail sign-off's electrical item on five pins over the
+0.5 ns slew limit (worst 0.539 ns on a scan-enable net), a miss listed in
+``signoff/pending``, so neither level is signed off in release 1.7.
 
-Only six masks are made again for each level: mcon, met1, via, met2, via2 and
-met3. The base layers, li1, via3, met4, via4 and met5 are release 1.1's, and
-the flat XOR of each of those masks between the new GDS and its start is
-empty. A level's base layers must be those of the revision that was taped
-out, which ``eco/m1/prx.digest`` and ``eco/m1/prx_eco.digest`` record, and the
-build stops when a rebuilt start differs from them.
-
-Both levels use the same twelve spares: four in group ``spare_03`` beside
-ingest, one buffer in ``spare_27`` midway to the sequencer, five in
-``spare_07`` beside the sequencer and two in ``spare_02`` beside the register
-file. The two spare flops are clocked from ungated core_clk leaves beside
-them and join scan chains 0 and 3, which then hold 1,404 flops like the other
-five. In run R5 both levels keep every cell of their start (no cell added, removed, resized or moved) and reroute 33 nets, and their setup, hold and clock figures are those of their revision within a picosecond: +0.598 and +0.599 ns of setup, +0.068 and +0.069 ns of hold, and 3.356 ns of core_clk insertion at ss with 0.395 ns of skew over 9,846 sinks. The worst path through the changed logic has +0.730 ns of setup and +0.144 ns of hold in the functional mode.
-
-The tables below are those of each level's build (``make m1-tables``, on run
-R5's extraction): the spares used and left, the changed nets, the worst slack
-through them in each mode, and the masks that differ from the start.
+Release 1.2 made both levels in the metal layers alone, on the spares of
+release 1.1's routed databases (run R5). That ECO, with its function list,
+stage scripts and the digests of its starts, stays in ``eco/m1``
+(``eco/m1/metal.mk``), outside the build, and runs at commit 6c7ed8d. The
+tables below are its spares used and left, changed nets, slack through them
+and masks that differ from the start, from run R5's build (``make
+m1-tables`` at that commit).
 
 .. include:: eco/prx_m1.inc
 

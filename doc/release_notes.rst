@@ -6,6 +6,152 @@ The release notes of the Powellite-RX hard block give, for each release and
 newest first, what the release changes, the run that signed it off and that
 run's figures against the targets.
 
+Release 1.7
+===========
+
+Release 1.7 lays out all eight levels again with two mends that change every
+level's RTL and constraints. Function, ports, registers, budgets, clocks,
+floorplans and IDs are those of each level's release. Release 1.6 stays
+buildable from commit 6c7ed8d.
+
+* **Reset indicators.** Each domain's indicator of the other domain's reset
+  is cleared asynchronously by the other reset port, and it formed
+  ``holdoff`` directly, so one edge could be split between the flops behind
+  it: the counters between their cleared and counted values, the snapshot
+  copies, the read data and the COMMAND refusal. Each indicator now passes a
+  two-flop synchronizer of the receiving clock. With the indicator up to
+  three edges late, the command crosses as a four-phase request whose fall
+  is never a command, the status request passes two more ``pclk`` flops, the
+  snapshot registers have no reset, and a derivation of L(K) lasts at least
+  four cycles. The interface manual and the control specification describe
+  the behaviour; software sees COMMAND_BUSY for the whole handshake and the
+  latencies that the interface manual now states. The bench of the
+  reset-domain crossings (``make unit-benches``) mixes the flops of the two
+  possible outcomes of an edge bit by bit; it fails 56 checks on the RTL of
+  release 1.6 and passes on the mended RTL (record N1).
+* **SRAM setup uncertainty.** The hold margin on the macros' clock pins took
+  the clock's setup uncertainty off every setup check at those pins in
+  sign-off's timer. Every SDC now gives ``core_clk``'s setup uncertainty
+  again from ``core_clk`` to ``core_clk``, which the timer takes ahead of a
+  pin's; synthesis keeps its own margin on it. The SRAM derate check
+  requires the line.
+* **Layout.** The east forms repair the TREADY tree with pin swaps and
+  last-gasp sizing at a 0.15 ns margin where their rows allow, and every
+  route stage and east stage judges slew and capacitance on its extracted
+  routed wires at 85% of the limit and repairs any net over it
+  (``flow/routed_repair.tcl``).
+* **Metal revisions.** A metal-only change keeps its start's base layers,
+  and the mends change every level's base layers. Both metal revisions are
+  therefore laid out in full from metal revision 1's patched netlist, by the
+  base's stages and the payload-east stage. Release 1.2's metal-only ECO
+  stays in the tree (``eco/m1/metal.mk``), outside the build, and runs at
+  commit 6c7ed8d. Its li1 'tool:' row has left ``signoff/pending``.
+
+Run R13 is ``make signoff`` on a clean clone of commit 3e82820: 91
+minutes, exit 2, at most 43.3 GB of the machine's 47 GB in use (record R13).
+The eight runs end:
+
+.. code-block:: text
+
+    SIGNOFF PASS prx: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS prx_eco: 30 passed; not applicable: rebuilt, levels, faults, record
+    SIGNOFF FAIL prx_m1 (not signed off): 28 passed; failed: electrical; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF FAIL prx_eco_m1 (not signed off): 29 passed; failed: electrical; not applicable: rebuilt, levels, faults, record
+    SIGNOFF PASS prx_compact: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS prx_compact_east: 30 passed; not applicable: rebuilt, levels, faults, record
+    SIGNOFF PASS prx_fast: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS prx_fast_east: 30 passed; not applicable: rebuilt, levels, faults, record
+
+Release 1.7 is not signed off in full. Six levels end ``SIGNOFF PASS``. The
+metal revisions fail the electrical item on five pins over the 0.5 ns slew
+limit (worst 0.539 ns on a scan-enable net that the routed repair never
+judges, since the functional mode holds ``scan_en`` at 0), which now stands
+in ``signoff/pending`` as a miss. The compact's gate check fails on both
+compact forms, whose ``clk1`` gates of ``u_sb0``, ``u_sb1`` and ``u_sb3``
+stand 40.6, 38.4 and 36.4 um from their pins against bounds of 33, 32 and
+32 um (record R11 gives the two tries to hold them). Every other project
+check passed on all eight levels.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Power (mW, estimate)
+     - Setup; hold (ns)
+     - Clock insertion latest; skew at ss (ns, own check)
+     - IR drop
+     - Cells changed by the east form
+   * - ``prx``
+     - 131.60
+     - +0.455; +0.038
+     - 3.494; 0.416
+     - 0.085%
+     - n/a
+   * - ``prx_eco``
+     - 131.61
+     - +0.400; +0.038
+     - 3.495; 0.417
+     - 0.085%
+     - 0.0072
+   * - ``prx_m1``
+     - 132.66
+     - +0.290; +0.072
+     - 3.307; 0.475
+     - 0.085%
+     - n/a
+   * - ``prx_eco_m1``
+     - 132.67
+     - +0.289; +0.072
+     - 3.307; 0.475
+     - 0.085%
+     - 0.0075
+   * - ``prx_compact``
+     - 105.15
+     - +0.347; +0.089
+     - 2.993; 0.426
+     - 0.062%
+     - n/a
+   * - ``prx_compact_east``
+     - 105.17
+     - +0.188; +0.089
+     - 2.999; 0.427
+     - 0.062%
+     - 0.0096
+   * - ``prx_fast``
+     - 116.44
+     - +0.343; +0.080
+     - 2.906; 0.408
+     - 0.066%
+     - n/a
+   * - ``prx_fast_east``
+     - 116.41
+     - +0.185; +0.080
+     - 2.906; 0.408
+     - 0.066%
+     - 0.0102
+
+All figures are from run R13: sign-off's reports and the project's clock
+check. Setup now counts the clock's setup uncertainty at the macros' clock
+pins. The worst macro input setup at ss is +3.58 ns on the base, +2.40 ns on
+the compact's east form and +1.45 ns on the grade, by sign-off's timing
+tables in run R11, whose layouts of those levels R13 rebuilt unchanged except
+the compact's. The base's latest clock insertion is 6 ps inside its 3.5 ns
+target. Power, IR drop and the SRAM paths rest on the macros' typical-only
+views and are estimates.
+
+.. image:: images/prx_compact_layout.png
+   :alt: Routed compact layout
+
+.. image:: images/prx_fast_layout.png
+   :alt: Routed speed grade layout
+
+The pictures are the routed ``prx_compact`` and ``prx_fast`` of run R13
+(``make compact-readme-picture``, ``make fast-readme-picture``), each 640
+pixels across: the four sample-buffer macros up the west edge with the read
+channels between them, the segment memory at the north beside them, the
+decoder group's four macros in the south-east, the logic in the band between
+and in the cross, and the keep-out in the north-east corner.
+
 Release 1.6
 ===========
 
@@ -193,12 +339,6 @@ What brought the power down (records F4 to F6):
   of slew at sign-off without them, record F5).
 * Decaps derived again at 7.0 nF, what the rows hold at the new cell count.
 * No other part was changed: the gates alone left 13.9 mW of margin.
-
-.. image:: images/prx_fast_layout.png
-   :alt: Routed speed grade layout
-
-The picture is the routed ``prx_fast`` of run R9 (``make
-fast-readme-picture``).
 
 Run R9 is ``make signoff`` on a clean clone of commit 91e7c48, alone on the
 machine, with sign-off runs two at a time in four waves: 271 minutes, exit 0,
@@ -560,16 +700,6 @@ m1-synth`` gives the netlist. The compact has a floorplan of its own
 inverters (``flow/compact/cts.tcl``); the other stages are the base's. The
 specification's section Compact derivative gives the floorplan and its
 reasons, and the integration notes give both forms' pins and figures.
-
-.. image:: images/prx_compact_layout.png
-   :alt: Routed compact layout
-
-The picture is the routed compact of run R6 (``make compact-readme-picture``;
-R7 rebuilt the same layout), 640 pixels across like the base's, so at a larger
-scale: the four sample-buffer macros up the west edge with the read channels
-between them, the segment memory at the north beside them, the decoder group's
-four macros in the south-east, the logic in the band between and in the cross,
-and the keep-out in the north-east corner above the east form's band.
 
 Run R7 is ``make signoff`` on a clean clone of commit 9cf6ea4, which ended
 with exit 0 in 82 minutes, three jobs at a time:

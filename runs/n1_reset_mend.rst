@@ -223,7 +223,17 @@ cell to move 20 um in the route stage, after it moved one 6.4 um on the metal
 revision, past the first 5 um stop. With that, the base, its payload-east
 revision and both grade forms still have no net over and keep run R11's
 final DEFs. Each metal revision has one net over and the compact three; every
-level's final stage reads no pin over 0.5 ns. Two more tries broke the compact
+level's final stage reads no pin over 0.5 ns.
+
+Run R13 failed both metal revisions on the same five pins again (0.539 ns).
+The net is the scan-enable branch from ``load_slew25155`` to the soft
+mapper's clock-gate copies. The functional mode holds ``scan_en`` at 0, so
+the layout's timer gives that net no slew at all, while sign-off judges it in
+both modes. A try that lets ``scan_en`` and ``test_mode`` free for the
+judgement found 29 nets over 0.425 ns on the base and 26 on the metal
+revision. On the base the repair then moved a cell past the 20 um stop. The
+try was dropped, and both metal revisions' slew items stand in
+``signoff/pending`` as a miss. Two more tries broke the compact
 and were dropped: a 50% slew margin (the router left 3,130,217 violations)
 and a wire-length cap of 800 um (-1.972 ns).
 

@@ -653,3 +653,13 @@ taps and macros.
      - n/a
      - n/a
      - stopped after 30 minutes: both metal revisions failed electrical on five pins at 0.539 ns that the layout's extraction read under 0.5 ns; the routed repair now judges slew at 0.425 ns, see record N1
+   * - R13
+     - 3e82820
+     - release 1.7: ``make signoff`` on a clean clone, all eight levels
+     - +0.4545 (base)
+     - 0
+     - +0.0383 (base)
+     - 0
+     - 0
+     - 675,359 (base)
+     - 91 minutes, exit 2, at most 43.3 GB; six levels SIGNOFF PASS; both metal revisions failed electrical on five scan-enable pins at 0.539 ns; the compact's gate check failed on three clk1 gates; see record R13

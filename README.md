@@ -11,7 +11,7 @@ chip places two copies, one per receive antenna.
 
 ![Routed layout](doc/images/prx_layout.png)
 
-The picture is the routed base block of run R4 (`make readme-picture
+The picture is the routed base block of run R13 (`make readme-picture
 README_STAGE=5_final`): the sample-buffer column on the west edge, the segment
 memory beside it, the decoder's four memories in the south-east, the SISO in
 the cross between them and the process-monitor keep-out in the north-east
@@ -22,14 +22,21 @@ floorplan: the base `prx`, whose payload pins are on the north edge, and the
 payload-east revision `prx_eco`, made from the base's routed database by the
 script in `eco/`, with the 51 payload pins on the east edge and tighter port
 budgets. Their function is the same. Release 1.2 gives each a metal revision,
-`prx_m1` and `prx_eco_m1`, which replaces it in the chip with the same base
-layers. Release 1.3 adds a compact derivative of release 1.2 for the next
+`prx_m1` and `prx_eco_m1`, with the double-discard count mended and its own
+ID, made on the spares in the metal layers alone. Release 1.3 adds a compact derivative of release 1.2 for the next
 spin, at 60% starting utilization on a 5.104 mm2 die, in both pin forms:
 `prx_compact` and `prx_compact_east`. Release 1.4 adds a 100 MHz speed grade
 of release 1.2 on the base's die, also in both pin forms: `prx_fast` and
 `prx_fast_east`. Release 1.5 brings the grade's power within the base's by
 gating each SRAM macro's clock pins with its ports' enables, and release 1.6
-does the same for both compact forms.
+does the same for both compact forms. Release 1.7 lays out all eight levels
+again with two mends: each domain's indicator of the other domain's reset now
+passes a synchronizer of its own clock before it reaches any logic, and the
+SRAM macros' setup checks keep the clock's setup uncertainty. Since the mends
+change every level's base layers, both metal revisions are laid out in full
+from their patched RTL in release 1.7. The metal-only ECO of release 1.2
+(`eco/m1/metal.mk` and the scripts it names) stays in the tree outside the
+build and runs at commit 6c7ed8d.
 
 Each release's account, with its run and its figures against the targets, is
 in the [release notes](doc/release_notes.rst), newest first. The
@@ -45,61 +52,71 @@ The base `prx` against its targets:
 | --- | --- | --- |
 | Sign-off | SIGNOFF PASS | SIGNOFF PASS |
 | Burst latency, last symbol to last beat | 72,000 cycles | 64,213 cycles |
-| Setup, every mode and corner, extracted (estimate) | met | +0.598 ns |
-| Hold and removal, every mode and corner, extracted (estimate) | met | +0.068 ns (hold; removal +0.092 ns) |
-| SRAM macros, worst read setup at ss and input hold at ff (estimate) | met | +2.850 ns, +0.121 ns |
+| Setup, every mode and corner, extracted (estimate) | met | +0.455 ns |
+| Hold and removal, every mode and corner, extracted (estimate) | met | +0.068 ns (hold; removal +0.038 ns) |
+| SRAM macros, worst input setup at ss and input hold at ff, with the setup uncertainty (estimate) | met | +3.583 ns, +0.068 ns |
 | Sample input delay | 5.0 / 6.25 ns | met |
-| Payload output delay, `m_axis_tready` input | 5.0 / 6.8 ns | met, worst output +4.651 ns |
+| Payload output delay, `m_axis_tready` input | 5.0 / 6.8 ns | met, worst output +4.436 ns |
 | APB input and output delay, `irq` | 9.0 ns | met |
-| Clock insertion, core_clk at ss (own check) | 3.5 ns | 3.355 ns latest, 3.154 ns mean |
-| Clock skew, core_clk at ss (own check) | 0.6 ns | 0.395 ns |
-| Starting utilization, whole core | 46% | 46.03% |
+| Clock insertion, core_clk at ss (own check) | 3.5 ns | 3.494 ns latest, 3.258 ns mean |
+| Clock skew, core_clk at ss (own check) | 0.6 ns | 0.416 ns |
+| Starting utilization, whole core | 46% | 46.02% |
 | Outline, frozen at RTL freeze | 3,065.44 x 2,189.60 um | as frozen |
 | Keep-out, north-east | a fifth of the width | 613 um square, no cells, no routing below met5 |
 | Routing layers | met1 to met4 signals, met5 grid | router violations 0 |
-| Static IR drop | 2.5% per rail | 0.085% at 132.0 mW (estimate) |
-| Spare cells | about 1%, a group within 150 um of every control register, none in the band | 46 groups, 644 cells (1.01%), farthest control register 121.2 um |
-| Decap cells | derived against the area outside the band, none beside an and2_0 | 6.9 nF, 176,129 cells over 2.09 mm2, droop bound 7.4%, none beside the 324 and2_0 and conb_1 cells |
-| SRAM corner derate | from the kit's data | 2.03 late on delays and setup checks, 0.63 early on delays, 0.106 ns hold margin on the clock pins |
-| Scan chains | 7 on core_clk balanced, 1 on pclk | 1,403 to 1,404 flops, and 156; shift passes |
-| Equivalence, final netlist to RTL | equivalent | equiv passes (full proof), rtl passes: 9,250 of 10,039 registers' next states proved, the other 789 on 64 random runs of 20,000 cycles |
+| Static IR drop | 2.5% per rail | 0.085% at 131.6 mW (estimate) |
+| Spare cells | about 1%, a group within 150 um of every control register, none in the band | 45 groups, 630 cells (1.00%), farthest control register 120.6 um |
+| Decap cells | derived against the area outside the band, none beside an and2_0 | 6.9 nF, 177,376 cells over 2.09 mm2, droop bound 7.4%, none beside the 321 and2_0 and conb_1 cells |
+| SRAM corner derate | from the kit's data | 2.03 late on delays and setup checks, 0.63 early on delays, 0.106 ns hold margin on the clock pins, whose setup checks keep core_clk's 0.375 ns |
+| Scan chains | 7 on core_clk balanced, 1 on pclk | 1,404 to 1,405 flops, and 160; shift passes |
+| Equivalence, final netlist to RTL | equivalent | equiv passes (full proof), rtl passes: 30,379 of 30,755 compare points proved, the other 376 on 20,000 random cycles |
 | Line and branch coverage | 90% | 98.3%, 96.9% |
-| Mutants caught | 26 of 30, and 14 of 20 in control | 26 of 30, 18 of 20 (record M4) |
+| Mutants caught | 26 of 30, and 14 of 20 in control | 26 of 30, 18 of 20 |
 | DRC and LVS | clean | 0 violations, LVS passes |
 | Hand-off views | GDS, LEF, Liberty at ss, tt, ff, netlists, SPEF, SDC | built and read back |
 
-Every figure is from run R4 (commit 181067d). The spare and decap figures are
-those that its placement and route stages reported. Setup and hold figures,
-the SRAM figures and the power rest on the SRAMs' typical-only timing views
-with the corner derate and the hold margin, so they are estimates. The release
-notes give the same table for `prx_eco` and the figures of every later run.
+Every figure is from run R13 (commit 3e82820), in which `prx` is laid out
+from the mended RTL: sign-off's report and timing tables, and the project's
+clock, floorplan, spare and decap checks. The worst SRAM figures are the
+macro input pins' worst checks in sign-off's timing tables. Setup and hold
+figures, the SRAM figures and the power rest on the SRAMs' typical-only
+timing views with the corner derate and the hold margin, so they are
+estimates. The latest clock insertion is 6 ps inside its target (run R4:
+3.355 ns). The release notes give the same table for `prx_eco` and the
+figures of every later run.
 
 ## Levels
 
-| Level | Release | Release commit and run | Sign-off in run R10 | `power_mw` | `setup_slack_ns` |
+| Level | Release | Sign-off in run R13 (commit 3e82820) | `power_mw` | `setup_slack_ns` | `hold_slack_ns` |
 |---|---|---|---|---|---|
-| `prx` | 1.1 | 181067d, R4 | SIGNOFF PASS | 131.975 | 0.598269 |
-| `prx_eco` | 1.1 | 181067d, R4 | SIGNOFF PASS | 131.986 | 0.598562 |
-| `prx_m1` | 1.2 | 13cd397, R5 | SIGNOFF OPEN (not signed off) | 131.988 | 0.598269 |
-| `prx_eco_m1` | 1.2 | 13cd397, R5 | SIGNOFF OPEN (not signed off) | 131.999 | 0.59856 |
-| `prx_compact` | 1.6 (added in 1.3) | 8eab161, R10 (1.3: 9cf6ea4, R7) | SIGNOFF PASS | 104.92 | 0.249829 |
-| `prx_compact_east` | 1.6 (added in 1.3) | 8eab161, R10 (1.3: 9cf6ea4, R7) | SIGNOFF PASS | 104.941 | 0.249776 |
-| `prx_fast` | 1.5 (added in 1.4) | 91e7c48, R9 (1.4: 9aa1358, R8) | SIGNOFF PASS | 118.116 | 0.328765 |
-| `prx_fast_east` | 1.5 (added in 1.4) | 91e7c48, R9 (1.4: 9aa1358, R8) | SIGNOFF PASS | 118.115 | 0.237727 |
+| `prx` | 1.7 (1.1's function) | SIGNOFF PASS | 131.60 | 0.4545 | 0.0383 |
+| `prx_eco` | 1.7 (1.1's function) | SIGNOFF PASS | 131.61 | 0.3995 | 0.0383 |
+| `prx_m1` | 1.7 (1.2's function) | SIGNOFF FAIL (electrical, a listed miss) | 132.66 | 0.2898 | 0.0718 |
+| `prx_eco_m1` | 1.7 (1.2's function) | SIGNOFF FAIL (electrical, a listed miss) | 132.67 | 0.2895 | 0.0718 |
+| `prx_compact` | 1.7 (1.6's) | SIGNOFF PASS | 105.15 | 0.3475 | 0.0891 |
+| `prx_compact_east` | 1.7 (1.6's) | SIGNOFF PASS | 105.17 | 0.1879 | 0.0891 |
+| `prx_fast` | 1.7 (1.5's) | SIGNOFF PASS | 116.44 | 0.3425 | 0.0796 |
+| `prx_fast_east` | 1.7 (1.5's) | SIGNOFF PASS | 116.41 | 0.1848 | 0.0796 |
 
-The sign-off state is that of run R10, `make signoff` on a clean clone of
-commit 8eab161. Power (mW at tt over the workload, an estimate) and setup
-slack (ns, every mode and corner) are sign-off's figures in
-`runs/signoff.csv`. Those of `prx_compact` and `prx_compact_east` are from
-run R10. The other six levels recorded the same figures in R10 as in R9, and
-those of the grade come from R9, those of the other four from R8. `prx_m1` and
-`prx_eco_m1` end `SIGNOFF OPEN` only on the frozen table's li1 item, which
-stands in `signoff/pending` as a 'tool:' row. The ECO stage's held-mask check
-stands in for it, and the flat XOR of li1 between each new GDS and its start
-is empty. Releases 1.5 (commit 91e7c48), 1.2 (commit 13cd397), 1.1 (commit
-181067d) and 1.0 (commit 657d689, run R2) can still be rebuilt with
-`make signoff` from their commits, and release 1.4's grade from commit
-9aa1358.
+The sign-off state is that of run R13, `make signoff` on a clean clone of
+commit 3e82820 (record R13). Power (mW at tt over the workload, an estimate)
+and slacks (ns, every mode and corner) are sign-off's figures in
+`runs/signoff.csv`. Release 1.7 is not signed off in full. Two misses are
+open:
+
+- `prx_m1` and `prx_eco_m1` fail sign-off's electrical item on five pins
+  over the 0.5 ns slew limit, worst 0.539 ns, on a scan-enable net that the
+  layout's routed repair never judges, since the functional mode holds
+  `scan_en` at 0. The item stands in `signoff/pending` as a miss, so a run
+  from this commit ends `SIGNOFF OPEN` for both; they are not signed off.
+- The compact's own gate check fails on both compact forms: the `clk1` gates
+  of `u_sb0`, `u_sb1` and `u_sb3` stand 40.6, 38.4 and 36.4 um from their
+  pins against bounds of 33, 32 and 32 um. Both forms pass sign-off at
+  105.2 mW against the 132.0 mW goal.
+
+Every other project check passed on all eight levels in R13. Release 1.6
+(commit 6c7ed8d, run R10), 1.5 (91e7c48), 1.2 (13cd397), 1.1 (181067d) and
+1.0 (657d689) can still be rebuilt with `make signoff` from their commits.
 
 Release 1.6 brings the compact derivative within the base's power by gating
 each SRAM macro's clock pins with its ports' enables, as release 1.5 did for
@@ -125,7 +142,8 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-It runs the model self-tests, the testbench with coverage and mutants, the
+It runs the model self-tests, the unit benches (among them the bench of the
+reset-domain crossings), the testbench with coverage and mutants, the
 testbench of metal revision 1 on its patched RTL, the placement, floorplan
 check and early sign-off run of the base, the compact derivative and the speed
 grade, equivalence of the base's placed netlist to the RTL, the equality of
@@ -135,8 +153,7 @@ shift simulations.
 `make signoff` builds all eight levels from a clean checkout, with the
 project's own checks on each final layout, the whole sign-off command on each
 level and the hand-off views of all eight. Each sign-off run records its
-figures in `runs/signoff.csv`. Run R10 took 117 minutes (R9, on the earlier
-schedule, 271); make records every job's time and peak memory in
+figures in `runs/signoff.csv`. Run R13 took 91 minutes (R10, 117); make records every job's time and peak memory in
 `build/jobs.csv`, and `make job-table` tables them. `make views` writes
 and reads back the hand-off views of the built levels (integration notes,
 section Hand-off views). The integration notes' section Make targets describes
@@ -166,7 +183,7 @@ Tools needed on the machine:
 | `tests/` | generated cases, unit benches, the four-state and scan checks |
 | `constraints/` | SDC by mode (`func`, `shift`), the payload-east revision's in `prx_eco/`, the speed grade's forms' in `prx_fast/` and `prx_fast_east/` |
 | `flow/` | the layout scripts by stage, and the hand-off views; `flow/compact/`, the compact derivative's floorplan, tree stage and make include; `flow/fast/`, the speed grade's make include and its RTL patch |
-| `eco/` | the payload-east revision: its script on the base's routed database and its checks; `eco/m1/`, metal revision 1: its RTL and testbench patches, function list, ECO stage and digests of the taped-out layouts |
+| `eco/` | the payload-east revision: its script on the base's routed database and its checks; `eco/m1/`, metal revision 1: its RTL and testbench patches and make include, and release 1.2's metal-only ECO (function list, stage scripts, digests), which the build no longer runs |
 | `scripts/` | the floorplan and scan check, the clock check, the limits check of the revision, the speed grade's pin, TREADY-cone and class reports, tables for the documents |
 | `tools/` | everything that names the tools |
 | `signoff/` | the sign-off configurations and limits of both revisions, their metal revisions, both compact forms and both speed grade forms, open items |
