@@ -501,11 +501,14 @@ next packet starts with its first beat.
        emptied, and the packet on the stream is cut. The core forgets its
        configuration and is not enabled, although CTRL.ENABLE still reads 1.
        The counters and the sequence number restart from 0, and a command not
-       yet performed is dropped. On the APB side CORE_READY, CORE_ENABLED,
-       CORE_IDLE, BURST_COUNT, DROP_COUNT and LAST_STATUS read 0 from the
-       third pclk edge after the assertion at the latest until the armed
-       core sends a snapshot, and COMMAND writes and ENABLE 0 to 1
-       writes are refused. The other registers keep their values.
+       yet performed is dropped. On the APB side a read decided at the
+       third pclk edge after the assertion or later returns 0 for
+       CORE_READY, CORE_ENABLED and CORE_IDLE, and from the fourth for
+       BURST_COUNT, DROP_COUNT and LAST_STATUS (each one edge later when the
+       assertion meets an edge's setup window), until the armed core sends a
+       snapshot. COMMAND writes and ENABLE 0 to 1 writes decided from the
+       third edge on are refused until then. The other registers keep their
+       values.
    * - ``presetn``
      - All registers clear, ENABLE included, and ``irq`` falls. The core
        sees ENABLE low, finishes the open burst and the queued ones with the
