@@ -122,6 +122,47 @@ repair_timing -setup -setup_margin 0.05 -skip_pin_swap
 unset_case_analysis [get_ports {test_mode scan_en}]
 estimate_parasitics -placement
 repair_design
+
+# The test inputs' buffer trees, repaired to the limit on placement estimates, routed up to
+# 0.539 ns at sign-off (record R13), so they are repaired again with 30% in hand, every other net
+# held.
+proc test_input_trees {ports} {
+  global block
+  set nets [dict create]
+  set front [lmap port $ports { [$block findBTerm $port] getNet }]
+  while {[llength $front]} {
+    set next {}
+    foreach net $front {
+      if {[dict exists $nets [$net getName]]} continue
+      dict set nets [$net getName] $net
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isInputSignal] && [regexp {__(buf|inv|clkbuf|clkinv)_[0-9]+$} [[$inst getMaster] getName]]} {
+          foreach out [$inst getITerms] {
+            if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+              lappend next [$out getNet]
+            }
+          }
+        }
+      }
+    }
+    set front $next
+  }
+  return $nets
+}
+set test_nets [test_input_trees {test_mode scan_en}]
+set held {}
+foreach net [$block getNets] {
+  if {![dict exists $test_nets [$net getName]] && ![$net isDoNotTouch]} {
+    $net setDoNotTouch 1
+    lappend held $net
+  }
+}
+puts "cts: [dict size $test_nets] nets in the test inputs' trees repaired with 30% in hand"
+repair_design -slew_margin 30 -cap_margin 15
+foreach net $held {
+  $net setDoNotTouch 0
+}
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 

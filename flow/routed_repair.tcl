@@ -8,10 +8,47 @@
 # 0.607 ns, and under 0.5 against 0.539 ns), so nets are judged and repaired against judged_slew
 # (ns), below the SDC's limit, which is set again afterwards. Returns the count of nets that
 # were over.
+#
+# The timer gives no slew to a net that case analysis holds constant, such as the scan enable and
+# the test mode and the trees that fan them out, while sign-off judges every net in both modes.
+# The nets are therefore judged, and repaired for slew, with every set_case_analysis of the
+# constraints (SDC) taken off; the cases are set again for the setup repair and on return.
+
+# the object expressions and values of the constraints' set_case_analysis lines
+proc sdc_case_analysis {sdc} {
+  set cases {}
+  set file [open $sdc]
+  foreach line [split [read $file] \n] {
+    if {[regexp {^\s*set_case_analysis\s+(\S+)\s+(.+)$} $line -> value objects]} {
+      lappend cases $value [string trim $objects]
+    }
+  }
+  close $file
+  return $cases
+}
+
+proc free_case_analysis {cases} {
+  foreach {value objects} $cases {
+    uplevel #0 [list eval unset_case_analysis $objects]
+  }
+}
+
+proc restore_case_analysis {cases} {
+  foreach {value objects} $cases {
+    uplevel #0 [list eval set_case_analysis $value $objects]
+  }
+}
+
 proc repair_routed_limits {report setup_margin move_limit route_command judged_slew sdc_slew} {
   global block platform
   set dbu [$block getDbUnitsPerMicron]
+  set cases [sdc_case_analysis $::env(SDC)]
+  if {![llength $cases]} {
+    error "routed repair: $::env(SDC) has no set_case_analysis, so the test inputs' nets would be judged as the constraints leave them"
+  }
   extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+  free_case_analysis $cases
+  puts "routed repair: nets judged with [expr {[llength $cases] / 2}] case analyses of $::env(SDC) taken off"
   set_max_transition $judged_slew [current_design]
   report_check_types -max_slew -max_capacitance -violators > $report
   set over [dict create]
@@ -25,6 +62,7 @@ proc repair_routed_limits {report setup_margin move_limit route_command judged_s
   close $file
   puts "routed repair: [dict size $over] nets over $judged_slew ns of slew or their capacitance limit: [dict keys $over]"
   if {![dict size $over]} {
+    restore_case_analysis $cases
     set_max_transition $sdc_slew [current_design]
     return 0
   }
@@ -42,6 +80,7 @@ proc repair_routed_limits {report setup_margin move_limit route_command judged_s
   }
   global_route -start_incremental
   repair_design -slew_margin 20 -cap_margin 10
+  restore_case_analysis $cases
   repair_timing -setup -setup_margin $setup_margin
   foreach net $held {
     $net setDoNotTouch 0
