@@ -30,7 +30,9 @@ COMPACT_EAST_DECAP_LOSS = 0.01
 # the smaller core (specification, section Compact derivative: Spares and decaps)
 COMPACT_SPARE_PITCH = 270
 
-COMPACT_LAYOUT = RESULTS_DIR=$(COMPACT_DIR) REPORTS_DIR=$(COMPACT_DIR)/reports NETLIST=$(COMPACT_LAYOUT_NETLIST) \
+# MACRO_GATE_ROWS: the tree stage ends by holding each macro clock gate at the free row place nearest its
+# pin, within the bounds of make compact-macro-gates
+COMPACT_LAYOUT = RESULTS_DIR=$(COMPACT_DIR) REPORTS_DIR=$(COMPACT_DIR)/reports NETLIST=$(COMPACT_LAYOUT_NETLIST) MACRO_GATE_ROWS=1 \
   FLOORPLAN_OUTLINE="$(COMPACT_OUTLINE)" CTS_TREE_DB=$(COMPACT_DIR)/3_cts_tree.odb DECAP_TARGET_PF=$(COMPACT_DECAP_PF) SPARE_REGION_PITCH=$(COMPACT_SPARE_PITCH) $(LAYOUT_RUN)
 
 # metal revision 1's RTL and testbench, copied, with the SRAM gate patch

@@ -10,6 +10,92 @@ set_placement_padding -masters $padded_masters -left 1 -right 1
 # builder builds the leaf level below each tap and the pclk tree
 source flow/clock_trunk.tcl
 set tap_nets [build_clock_trunk core_clk {24 100} {2 2 4 4} sky130_fd_sc_hd__clkinv_16]
+
+# With MACRO_GATE_ROWS set, once the tree and the repairs are done, each gate that clocks a macro
+# pin alone (through the tree builder's buffers, if any) is held (FIRM) at the row place nearest
+# the pin that no fixed cell or hard blockage takes, and the legalizer moves the other cells out
+# of its way. Left to the legalizer, a gate beside a pin with no row takes the nearest gap that
+# placement and the repairs left, which can lie tens of microns along the row.
+proc macro_pin_of_gate {gate} {
+  set loads [clock_loads $gate]
+  while {[llength $loads] == 1} {
+    set inst [[lindex $loads 0] getInst]
+    if {[[$inst getMaster] isBlock]} {
+      return [lindex $loads 0]
+    }
+    if {![regexp {__(clk)?buf_[0-9]+$} [[$inst getMaster] getName]]} break
+    set loads [clock_loads $inst]
+  }
+  return ""
+}
+
+proc hold_macro_gates {gates} {
+  global block dbu
+  set fixed [dict create]
+  foreach inst [$block getInsts] {
+    if {[$inst isFixed] && ![[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      dict lappend fixed [$box yMin] [list [$box xMin] [$box xMax]]
+    }
+  }
+  set hard {}
+  foreach blockage [$block getBlockages] {
+    if {![$blockage isSoft]} {
+      lappend hard [$blockage getBBox]
+    }
+  }
+  foreach gate $gates {
+    set pin [macro_pin_of_gate $gate]
+    if {$pin eq ""} continue
+    lassign [pin_centre $pin] pin_x pin_y
+    set width [[$gate getMaster] getWidth]
+    set best ""
+    foreach row [$block getRows] {
+      set box [$row getBBox]
+      set site_width [[$row getSite] getWidth]
+      set row_y [expr {([$box yMin] + [$box yMax]) / 2.0}]
+      if {$best ne "" && abs($row_y - $pin_y) >= [lindex $best 0]} continue
+      set slots [expr {([$box xMax] - [$box xMin] - $width) / $site_width}]
+      set nearest [expr {min(max(round(($pin_x - $width / 2.0 - [$box xMin]) / double($site_width)), 0), $slots)}]
+      set taken {}
+      if {[dict exists $fixed [$box yMin]]} {
+        set taken [dict get $fixed [$box yMin]]
+      }
+      foreach step {1 -1} {
+        for {set slot $nearest} {$slot >= 0 && $slot <= $slots} {incr slot $step} {
+          set x [expr {[$box xMin] + $slot * $site_width}]
+          set distance [expr {hypot($x + $width / 2.0 - $pin_x, $row_y - $pin_y)}]
+          if {$best ne "" && $distance >= [lindex $best 0]} break
+          set free 1
+          foreach span $taken {
+            if {$x < [lindex $span 1] && $x + $width > [lindex $span 0]} {
+              set free 0
+              break
+            }
+          }
+          foreach area $hard {
+            if {$free && $x < [$area xMax] && $x + $width > [$area xMin] && [$box yMin] < [$area yMax] && [$box yMax] > [$area yMin]} {
+              set free 0
+            }
+          }
+          if {$free} {
+            set best [list $distance $x [$box yMin] $row]
+            break
+          }
+        }
+      }
+    }
+    if {$best eq ""} {
+      error "cts: no row place for the macro gate [$gate getName]"
+    }
+    lassign $best distance x y row
+    $gate setOrient [$row getOrient]
+    $gate setLocation $x $y
+    $gate setPlacementStatus FIRM
+    dict lappend fixed $y [list $x [expr {$x + $width}]]
+    puts [format "cts: %s held %.1f um from its pin" [$gate getName] [expr {$distance / $dbu}]]
+  }
+}
 global_connect
 detailed_placement
 clock_tree_synthesis -clk_nets [concat $tap_nets pclk] \
@@ -117,6 +203,9 @@ set_propagated_clock [all_clocks]
 repair_timing -hold -hold_margin 0.15
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
+if {[info exists ::env(MACRO_GATE_ROWS)]} {
+  hold_macro_gates $::clock_taps
+}
 detailed_placement
 check_placement -verbose
 global_connect
