@@ -37,7 +37,7 @@ FLOW_COMMON = flow/setup.tcl constraints/func.sdc
 # grade's and the compact's RTL copies both take
 SRAM_GATE_PATCH = flow/fast/rtl/prx_sram_gates.patch
 
-.PHONY: unit-benches job-table sram-libs sram-lefs cts route gds check-clock readme-picture synth floorplan place picture check-floorplan equiv early ci-flow clean cases model-test signoff-ci signoff-ci-m1 ci signoff spare-table sram-derate sram-derate-check sram-paths hold-endpoints
+.PHONY: handoff-figures unit-benches job-table sram-libs sram-lefs cts route gds check-clock readme-picture synth floorplan place picture check-floorplan equiv early ci-flow clean cases model-test signoff-ci signoff-ci-m1 ci signoff spare-table sram-derate sram-derate-check sram-paths hold-endpoints
 
 # the macro views without their 0.04 ns address slew limit, which no driver meets; the
 # constraints hold those pins to a limit of their own
@@ -176,6 +176,13 @@ $(RESULTS_DIR)/5_final.odb $(RESULTS_DIR)/5_final.def $(RESULTS_DIR)/5_final.v: 
 
 scan-shift-final: $(RESULTS_DIR)/5_final.gds
 	$(MAKE) scan-shift SCAN_NETLIST=$(RESULTS_DIR)/5_final.v SCAN_DIR=build/checks/scan_final
+
+# every level's hand-off figures from a finished make signoff, tabled for the integration notes;
+# FIGURES_RUN names the run whose build this is
+FIGURES_RUN ?= unnamed
+handoff-figures: scripts/handoff_figures.py
+	python3 scripts/handoff_figures.py $(FIGURES_RUN) build > build/handoff_figures.inc
+	mv build/handoff_figures.inc doc/handoff_figures.inc
 
 # the spare groups of the final layout, tabled for the integration notes
 spare-table: $(RESULTS_DIR)/5_final.def scripts/spare_table.py
