@@ -2,12 +2,13 @@
 # estimates passed (a buf_1 whose 43 um connection routed to 122 um, a 1.3 mm net from one
 # buf_12), the net's driver is sized or the net buffered with every other net held, and its
 # paths are repaired for timing. The cells are legalized, and the nets of every cell that changed
-# or moved are routed again by the caller's route command. A cell of the layout moved further
-# than move_limit um stops the stage, since rows packed with decaps can push a grown cell far
-# along its row. The layout's extraction reads slews up to 15% below sign-off's (0.53 against
+# or moved are routed again by the caller's route command. A cell that the legalization moves
+# further than move_limit um stops the stage, since rows packed with decaps can push a grown cell
+# far along its row; the repair's own moves of the drivers that it sizes on the nets over (a
+# buffer slid 37 um along its net as it was sized) are reported and left. The layout's extraction reads slews up to 15% below sign-off's (0.53 against
 # 0.607 ns, and under 0.5 against 0.539 ns), so nets are judged and repaired against judged_slew
-# (ns), below the SDC's limit, which is set again afterwards. Returns the count of nets that
-# were over.
+# (ns), below the SDC's limit, which is set again afterwards. timing_options go to the setup
+# repair. Returns the count of nets that were over.
 #
 # The timer gives no slew to a net that case analysis holds constant, such as the scan enable and
 # the test mode and the trees that fan them out, while sign-off judges every net in both modes.
@@ -39,7 +40,7 @@ proc restore_case_analysis {cases} {
   }
 }
 
-proc repair_routed_limits {report setup_margin move_limit route_command judged_slew sdc_slew} {
+proc repair_routed_limits {report setup_margin move_limit route_command judged_slew sdc_slew {timing_options {}}} {
   global block platform
   set dbu [$block getDbUnitsPerMicron]
   set cases [sdc_case_analysis $::env(SDC)]
@@ -81,23 +82,36 @@ proc repair_routed_limits {report setup_margin move_limit route_command judged_s
   global_route -start_incremental
   repair_design -slew_margin 20 -cap_margin 10
   restore_case_analysis $cases
-  repair_timing -setup -setup_margin $setup_margin
+  repair_timing -setup -setup_margin $setup_margin {*}$timing_options
   foreach net $held {
     $net setDoNotTouch 0
+  }
+  set repaired [dict create]
+  foreach inst [$block getInsts] {
+    dict set repaired [$inst getName] [$inst getLocation]
   }
   detailed_placement
   check_placement -verbose
 
+  # the farthest move by the repair (before legalization) and by the legalization
   set touched [dict create]
-  set farthest 0
+  set farthest [dict create repair {0 ""} legalization {0 ""}]
   foreach inst [$block getInsts] {
     set name [$inst getName]
     set now [list [[$inst getMaster] getName] [$inst getLocation]]
+    if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
+    lassign [$inst getLocation] x2 y2
+    lassign [dict get $repaired $name] x1 y1
+    set steps [list legalization [expr {abs($x2 - $x1) + abs($y2 - $y1)}]]
     if {[dict exists $before $name]} {
-      if {[dict get $before $name] eq $now} continue
       lassign [lindex [dict get $before $name] 1] x0 y0
-      lassign [$inst getLocation] x1 y1
-      set farthest [expr {max($farthest, abs($x1 - $x0) + abs($y1 - $y0))}]
+      lappend steps repair [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+    }
+    foreach {step moved} $steps {
+      if {$moved > [lindex [dict get $farthest $step] 0]} {
+        set was [expr {[dict exists $before $name] ? [lindex [dict get $before $name] 0] : "new"}]
+        dict set farthest $step [list $moved "$name ([[$inst getMaster] getName], was $was)"]
+      }
     }
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
@@ -106,9 +120,12 @@ proc repair_routed_limits {report setup_margin move_limit route_command judged_s
       }
     }
   }
-  puts [format "routed repair: the farthest cell moved %.1f um" [expr {double($farthest) / $dbu}]]
-  if {$farthest > $move_limit * $dbu} {
-    error "routed repair: a cell moved further than $move_limit um"
+  dict for {step move} $farthest {
+    puts [format "routed repair: the farthest cell moved by the %s %.1f um: %s" $step \
+      [expr {double([lindex $move 0]) / $dbu}] [lindex $move 1]]
+  }
+  if {[lindex [dict get $farthest legalization] 0] > $move_limit * $dbu} {
+    error "routed repair: the legalization moved a cell further than $move_limit um"
   }
   dict for {name net} $touched {
     if {[$net getWire] ne "NULL"} {
