@@ -186,11 +186,15 @@ if {[info exists ::env(DECAP_ROOM_DISTANCE)]} {
 # stage. The compact's packed rows take the full repair only once its grown cells are back
 # beside their places (below), since sizing them all here moves them hundreds of um.
 set eco_setup_margin 0.15
+# The change keeps the logic of the base (sign-off's frozen item), so no timing repair of this
+# stage rebuilds a cone of logic; one rebuilt cone before u_payload's registers failed that item
+# on the compact's east form in run R14.
+set eco_keep_logic -skip_remap
 global_route -start_incremental
 repair_design
 estimate_parasitics -global_routing
 if {[info exists ::env(ECO_REPAIR_MARGINS)] && ![info exists ::env(DECAP_ROOM_DISTANCE)]} {
-  repair_timing -setup -setup_margin $eco_setup_margin
+  repair_timing -setup -setup_margin $eco_setup_margin $eco_keep_logic
 } else {
   repair_timing -setup -setup_margin 0.0 -skip_pin_swap -skip_last_gasp
 }
@@ -207,7 +211,7 @@ detailed_placement
 if {[info exists ::env(DECAP_ROOM_DISTANCE)]} {
   keep_cells_near $::env(DECAP_ROOM_DISTANCE)
   estimate_parasitics -global_routing
-  repair_timing -setup -setup_margin $eco_setup_margin
+  repair_timing -setup -setup_margin $eco_setup_margin $eco_keep_logic
   # with the compact's tree stage's margins, since routing adds to the long payload nets
   repair_design -slew_margin 30 -cap_margin 15
   detailed_placement
@@ -310,7 +314,7 @@ proc route_with_antennas {} {
   }
 }
 source flow/routed_repair.tcl
-repair_routed_limits $reports_dir/eco.routed_limits.rpt $eco_setup_margin 30 route_with_antennas 0.425 0.5
+repair_routed_limits $reports_dir/eco.routed_limits.rpt $eco_setup_margin 30 route_with_antennas 0.425 0.5 $eco_keep_logic
 
 # the change against the base, with the router's antenna cells
 set changes [changes_since_base]
