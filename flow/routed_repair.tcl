@@ -1,7 +1,7 @@
 # Slew and capacitance on the routed wires. Where extraction finds a net over its limit that the
 # estimates passed (a buf_1 whose 43 um connection routed to 122 um, a 1.3 mm net from one
-# buf_12), the net's driver is sized or the net buffered with every other net held, and its
-# paths are repaired for timing. The cells are legalized, and the nets of every cell that changed
+# buf_12), the net's driver is sized up or, where it is no buffer or inverter, the net buffered,
+# with every other net held, and its paths are repaired for timing. The cells are legalized, and the nets of every cell that changed
 # or moved are routed again by the caller's route command. A cell that the legalization moves
 # further than move_limit um stops the stage, since rows packed with decaps can push a grown cell
 # far along its row; the repair's own moves of the drivers that it sizes on the nets over (a
@@ -72,16 +72,55 @@ proc repair_routed_limits {report setup_margin move_limit route_command judged_s
   foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
   }
+  # A buffer or inverter that drives a net over is sized up, to at least twice its drive, which
+  # mends the slew and speeds the path. Buffering a long routed net for slew instead put a chain
+  # of buffers on a payload output of the compact's east form and took its path from +0.2 to
+  # -5.8 ns. Other drivers' nets go to the slew repair, with every other net held.
+  global_route -start_incremental
+  set sizes {buf {1 2 4 6 8 12 16} clkbuf {1 2 4 8 16} inv {1 2 4 6 8 12 16} clkinv {1 2 4 8 16}}
+  set others [dict create]
+  dict for {name unused} $over {
+    set driver ""
+    set net [$block findNet $name]
+    if {$net ne "NULL"} {
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [$iterm getInst]
+        }
+      }
+    }
+    set bigger ""
+    if {$driver ne "" && ![$driver isDoNotTouch] && [regexp {^sky130_fd_sc_hd__(buf|clkbuf|inv|clkinv)_([0-9]+)$} [[$driver getMaster] getName] -> family size]} {
+      foreach step [dict get $sizes $family] {
+        if {$bigger eq "" && $step >= 2 * $size} {
+          set bigger sky130_fd_sc_hd__${family}_$step
+        }
+      }
+    }
+    if {$bigger ne ""} {
+      puts "routed repair: $name: [$driver getName] [[$driver getMaster] getName] to $bigger"
+      $driver swapMaster [[ord::get_db] findMaster $bigger]
+    } else {
+      dict set others $name 1
+    }
+  }
   set held {}
   foreach net [$block getNets] {
-    if {![dict exists $over [$net getName]] && ![$net isDoNotTouch]} {
+    if {![dict exists $others [$net getName]] && ![$net isDoNotTouch]} {
       $net setDoNotTouch 1
       lappend held $net
     }
   }
-  global_route -start_incremental
-  repair_design -slew_margin 20 -cap_margin 10
+  if {[dict size $others]} {
+    puts "routed repair: [dict size $others] nets to the slew repair: [dict keys $others]"
+    repair_design -slew_margin 20 -cap_margin 10
+  }
   restore_case_analysis $cases
+  foreach net $held {
+    if {[dict exists $over [$net getName]]} {
+      $net setDoNotTouch 0
+    }
+  }
   repair_timing -setup -setup_margin $setup_margin {*}$timing_options
   foreach net $held {
     $net setDoNotTouch 0
