@@ -39,3 +39,9 @@ eco-check: $(ECO_DIR)/5_final.gds scripts/check_eco_limits.sh eco/check_eco.tcl 
 
 eco-signoff: $(ECO_DIR)/5_final.gds
 	signoff run signoff/prx_eco.toml -D base=$(BASE_DIR) -D results=$(ECO_DIR) --out build/signoff/$(notdir $(ECO_DIR))
+
+# each payload pin of the base and of the payload-east revision, tabled for the integration notes
+.PHONY: payload-pin-table
+payload-pin-table: $(RESULTS_DIR)/5_final.def $(ECO_DIR)/5_final.def scripts/payload_pins.py
+	python3 scripts/payload_pins.py $(RESULTS_DIR)/5_final.def $(ECO_DIR)/5_final.def > build/payload_pins.inc
+	mv build/payload_pins.inc doc/payload_pins.inc
