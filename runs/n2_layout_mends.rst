@@ -113,3 +113,36 @@ tree stage, which is the same script, runs without the setting and is
 unchanged.
 
 Run R14 lays out all eight levels from commit 338d829 and signs them off.
+
+After run R14
+-------------
+
+Run R14 (record R14) failed ``prx_compact_east`` on sign-off's frozen item
+and showed that the metal revisions did not keep their pin forms' pins.
+Commits 3a0b592 to c17b6b4 mend both, tried on dev layouts in the main build
+folder:
+
+* The metal revisions' placement reads ``prx``'s placed pins, as the speed
+  grade's does, and each metal revision's check compares all 187 pins with
+  its pin form's level. The comparison fails on R14's DEFs and passes on the
+  dev layouts of both forms.
+* With the base's pins, ``prx_m1``'s routed repair sized ``load_slew24906``
+  from buf_2 to clkbuf_4 and slid it 37 um along its net, with no move by the
+  legalization, and the 20 um stop ended the stage. The stop now applies to
+  the legalization's moves alone; the repair's own farthest move is printed
+  with the cell.
+* The east stage's timing repairs run with ``-skip_remap``. On the compact's
+  east form the routed repair then found seven payload nets over 0.425 ns,
+  and buffering them for slew chained buffers along ``m_axis_tdata[16]``'s
+  far loads: the stage's own slack fell from +0.227 to -5.82 ns and
+  sign-off's output setup read -5.869 ns. Freeing the other nets for the
+  setup repair left -5.82 ns, and no slew margin -1.42 ns. The routed repair
+  now sizes up the buffer or inverter that drives a net over, to at least
+  twice its drive, and leaves only other drivers' nets to the slew repair.
+  On the dev layouts ``prx_compact`` sized five drivers, ``prx_m1`` four
+  with one net to the slew repair, and the compact's east form then found no
+  net over.
+
+Sign-off's items alone (``--only``) on the dev layouts: ``prx_m1`` slack and
+electrical pass (+0.259 ns); ``prx_eco_m1`` and ``prx_compact_east`` frozen,
+slack and electrical pass (+0.259 and +0.363 ns).
