@@ -11,10 +11,7 @@ M1_BASE_DIR = build/prx_m1
 M1_EAST_DIR = build/prx_eco_m1
 M1_LEVELS = prx_m1 prx_eco_m1
 
-# every pin stands where the base's placed layout has it (BASE_PINS, read by the placement), so
-# that a metal revision takes its pin form's place in the chip
-M1_LAYOUT = RESULTS_DIR=$(M1_BASE_DIR) REPORTS_DIR=$(M1_BASE_DIR)/reports NETLIST=$(M1_NETLIST) \
-  BASE_PINS=$(M1_BASE_DIR)/base_pins.tcl $(LAYOUT_RUN)
+M1_LAYOUT = RESULTS_DIR=$(M1_BASE_DIR) REPORTS_DIR=$(M1_BASE_DIR)/reports NETLIST=$(M1_NETLIST) $(LAYOUT_RUN)
 M1_EAST_LAYOUT = RESULTS_DIR=$(M1_EAST_DIR) REPORTS_DIR=$(M1_EAST_DIR)/reports SDC=$(ECO_SDC) SHIFT_SDC=$(ECO_SHIFT_SDC) \
   $(LAYOUT_RUN)
 
@@ -47,12 +44,7 @@ $(M1_BASE_DIR)/1_floorplan.odb: $(M1_NETLIST) $(SRAM_LEFS) $(FLOW_COMMON) flow/f
 	mkdir -p $(M1_BASE_DIR)/logs
 	$(M1_LAYOUT) -log $(M1_BASE_DIR)/logs/1_floorplan.log flow/floorplan.tcl
 
-# the base's pins as placed
-$(M1_BASE_DIR)/base_pins.tcl: $(RESULTS_DIR)/2_place.odb scripts/base_pins.py
-	mkdir -p $(M1_BASE_DIR)
-	python3 scripts/base_pins.py tcl $(RESULTS_DIR)/2_place.def $@
-
-$(M1_BASE_DIR)/2_place.odb: $(M1_BASE_DIR)/1_floorplan.odb $(M1_BASE_DIR)/base_pins.tcl $(FLOW_COMMON) flow/place.tcl flow/pins.tcl flow/scan.tcl flow/spares.tcl
+$(M1_BASE_DIR)/2_place.odb: $(M1_BASE_DIR)/1_floorplan.odb $(FLOW_COMMON) flow/place.tcl flow/pins.tcl flow/scan.tcl flow/spares.tcl
 	$(M1_LAYOUT) -log $(M1_BASE_DIR)/logs/2_place.log flow/place.tcl
 
 $(M1_BASE_DIR)/3_cts.odb: $(M1_BASE_DIR)/2_place.odb $(FLOW_COMMON) constraints/shift.sdc flow/cts.tcl
@@ -81,11 +73,10 @@ $(M1_EAST_DIR)/5_final.gds: $(M1_EAST_DIR)/4_route.odb flow/finish.tcl eco/paylo
 $(M1_EAST_DIR)/5_final.odb $(M1_EAST_DIR)/5_final.def $(M1_EAST_DIR)/5_final.v: $(M1_EAST_DIR)/5_final.gds
 	test -f $@
 
-# the base's and the payload-east revision's own checks on each form, with every pin where its pin
-# form's level has it; every check runs even when an earlier one fails
-m1-check-prx_m1: $(M1_BASE_DIR)/5_final.gds $(RESULTS_DIR)/5_final.def scripts/clock_check.tcl scripts/check_floorplan.tcl scripts/base_pins.py
+# the base's and the payload-east revision's own checks on each form; every check runs even when
+# an earlier one fails
+m1-check-prx_m1: $(M1_BASE_DIR)/5_final.gds scripts/clock_check.tcl scripts/check_floorplan.tcl
 	status=0 ; \
-	python3 scripts/base_pins.py compare $(RESULTS_DIR)/5_final.def $(M1_BASE_DIR)/5_final.def || status=1 ; \
 	CHECK_DB=$(M1_BASE_DIR)/5_final.odb $(M1_LAYOUT) -log $(M1_BASE_DIR)/logs/clock_check.log scripts/clock_check.tcl || status=1 ; \
 	CHECK_STAGE=floorplan CHECK_DB=$(M1_BASE_DIR)/1_floorplan.odb $(M1_LAYOUT) -log $(M1_BASE_DIR)/logs/check_floorplan.log \
 	  scripts/check_floorplan.tcl || status=1 ; \
@@ -94,9 +85,8 @@ m1-check-prx_m1: $(M1_BASE_DIR)/5_final.gds $(RESULTS_DIR)/5_final.def scripts/c
 	$(MAKE) scan-shift SCAN_NETLIST=$(M1_BASE_DIR)/5_final.v SCAN_DIR=build/checks/scan_prx_m1 || status=1 ; \
 	exit $$status
 
-m1-check-prx_eco_m1: $(M1_EAST_DIR)/5_final.gds $(ECO_DIR)/5_final.def eco/check_eco.tcl scripts/clock_check.tcl scripts/base_pins.py
+m1-check-prx_eco_m1: $(M1_EAST_DIR)/5_final.gds eco/check_eco.tcl scripts/clock_check.tcl
 	status=0 ; \
-	python3 scripts/base_pins.py compare $(ECO_DIR)/5_final.def $(M1_EAST_DIR)/5_final.def || status=1 ; \
 	CHECK_DB=$(M1_BASE_DIR)/5_final.odb CHECK_FACTS=$(M1_EAST_DIR)/reports/base.facts \
 	  $(LAYOUT_RUN) -log $(M1_EAST_DIR)/logs/base_facts.log eco/check_eco.tcl || status=1 ; \
 	CHECK_DB=$(M1_EAST_DIR)/5_final.odb CHECK_FACTS=$(M1_EAST_DIR)/reports/eco.facts BASE_FACTS=$(M1_EAST_DIR)/reports/base.facts \
