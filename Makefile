@@ -178,10 +178,12 @@ scan-shift-final: $(RESULTS_DIR)/5_final.gds
 	$(MAKE) scan-shift SCAN_NETLIST=$(RESULTS_DIR)/5_final.v SCAN_DIR=build/checks/scan_final
 
 # every level's hand-off figures from a finished make signoff, tabled for the integration notes;
-# FIGURES_RUN names the run whose build this is
+# FIGURES_RUN names the run whose build this is, and FIGURES_LEVELS may take levels from other
+# runs' build folders (LEVEL=FOLDER ...)
 FIGURES_RUN ?= unnamed
+FIGURES_LEVELS ?=
 handoff-figures: scripts/handoff_figures.py
-	python3 scripts/handoff_figures.py $(FIGURES_RUN) build > build/handoff_figures.inc
+	python3 scripts/handoff_figures.py "$(FIGURES_RUN)" build $(FIGURES_LEVELS) > build/handoff_figures.inc
 	mv build/handoff_figures.inc doc/handoff_figures.inc
 
 # the spare groups of the final layout, tabled for the integration notes
