@@ -55,34 +55,39 @@ grade's copy (design review row R49). The gates, their enables (``we0`` and
 the grade's. Synthesis gives 44,575 cells against 44,314 for metal revision
 1's RTL.
 
-The clock trunk puts each gate at its macro's clock pin, and the legalizer
-puts it on the nearest free row. In the compact the sample column's gaps and
-its west channel carry no rows, apart from the repair strips, so the gates of
-some sample-buffer pins stand away from their pins. The table below gives, for
+The clock trunk puts each gate at its macro's clock pin. Once the tree, the
+repairs and the hold repairs are done, the tree stage moves each gate to the
+row place nearest its pin that no fixed cell or hard blockage takes and holds
+it there (FIRM), and the last legalization moves the other cells out of its
+way; no later stage moves it. Left to the legalizer, a gate took the nearest
+gap that placement and the repairs had left, up to 18 um further along the
+row. In the compact the sample column's gaps and its west channel carry no
+rows, apart from the repair strips, so the gates of some sample-buffer pins
+stand away from their pins. The table below gives, for
 each of the 18 pins, the nearest gate place that the floorplan's rows allow
 and its distance from the pin, the bound that the gate check takes (that
 distance and 10 um for legalization), and where the gate stands on the routed
-compact of record G1, with the gated net's routed length, its slew at ss on
+compact of run R15, with the gated net's routed length, its slew at ss on
 the final stage's extraction and the buffer that the tree puts on it.
 ``make compact-gate-table`` writes it (``doc/spec/compact_gates.tsv``), and
 ``make compact-macro-gates`` checks every gate against its bound on both
 forms.
 
-.. csv-table:: Macro clock gates of the compact (record G1)
+.. csv-table:: Macro clock gates of the compact (run R15)
    :file: compact_gates.tsv
    :delim: tab
    :header-rows: 1
 
-The eight sample-buffer ``clk1`` pins face the read strips, with gates 24 to
-29 um away. The ``clk0`` gates of ``u_sb1`` and ``u_sb2`` stand on the west
-channel's strip, 68 to 70 um away, and those of ``u_sb0`` and ``u_sb3`` at the
-column's strips, 398 um away, where release 1.3's tree drove the same pins
+The four sample-buffer ``clk1`` pins face the read strips, with gates 21.2 to 23.0 um
+away. The ``clk0`` gates of ``u_sb1`` and ``u_sb2`` stand on the west
+channel's strip, 67.3 to 68.2 um away, and those of ``u_sb0`` and ``u_sb3`` at the
+column's strips, 395.5 to 397.3 um away, where release 1.3's tree drove the same pins
 from one tap buffer legalized to the same place. The long gated nets feed
 write ports only, so no half-period read runs through them. Every other pin
 has rows beside it. No rows were added to the column's gaps, which its routing
-needs (design review row R37). The router's antenna repair hangs a buf_1 with
-its output open on the 442 um gated net of ``u_sb0``'s ``clk0`` as a load in
-place of diodes; the gate check lists such a cell and allows it.
+needs (design review row R37). The router's antenna repair may hang a buf_1
+with its output open on a long gated net as a load in place of diodes; the
+gate check lists such a cell and allows it.
 
 Timing
 ------
@@ -95,8 +100,8 @@ again by the same stages (``make compact-r13``, ``make compact-classes``):
 .. include:: ../../runs/g_classes.inc
 
 Clock insertion at ss stays at most 3.5 ns and skew at most 0.6 ns (section
-Clock tree); the project's clock check gives the gated compact of record G1
-2.956 ns latest and 0.350 ns of skew, against 3.139 ns and 0.472 ns in
+Clock tree); the project's clock check gives the gated compact of run R15
+2.996 ns latest and 0.432 ns of skew, against 3.139 ns and 0.472 ns in
 release 1.3 (record D2). Hold is repaired with the tree stage's margin, and
 the macros keep their clock pins' 0.106 ns margin (section SRAM corners).
 
