@@ -61,12 +61,13 @@ of its own, and its only clock cells are the clock gates of its units.
 The block's tree starts at the ``core_clk`` pin near the middle of the south
 edge. The top's port budgets assume an insertion delay of at most 3.5 ns and
 a skew of at most 0.6 ns to every register and macro clock pin. In the release
-run R4 the base measured 3.154 ns mean and 3.355 ns latest insertion at
-ss_100C_1v60, with 0.395 ns of skew, and the east-pin revision 3.157 ns,
-3.356 ns and 0.396 ns, since its change leaves the tree alone. Port budgets
+run R15 the base measured 3.262 ns mean and 3.477 ns latest insertion at
+ss_100C_1v60, with 0.397 ns of skew, and the east-pin revision 3.263 ns,
+3.477 ns and 0.397 ns, since its change leaves the tree alone. Port budgets
 are counted from the mean arrival. At tt_025C_1v80 the latest register is at
-1.927 ns and at ff_n40C_1v95 at 1.329 ns. ``pclk`` reaches its 156 registers
-at 0.799 ns at ss.
+2.008 ns and at ff_n40C_1v95 at 1.395 ns. ``pclk`` reaches its 160 registers
+at 0.812 ns at ss at the latest. Every level's figures are in section Layout
+figures.
 
 Port budgets
 ============
@@ -141,17 +142,18 @@ drop of at most 2.5% of the supply on each rail from those pins, counting
 activity. The drop in the chip's grid up to the block's pins adds to that, so
 the top budgets its share of the chip's IR limit separately.
 
-Both revisions draw 132.0 mW at tt_025C_1v80 over the workload run (run R4):
-92.6 mW in the macros, 14.2 mW in the clock tree and the rest in the logic.
-The macros' figure comes from their typical view, so the total is an
-estimate. The static drop is 0.085% (1.5 mV) on each rail in both revisions,
-with the supply fed over every met5 strap, the sign-off command's default.
+The base draws 131.6 mW and the east-pin revision 131.6 mW at tt_025C_1v80 over
+the workload run (run R15): 92.6 mW in the macros, 14.0 mW in the clock tree and
+the rest in the logic. The macros' figure comes from their typical view, so
+the total is an estimate. The static drop in both revisions is 0.081% on
+``VDD`` and 0.085% on ``VSS`` (1.5 mV at most), with the supply fed over every
+met5 strap, the sign-off command's default.
 
-The block carries 6.9 nF of decap cells (176,129 cells over 2.09 mm2 in run
-R4), placed outside the east band, which the Powellite-RX specification
+The block carries 6.9 nF of decap cells (177,368 cells over 2.09 mm2 in run
+R15), placed outside the east band, which the Powellite-RX specification
 derives in section Decoupling from the charge that the workload switches in
 each core_clk cycle. Taken alone, with no charge from the grid within the
-cycle, they hold the droop to 133 mV (7.4%). The decaps of the chip's own grid
+cycle, they hold the droop to 132 mV. The decaps of the chip's own grid
 and the capacitance of the block's other cells come on top.
 The top feeds the straps from its own grid at fewer points, so the block's
 share of the drop will be higher there, and the top's analysis must include
@@ -160,16 +162,17 @@ the block.
 Spare cells
 ===========
 
-The base carries 46 groups of spare cells for a later change in the metal
+The base carries 45 groups of spare cells for a later change in the metal
 layers alone, as the Powellite-RX specification describes in section Spare
 cells. Every spare is named with the prefix ``spare_`` and its group number,
 and every input of a group is tied to the low output of the group's tie cell
 (``spare_NN_tie``, net ``spare_NN_low``). A change that takes a spare cuts its
 inputs from that net, and one that takes a spare flop also stitches it into a
 scan chain of its clock domain. The table gives the centre of each group in
-um from the die's lower left corner, and its cells, in run R4's layout. The
-payload-east revision uses no spare and moves none. Metal revision 1 takes
-twelve of them in four groups, as the section Metal revision 1 tables.
+um from the die's lower left corner, and its cells, in run R15's layout
+(``make spare-table``). The payload-east revision uses no spare and moves
+none. Each metal revision, laid out in full, carries spare groups of its own
+placement (section Layout figures).
 
 .. include:: spare_groups.inc
 
@@ -201,38 +204,63 @@ payload pins.
 Use the base revision until the link-layer block's owner approves the east
 placement, and the east-pin revision from then on. The change is a script on
 the base's routed database (``eco/``), so both revisions share every cell
-except the ones that the change added, removed, resized or moved: 468 of the
-base's 63,534 placed standard cells by the script's own count, which leaves
-the spare cells out (0.74%), and a share of 0.0089 by the sign-off command's
-count, against at most 3%. The change uses no spare cell and no decap. Run R4
-gives both revisions' figures in release 1.1, and record E1 describes the
-change.
+except the ones that the change added, removed, resized or moved: 404 of 63,666 (0.63%)
+of the base's placed standard cells by the script's own count, which leaves
+the spare cells out, and a share of 0.0072 by the sign-off command's count, against
+at most 3% (run R15). The change uses no spare cell and no decap. Record E1
+describes the change.
 
 Each payload pin stands as follows in the two revisions. A pin on the north
 edge is given by its x coordinate and one on the east edge by its y
 coordinate, both at the pin's centre and in um from the die's lower left
-corner. Every other pin is at the same place in both.
+corner, in run R15's layouts (``make payload-pin-table``). The north edge's
+payload pins are placed by the layout from the placement, so their x
+coordinates follow the base's layout. Every other pin is at the same place in
+both.
 
 .. include:: payload_pins.inc
 
 The build produces these views for each revision: GDS, LEF abstract, Liberty
 timing models, gate netlist, SPEF and SDC, as the next section describes.
 
+Layout figures
+==============
+
+The figures of every level's final layout in run R15 (``make signoff`` on a
+clean clone, record R15), and of the metal revisions in run R16 (record
+R16), from sign-off's reports, the project's clock check
+(``core_clk`` over its registers and macro clock pins, ``pclk`` over its
+registers), the route stage's decap report and the placement check. Power is
+at tt_025C_1v80 over the workload run; setup, hold, power and IR drop rest on
+the SRAMs' typical-only views, so they are estimates. The droop bound is the
+specification's (section Decoupling). An east form's decaps are counted in
+its final DEF at its base level's capacitance per cell.
+``make handoff-figures`` writes the table from the builds
+(``FIGURES_RUN="R15 and R16"`` and ``FIGURES_LEVELS`` naming R16's folder for
+the two metal revisions).
+
+.. include:: handoff_figures.inc
+
 Metal revision 1
 ================
 
 The levels ``prx_m1`` and ``prx_eco_m1`` carry metal revision 1's function,
 the double-discard count and ID 0x5052_0011 (interface manual, section Metal
-revision), on the pins, budgets, floorplan and pin forms of ``prx`` and
-``prx_eco``. From release 1.7 both are laid out in full from metal revision
-1's patched RTL: ``prx_m1`` by the base's stages and ``prx_eco_m1`` by the
-payload-east stage on it. The mends of release 1.7 change the base layers of
-every level, so no taped-out base layers remain for a metal-only change to
-keep, and every mask of both levels is new.In run R13 both levels recorded +0.290 and +0.289 ns of setup,
-+0.072 ns of hold, 132.7 mW and 3.307 ns of core_clk insertion at ss with
-0.475 ns of skew. Both fail sign-off's electrical item on five pins over the
-0.5 ns slew limit (worst 0.539 ns on a scan-enable net), a miss listed in
-``signoff/pending``, so neither level is signed off in release 1.7.
+revision), on the budgets, floorplan and pin forms of ``prx`` and
+``prx_eco``. Both are laid out in full from metal revision 1's patched RTL:
+``prx_m1`` by the base's stages and ``prx_eco_m1`` by the payload-east stage
+on it. The mends of release 1.7 change the base layers of every level, so no
+taped-out base layers remain for a metal-only change to keep, and every mask
+of both levels is new. Each places its own pins within its pin form's edges
+and regions, so the positions differ from ``prx``'s and ``prx_eco``'s (in
+run R16, 171 of ``prx_m1``'s 187 pins and 120 of ``prx_eco_m1``'s; the east
+payload pins stand where the interface manual tables them), and a top that
+places a metal revision routes to its own abstract. Taking ``prx``'s pins
+made ``prx_m1``'s ``core_clk`` tree 0.38 ns later, 3.843 ns at the latest
+against the 3.5 ns target (record R15). Their clock tree is their own: in run R16 ``prx_m1``
+measured 3.117 ns mean and 3.298 ns latest ``core_clk`` insertion at ss with
+0.466 ns of skew, and ``pclk`` 1.258 ns at the latest, so a top that places a metal
+revision balances to its figures (section Layout figures).
 
 Release 1.2 made both levels in the metal layers alone, on the spares of
 release 1.1's routed databases (run R5). That ECO, with its function list,
@@ -283,58 +311,21 @@ the link-layer block's owner approves the east placement.
 
 Release 1.6 gates each SRAM macro's clock pins in both compact forms, so
 that a compact instance draws less than a base one; pins, die, port budgets
-and function are unchanged. The figures of both forms in run R10 (commit
-8eab161, release 1.6) against the base's, with release 1.3's (run R7, commit
-9cf6ea4) where they differ. The top balances its clock to the block's
-insertion and budgets the ports as for the base. Setup, hold, power and IR drop rest on the SRAMs' typical-only views,
-so they are estimates.
+and function are unchanged. The top balances its clock to the block's
+insertion and budgets the ports as for the base. Section Layout figures gives
+both forms' figures of run R15 beside the base's. Setup, hold, power and IR
+drop rest on the SRAMs' typical-only views, so they are estimates.
 
-.. list-table::
-   :header-rows: 1
-
-   * - Item
-     - ``prx`` (base)
-     - ``prx_compact``
-     - ``prx_compact_east``
-   * - die
-     - 3,065.44 x 2,189.60 um
-     - 2,673.06 x 1,909.44 um
-     - the compact's
-   * - core_clk insertion at ss, latest and mean; skew
-     - 3.355 ns, 3.154 ns; 0.395 ns
-     - 2.956 ns, 2.743 ns; 0.350 ns (release 1.3: 3.139 ns, 2.899 ns;
-       0.472 ns)
-     - 2.958 ns, 2.746 ns; 0.340 ns (release 1.3: 3.143 ns, 2.902 ns;
-       0.470 ns)
-   * - setup, hold (every mode and corner)
-     - +0.598 ns, +0.068 ns
-     - +0.250 ns, +0.087 ns
-     - +0.250 ns, +0.087 ns
-   * - power at tt over the workload, of it in the clock tree
-     - 132.0 mW, 14.2 mW
-     - 104.9 mW, 18.7 mW (release 1.3: 138.2 mW, 20.1 mW)
-     - 104.9 mW, 18.7 mW (release 1.3: 138.3 mW)
-   * - static IR drop on each rail
-     - 0.085%
-     - 0.062%
-     - 0.062%
-   * - decap cells; droop bound of the specification
-     - 6.9 nF; 133 mV
-     - 3.0 nF; 243 mV (release 1.3: 305 mV)
-     - 3.0 nF less 72 decaps; 243 mV
-   * - spare cells
-     - 46 groups, 644 cells
-     - 41 groups, 574 cells
-     - the compact's, none used
-
-The compact has less than half the base's on-die decoupling, and the
-specification's droop bound is 243 mV at its own power against the base's
-133 mV: the chip's grid and package decoupling must make up the difference at
-each compact instance. Its core_clk insertion is about 0.4 ns shorter than the
-base's, so a top that mixes compact and base instances balances each to its
-own figure. In R10 the east form changed 0.75% of the compact's standard cells
-by sign-off's count, 72 of them decaps removed to make room for grown cells
-(specification, section Compact derivative: East form).
+The compact's die is 2,673.06 x 1,909.44 um against the base's 3,065.44 x
+2,189.60 um. It has less than half the base's on-die decoupling
+(3.0 nF against 6.9 nF), and the specification's droop bound is 243 mV at
+its own power against the base's 132 mV: the chip's grid and package decoupling
+must make up the difference at each compact instance. Its ``core_clk``
+insertion at ss is 2.996 ns at the latest and 2.714 ns mean, against the base's
+3.477 ns and 3.262 ns, so a top that mixes compact and base instances balances
+each to its own figure. In R15 the east form changed 0.0086 of the compact's
+standard cells by sign-off's count, among them 81 decaps removed to make room
+for grown cells (specification, section Compact derivative: East form).
 
 Speed grade
 ===========
@@ -374,55 +365,15 @@ port keeps the same time and the grade keeps less of the 10 ns period inside:
 link-layer block must drive ``m_axis_tready`` and take the payload as for the
 base, from and into registers with little logic.
 
-The figures of both forms in run R9 (release 1.5, the SRAM macros' clocks
-gated by their ports' enables) against the base's. Setup, hold, power and IR
-drop rest on the SRAMs' typical-only views, so they are estimates. Release
-1.5 draws 118.1 mW at tt over the workload on both forms, within the base's
-132.0 mW, so the chip's supply and thermal plan for the base holds for a grade
-instance; release 1.4's grade drew 158.4 mW (run R8).
-
-.. list-table::
-   :header-rows: 1
-
-   * - Item
-     - ``prx`` (base, 12.5 ns)
-     - ``prx_fast``
-     - ``prx_fast_east``
-   * - core_clk insertion at ss, latest and mean; skew
-     - 3.355 ns, 3.154 ns; 0.395 ns
-     - 2.970 ns, 2.722 ns; 0.490 ns
-     - 2.970 ns, 2.721 ns; 0.483 ns
-   * - setup, hold (every mode and corner)
-     - +0.598 ns, +0.068 ns
-     - +0.329 ns, +0.107 ns
-     - +0.238 ns, +0.107 ns
-   * - power at tt over the workload, of it in the clock tree
-     - 132.0 mW, 14.2 mW
-     - 118.1 mW, 24.1 mW
-     - 118.1 mW, 24.1 mW
-   * - of it the macros (own share and the fixed 6 mW each), registers, logic
-     - 38.6 + 54.0 mW, 16.9 mW, 8.2 mW
-     - 8.5 + 54.0 mW, 21.0 mW, 10.5 mW
-     - 8.5 + 54.0 mW, 21.0 mW, 10.5 mW
-   * - static IR drop on each rail
-     - 0.085%
-     - 0.066%
-     - 0.066%
-   * - decap cells; droop bound of the specification
-     - 6.9 nF; 133 mV
-     - 7.0 nF; 94 mV
-     - 7.0 nF; 94 mV
-   * - spare cells
-     - 46 groups, 644 cells
-     - 51 groups, 714 cells
-     - the grade's, none used
-
-The grade's ``pclk`` tree reaches its registers at 1.044 ns at ss at the
-latest (run R9), against 0.799 ns in the base, since the grade's placement is
-its own. The east form changed 1.10% of the grade's standard cells by
-sign-off's count. The spare cell row is release 1.4's count; run R9's
-floorplan, scan and spare check passed on the grade, and the count was not
-read again from its layout.
+Section Layout figures gives both forms' figures of run R15 beside the
+base's. Setup, hold, power and IR drop rest on the SRAMs' typical-only views,
+so they are estimates. The grade draws 116.4 mW at tt over the workload
+(116.4 mW on the east form), within the base's 131.6 mW, so the chip's supply and
+thermal plan for the base holds for a grade instance. Its ``core_clk``
+insertion at ss is 2.906 ns at the latest and 2.679 ns mean, and its ``pclk`` tree
+reaches its registers at 0.861 ns at ss at the latest, against 0.812 ns in the base, since
+the grade's placement is its own. The east form changed 0.0105 of the grade's
+standard cells by sign-off's count.
 
 Hand-off views
 ==============
@@ -496,10 +447,9 @@ run R1's layouts of both revisions its SPEF is the same as sign-off's but for
 the date line. The table gives the total wire capacitance (the sum of the
 ``*D_NET`` totals) and the worst slacks in sta on each revision's views, with
 the netlist ``REV.v`` and ``REV_func.sdc``, against run R1's sign-off. The
-table was made on release 1.0's layouts. On release 1.1's base the views' ss
-and ff SPEF files again equal sign-off's but for the date line (the layouts of
-run R3, and of run R4 at all three corners and in both revisions), and the
-table's other columns were not repeated.
+table was made on release 1.0's layouts, and its other columns were not
+repeated since. On run R15's layouts every level's SPEF at all three corners
+equals sign-off's but for the date line.
 
 ===========  =========================  ============  ============  =============
 Revision     Figure                     Layout tool   OpenRCX       Sign-off (R1)
@@ -556,23 +506,23 @@ after measurement.
      - 3,065.44 x 2,189.60 um, frozen at commit bb7bff2
    * - utilization over the core rectangle
      - 46%
-     - 46.03% at the floorplan (run R4)
+     - 46.02% at the floorplan (run R15)
    * - clock insertion, skew
      - at most 3.5 ns, 0.6 ns
-     - 3.355 ns latest and 0.395 ns at ss (run R4)
+     - 3.477 ns latest and 0.397 ns at ss (run R15)
    * - worst burst
      - 65,123 cycles planned, limit 72,000
      - 64,213 cycles (run B2)
    * - static IR drop
      - at most 2.5% per rail
-     - 0.085% on each rail (run R4)
+     - 0.081% on ``VDD``, 0.085% on ``VSS`` (run R15)
    * - power
      - 54 mW for the macros, logic from the workload's activity
-     - 132.0 mW in all at tt (run R4), an estimate since the SRAM views are
+     - 131.6 mW in all at tt (run R15), an estimate since the SRAM views are
        typical only
    * - cells changed by the east-pin revision
      - at most 3% (about 1,140)
-     - 468 of 63,534 placed cells (0.74%), sign-off share 0.0089 (run R4)
+     - 404 of 63,666 (0.63%) placed cells, sign-off share 0.0072 (run R15)
 
 Make targets
 ============
@@ -600,18 +550,17 @@ compact-synth``, ``make compact``) and its
 east form from the compact's routed database (``make compact-east``), the
 speed grade from its own patched RTL (``make fast``, ``make fast-synth``) and
 its east form from the grade's routed database (``make fast-east``), and the
-hand-off views of all eight. In run R8 the base and the compact reached GDS
-within two minutes of the start and the grade within 15, and the last layout
-(a metal revision) within 66, as jobs came free. Run R9, with sign-off runs
-two at a time, took 271 minutes in all. It runs the project's own checks on
-each final layout (clock insertion and skew, floorplan and scan targets or the
-revision's pins and limits, the grade's pins, TREADY cone and unit equality,
+hand-off views of all eight. It runs the project's own checks on each final
+layout (clock insertion and skew, floorplan and scan targets or the
+revision's pins and limits, the metal revisions' and the grade's pins, the
+grade's TREADY cone and unit equality, the compact's macro clock gates,
 four-state reset, scan shift through every chain) and the whole sign-off
-command on each level, which takes most of the run. Make runs three jobs at a
-time. The sign-off runs go two at a time in four waves (``SIGNOFF_WAVES``),
+command on each level, which takes most of the run. The layouts go two jobs
+at a time (``SIGNOFF_LAYOUT_JOBS``); the sign-off runs then go two at a time
+(``SIGNOFF_PARALLEL``), longest first, beside the views and the checks,
 since three at once took 46 of the machine's 47 GB in run R8 and the kernel
-ended one of them. Each sign-off run records its figures in
-``runs/signoff.csv``.
+ended one of them. Run R15 took 73 minutes, at most 34 GB in use. Each
+sign-off run records its figures in ``runs/signoff.csv``.
 
 The other targets are these.
 
@@ -670,5 +619,9 @@ The other targets are these.
    * - ``sram-derate``, ``spare-table``
      - regenerate the specification's derate table and the spare table of
        section Spare cells
+   * - ``handoff-figures``, ``payload-pin-table``
+     - after ``make signoff``, regenerate the table of section Layout figures
+       (``FIGURES_RUN`` names the run) and the payload pin table of section
+       Revisions and hand-off
    * - ``cases``
      - regenerate ``tests/cases/`` from the reference model

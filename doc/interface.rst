@@ -851,13 +851,17 @@ Metal revision
 Release 1.2 is metal revision 1 of both release 1.1 revisions. It corrects the
 count of a double discard and changes the metal revision field of ID. The
 level ``prx_m1`` is made from the base ``prx``, and ``prx_eco_m1`` from the
-payload-east revision ``prx_eco``. Ports, pins, registers, timing budgets,
-clocks and the decoder do not change, and each level keeps the pins and
-budgets of the revision it is made from.
+payload-east revision ``prx_eco``. Ports, registers, timing budgets, clocks
+and the decoder do not change, and each level keeps the pin edges and budgets
+of the revision it is made from.
 
-The change is made in the metal layers alone. Every cell, fill included, and
-the layers li1, via3, met4, via4 and met5 are those of release 1.1. Only the
-six masks mcon, met1, via, met2, via2 and met3 are made again.
+Release 1.2 made the change in the metal layers alone. Since release 1.7
+changes every level's base layers, both levels are laid out in full from the
+corrected RTL, and every mask is new. Each level places its pins within the
+edges and regions of the revision that it is made from, so their positions
+differ from that revision's (the payload-east pins stand where section
+Payload-east revision tables them); the integration notes give the
+figures.
 
 Double discard
 --------------

@@ -6,6 +6,129 @@ The release notes of the Powellite-RX hard block give, for each release and
 newest first, what the release changes, the run that signed it off and that
 run's figures against the targets.
 
+Release 1.8
+===========
+
+Release 1.8 mends two checks that release 1.7's layouts broke, lays out all
+eight levels again and signs them off in one run. Function, RTL, constraints,
+ports, budgets, clocks, floorplans and IDs are release 1.7's.
+
+* **Slew on every net.** The layout's timer gives no slew to the nets that
+  case analysis holds constant, the scan-enable and test-mode trees, while
+  sign-off judges every net; both metal revisions had routed five scan-enable
+  pins to 0.539 ns. Every route stage and east stage now judges and repairs
+  slew on its extracted wires with the constraints' case analyses taken off,
+  and the base's tree stage repairs the test inputs' buffer trees once more
+  with 30% in hand. A net over is mended by sizing up its buffer or inverter;
+  only the nets of other drivers are buffered. The pending row of the miss is
+  gone.
+* **Compact macro clock gates.** The compact's tree stage ends by holding
+  each SRAM macro's clock gate at the free row place nearest its pin, and the
+  last legalization moves the other cells out of its way, so every gate
+  stands within its bound of ``make compact-macro-gates`` on both forms.
+* **East stages keep the logic.** Their timing repairs rebuild no cone of
+  logic, which sign-off's frozen item forbids.
+* **Metal revisions' pins.** Laid out in full since release 1.7, both metal
+  revisions place their own pins within their pin forms' edges, so the
+  positions differ from ``prx``'s and ``prx_eco``'s (171 and 120 of 187 pins in
+  run R16). Taking ``prx``'s placed pins made ``prx_m1``'s ``core_clk``
+  tree 3.843 ns at the latest against the 3.5 ns target in run R15, so that
+  was taken back, and both metal revisions were laid out and signed off again
+  in run R16.
+* **Hand-off figures.** The integration notes give every level's figures of
+  run R15 in one generated table (``make handoff-figures``), and the payload
+  pin and spare group tables from the same run.
+
+Run R15 is ``make signoff`` on a clean clone of commit f44f8c7: 73
+minutes, exit 2, at most 34 GB of the machine's 47 GB in use (record R15).
+All eight sign-off runs passed; the exit came from the metal revisions' clock
+checks, whose trees reached 3.843 ns with ``prx``'s pins. Commit 0f82737
+takes that pin change back, and run R16 lays out and signs off both metal
+revisions again from it (record R16). The eight levels end, the metal
+revisions in R16:
+
+.. code-block:: text
+
+    SIGNOFF PASS prx: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS prx_eco: 30 passed; not applicable: rebuilt, levels, faults, record
+    SIGNOFF PASS prx_m1: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF FAIL prx_eco_m1 (not signed off): 29 passed; failed: slack; not applicable: rebuilt, levels, faults, record
+    SIGNOFF PASS prx_compact: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS prx_compact_east: 30 passed; not applicable: rebuilt, levels, faults, record
+    SIGNOFF PASS prx_fast: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS prx_fast_east: 30 passed; not applicable: rebuilt, levels, faults, record
+
+Release 1.8 is not signed off in full. Seven levels end ``SIGNOFF PASS``;
+both metal revisions pass the electrical item, and the compact's gate check
+passes on both compact forms. ``prx_eco_m1`` fails sign-off's slack item in
+run R16 by 10 ps at ss: ``fail setup/func/ss_100C_1v60: -0.010309 ns (at
+least 0), m_axis_tready to u_payload.m_axis_tdata[0]$_DFFE_PP0P_/D; 3 of
+20969 endpoints miss``, on its own layout with its own pins. This miss is
+open. Every project check passed on all eight levels.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Power (mW, estimate)
+     - Setup; hold (ns)
+     - Clock insertion latest; skew at ss (ns, own check)
+     - IR drop, VDD; VSS
+     - Cells changed by the east form (sign-off's share)
+   * - ``prx``
+     - 131.59
+     - +0.461; +0.038
+     - 3.477; 0.397
+     - 0.081%; 0.085%
+     - n/a
+   * - ``prx_eco``
+     - 131.60
+     - +0.461; +0.038
+     - 3.477; 0.397
+     - 0.081%; 0.085%
+     - 0.0072
+   * - ``prx_m1``
+     - 132.67
+     - +0.328; +0.073
+     - 3.298; 0.466
+     - 0.081%; 0.085%
+     - n/a
+   * - ``prx_eco_m1``
+     - 132.68
+     - -0.010; +0.073
+     - 3.298; 0.466
+     - 0.081%; 0.085%
+     - 0.0088
+   * - ``prx_compact``
+     - 105.14
+     - +0.366; +0.089
+     - 2.996; 0.432
+     - 0.062%; 0.059%
+     - n/a
+   * - ``prx_compact_east``
+     - 105.16
+     - +0.363; +0.089
+     - 3.001; 0.433
+     - 0.062%; 0.059%
+     - 0.0086
+   * - ``prx_fast``
+     - 116.44
+     - +0.343; +0.080
+     - 2.906; 0.408
+     - 0.066%; 0.062%
+     - n/a
+   * - ``prx_fast_east``
+     - 116.42
+     - +0.236; +0.080
+     - 2.906; 0.408
+     - 0.066%; 0.062%
+     - 0.0105
+
+All figures are from run R15: sign-off's reports and the project's clock
+check. Power, IR drop and the SRAM paths rest on the macros' typical-only
+views and are estimates. The base's latest clock insertion is 23 ps inside its
+3.5 ns target.
+
 Release 1.7
 ===========
 

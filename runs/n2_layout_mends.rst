@@ -122,10 +122,10 @@ and showed that the metal revisions did not keep their pin forms' pins.
 Commits 3a0b592 to c17b6b4 mend both, tried on dev layouts in the main build
 folder:
 
-* The metal revisions' placement reads ``prx``'s placed pins, as the speed
-  grade's does, and each metal revision's check compares all 187 pins with
-  its pin form's level. The comparison fails on R14's DEFs and passes on the
-  dev layouts of both forms.
+* The metal revisions' placement read ``prx``'s placed pins, as the speed
+  grade's does, and each metal revision's check compared all 187 pins with
+  its pin form's level. The comparison failed on R14's DEFs and passed on the
+  dev layouts of both forms (taken back after run R15, below).
 * With the base's pins, ``prx_m1``'s routed repair sized ``load_slew24906``
   from buf_2 to clkbuf_4 and slid it 37 um along its net, with no move by the
   legalization, and the 20 um stop ended the stage. The stop now applies to
@@ -146,3 +146,17 @@ folder:
 Sign-off's items alone (``--only``) on the dev layouts: ``prx_m1`` slack and
 electrical pass (+0.259 ns); ``prx_eco_m1`` and ``prx_compact_east`` frozen,
 slack and electrical pass (+0.259 and +0.363 ns).
+
+After run R15
+-------------
+
+With ``prx``'s placed pins, run R15's ``prx_m1`` had a ``core_clk`` tree
+0.38 ns later throughout (at ss: earliest 3.460, mean 3.695, latest
+3.843 ns; the tree builder made 903 buffers, 686 of them clkbuf_16, against
+``prx``'s 1,013 with 476), and the clock checks of both metal revisions
+failed against the 3.5 ns target, although both ended ``SIGNOFF PASS``. The
+requirement's insertion target, which the top's port budgets assume, stands
+over pin equality, which no target asks of a metal revision, so commit
+0f82737 takes the pin change back. Run R16 lays out and signs off the two
+metal revisions again from that commit; the other six levels stand as run
+R15 made them, since nothing else changed.

@@ -663,3 +663,43 @@ taps and macros.
      - 0
      - 675,359 (base)
      - 91 minutes, exit 2, at most 43.3 GB; six levels SIGNOFF PASS; both metal revisions failed electrical on five scan-enable pins at 0.539 ns; the compact's gate check failed on three clk1 gates; see record R13
+   * - N2
+     - 1e6fccd to c17b6b4
+     - release 1.8: routed repair with the case analyses off, the compact's macro gates held, the east stages without rebuilt logic, the metal revisions' pins; dev layouts on R13's and R14's builds, sign-off items alone
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - prx_m1 electrical passes; the compact's gate check passes on both forms; the pre-tree hold of the gates stopped at 9,986 router violations; see record N2
+   * - R14
+     - 338d829
+     - release 1.8: ``make signoff`` on a clean clone, all eight levels
+     - +0.4610 (base)
+     - 0
+     - +0.0383 (base)
+     - 0
+     - 0
+     - 676,046 (base)
+     - 82 minutes, exit 2, at most 36 GB; seven levels SIGNOFF PASS, both metal revisions among them; prx_compact_east failed frozen on a rebuilt cone; the metal revisions' pins differed from their pin forms'; see record R14
+   * - R15
+     - f44f8c7
+     - release 1.8: ``make signoff`` on a clean clone, all eight levels
+     - +0.4610 (base)
+     - 0
+     - +0.0383 (base)
+     - 0
+     - 0
+     - 676,047 (base)
+     - 73 minutes, exit 2, at most 34 GB; all eight levels SIGNOFF PASS; the metal revisions' clock checks failed at 3.843 ns with prx's pins, taken back in 0f82737; see record R15
+   * - R16
+     - 0f82737
+     - release 1.8: both metal revisions laid out and signed off again on a clean clone, their own pins placed
+     - +0.3282 (prx_m1)
+     - 0
+     - +0.0731 (prx_m1)
+     - 0
+     - 0
+     - n/a
+     - 64 minutes in all with 40 waiting for R15; prx_m1 SIGNOFF PASS; prx_eco_m1 SIGNOFF FAIL on setup by 10 ps (m_axis_tready to u_payload.m_axis_tdata[0]), open; see record R16

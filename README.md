@@ -6,12 +6,12 @@ clock. It takes 10-bit I/Q samples from timing recovery, estimates the channel
 per 16-symbol segment, equalizes, decodes the rate-1/2 turbo code with one
 sliding-window max-log-MAP SISO and re-estimates from soft symbols over up to
 four passes. Payload leaves on a 32-bit AXI4-Stream port and control is APB4.
-The block holds nine SRAM macros and 44,489 synthesized standard cells. The
+The block holds nine SRAM macros and 44,538 synthesized standard cells (run R15). The
 chip places two copies, one per receive antenna.
 
 ![Routed layout](doc/images/prx_layout.png)
 
-The picture is the routed base block of run R13 (`make readme-picture
+The picture is the routed base block of run R15 (`make readme-picture
 README_STAGE=5_final`): the sample-buffer column on the west edge, the segment
 memory beside it, the decoder's four memories in the south-east, the SISO in
 the cross between them and the process-monitor keep-out in the north-east
@@ -23,8 +23,8 @@ payload-east revision `prx_eco`, made from the base's routed database by the
 script in `eco/`, with the 51 payload pins on the east edge and tighter port
 budgets. Their function is the same. Release 1.2 gives each a metal revision,
 `prx_m1` and `prx_eco_m1`, with the double-discard count mended and its own
-ID, made on the spares in the metal layers alone. Release 1.3 adds a compact derivative of release 1.2 for the next
-spin, at 60% starting utilization on a 5.104 mm2 die, in both pin forms:
+ID, then made on the spares in the metal layers alone. Release 1.3 adds a
+compact derivative of release 1.2 for the next spin, at 60% starting utilization on a 5.104 mm2 die, in both pin forms:
 `prx_compact` and `prx_compact_east`. Release 1.4 adds a 100 MHz speed grade
 of release 1.2 on the base's die, also in both pin forms: `prx_fast` and
 `prx_fast_east`. Release 1.5 brings the grade's power within the base's by
@@ -34,9 +34,14 @@ again with two mends: each domain's indicator of the other domain's reset now
 passes a synchronizer of its own clock before it reaches any logic, and the
 SRAM macros' setup checks keep the clock's setup uncertainty. Since the mends
 change every level's base layers, both metal revisions are laid out in full
-from their patched RTL in release 1.7. The metal-only ECO of release 1.2
-(`eco/m1/metal.mk` and the scripts it names) stays in the tree outside the
-build and runs at commit 6c7ed8d.
+from their patched RTL; each places its own pins within its pin form's
+edges, so their positions differ from `prx`'s and `prx_eco`'s. The metal-only
+ECO of release 1.2 (`eco/m1/metal.mk` and the scripts it
+names) stays in the tree outside the build and runs at commit 6c7ed8d.
+Release 1.8 mends two checks that the new layouts of release 1.7 broke: every
+route stage and east stage now judges and repairs slew on every net that
+sign-off judges, the test inputs' trees included, and the compact's tree stage
+holds each SRAM macro's clock gate beside its pin.
 
 Each release's account, with its run and its figures against the targets, is
 in the [release notes](doc/release_notes.rst), newest first. The
@@ -52,21 +57,21 @@ The base `prx` against its targets:
 | --- | --- | --- |
 | Sign-off | SIGNOFF PASS | SIGNOFF PASS |
 | Burst latency, last symbol to last beat | 72,000 cycles | 64,213 cycles |
-| Setup, every mode and corner, extracted (estimate) | met | +0.455 ns |
-| Hold and removal, every mode and corner, extracted (estimate) | met | +0.068 ns (hold; removal +0.038 ns) |
-| SRAM macros, worst input setup at ss and input hold at ff, with the setup uncertainty (estimate) | met | +3.583 ns, +0.068 ns |
+| Setup, every mode and corner, extracted (estimate) | met | +0.461 ns |
+| Hold and removal, every mode and corner, extracted (estimate) | met | +0.063 ns (hold; removal +0.038 ns) |
+| SRAM macros, worst input setup at ss and input hold at ff, with the setup uncertainty (estimate) | met | +3.523 ns, +0.065 ns |
 | Sample input delay | 5.0 / 6.25 ns | met |
-| Payload output delay, `m_axis_tready` input | 5.0 / 6.8 ns | met, worst output +4.436 ns |
+| Payload output delay, `m_axis_tready` input | 5.0 / 6.8 ns | met, worst output +4.408 ns |
 | APB input and output delay, `irq` | 9.0 ns | met |
-| Clock insertion, core_clk at ss (own check) | 3.5 ns | 3.494 ns latest, 3.258 ns mean |
-| Clock skew, core_clk at ss (own check) | 0.6 ns | 0.416 ns |
+| Clock insertion, core_clk at ss (own check) | 3.5 ns | 3.477 ns latest, 3.262 ns mean |
+| Clock skew, core_clk at ss (own check) | 0.6 ns | 0.397 ns |
 | Starting utilization, whole core | 46% | 46.02% |
 | Outline, frozen at RTL freeze | 3,065.44 x 2,189.60 um | as frozen |
 | Keep-out, north-east | a fifth of the width | 613 um square, no cells, no routing below met5 |
 | Routing layers | met1 to met4 signals, met5 grid | router violations 0 |
-| Static IR drop | 2.5% per rail | 0.085% at 131.6 mW (estimate) |
+| Static IR drop | 2.5% per rail | 0.081% on VDD, 0.085% on VSS, at 131.6 mW (estimate) |
 | Spare cells | about 1%, a group within 150 um of every control register, none in the band | 45 groups, 630 cells (1.00%), farthest control register 120.6 um |
-| Decap cells | derived against the area outside the band, none beside an and2_0 | 6.9 nF, 177,376 cells over 2.09 mm2, droop bound 7.4%, none beside the 321 and2_0 and conb_1 cells |
+| Decap cells | derived against the area outside the band, none beside an and2_0 | 6.9 nF, 177,368 cells over 2.09 mm2, droop bound 132 mV, none beside the 321 and2_0 and conb_1 cells |
 | SRAM corner derate | from the kit's data | 2.03 late on delays and setup checks, 0.63 early on delays, 0.106 ns hold margin on the clock pins, whose setup checks keep core_clk's 0.375 ns |
 | Scan chains | 7 on core_clk balanced, 1 on pclk | 1,404 to 1,405 flops, and 160; shift passes |
 | Equivalence, final netlist to RTL | equivalent | equiv passes (full proof), rtl passes: 30,379 of 30,755 compare points proved, the other 376 on 20,000 random cycles |
@@ -75,66 +80,53 @@ The base `prx` against its targets:
 | DRC and LVS | clean | 0 violations, LVS passes |
 | Hand-off views | GDS, LEF, Liberty at ss, tt, ff, netlists, SPEF, SDC | built and read back |
 
-Every figure is from run R13 (commit 3e82820), in which `prx` is laid out
-from the mended RTL: sign-off's report and timing tables, and the project's
-clock, floorplan, spare and decap checks. The worst SRAM figures are the
-macro input pins' worst checks in sign-off's timing tables. Setup and hold
-figures, the SRAM figures and the power rest on the SRAMs' typical-only
-timing views with the corner derate and the hold margin, so they are
-estimates. The latest clock insertion is 6 ps inside its target (run R4:
-3.355 ns). The release notes give the same table for `prx_eco` and the
-figures of every later run.
+Every figure is from run R15 (commit f44f8c7), `make signoff` on a clean
+clone: sign-off's report and timing tables, and the project's clock,
+floorplan, spare and decap checks. The worst SRAM figures are the macro input
+pins' worst checks in sign-off's timing tables. Setup and hold figures, the
+SRAM figures and the power rest on the SRAMs' typical-only timing views with
+the corner derate and the hold margin, so they are estimates. The release
+notes give the figures of every release's run.
 
 ## Levels
 
-| Level | Release | Sign-off in run R13 (commit 3e82820) | `power_mw` | `setup_slack_ns` | `hold_slack_ns` |
-|---|---|---|---|---|---|
-| `prx` | 1.7 (1.1's function) | SIGNOFF PASS | 131.60 | 0.4545 | 0.0383 |
-| `prx_eco` | 1.7 (1.1's function) | SIGNOFF PASS | 131.61 | 0.3995 | 0.0383 |
-| `prx_m1` | 1.7 (1.2's function) | SIGNOFF FAIL (electrical, a listed miss) | 132.66 | 0.2898 | 0.0718 |
-| `prx_eco_m1` | 1.7 (1.2's function) | SIGNOFF FAIL (electrical, a listed miss) | 132.67 | 0.2895 | 0.0718 |
-| `prx_compact` | 1.7 (1.6's) | SIGNOFF PASS | 105.15 | 0.3475 | 0.0891 |
-| `prx_compact_east` | 1.7 (1.6's) | SIGNOFF PASS | 105.17 | 0.1879 | 0.0891 |
-| `prx_fast` | 1.7 (1.5's) | SIGNOFF PASS | 116.44 | 0.3425 | 0.0796 |
-| `prx_fast_east` | 1.7 (1.5's) | SIGNOFF PASS | 116.41 | 0.1848 | 0.0796 |
-
-The sign-off state is that of run R13, `make signoff` on a clean clone of
-commit 3e82820 (record R13). Power (mW at tt over the workload, an estimate)
-and slacks (ns, every mode and corner) are sign-off's figures in
-`runs/signoff.csv`. Release 1.7 is not signed off in full. Two misses are
-open:
-
-- `prx_m1` and `prx_eco_m1` fail sign-off's electrical item on five pins
-  over the 0.5 ns slew limit, worst 0.539 ns, on a scan-enable net that the
-  layout's routed repair never judges, since the functional mode holds
-  `scan_en` at 0. The item stands in `signoff/pending` as a miss, so a run
-  from this commit ends `SIGNOFF OPEN` for both; they are not signed off.
-- The compact's own gate check fails on both compact forms: the `clk1` gates
-  of `u_sb0`, `u_sb1` and `u_sb3` stand 40.6, 38.4 and 36.4 um from their
-  pins against bounds of 33, 32 and 32 um. Both forms pass sign-off at
-  105.2 mW against the 132.0 mW goal.
-
-Every other project check passed on all eight levels in R13. Release 1.6
-(commit 6c7ed8d, run R10), 1.5 (91e7c48), 1.2 (13cd397), 1.1 (181067d) and
-1.0 (657d689) can still be rebuilt with `make signoff` from their commits.
-
-Release 1.6 brings the compact derivative within the base's power by gating
-each SRAM macro's clock pins with its ports' enables, as release 1.5 did for
-the grade. Both compact forms against release 1.3's and the base:
-
-| Figure | Limit | `prx` (base) | `prx_compact` 1.3 (R9) | `prx_compact_east` 1.3 (R9) | `prx_compact` 1.6 (R10) | `prx_compact_east` 1.6 (R10) |
+| Level | Release | Sign-off in run R15 (commit f44f8c7), the metal revisions in run R16 (commit 0f82737) | `power_mw` | `setup_slack_ns` | `hold_slack_ns` | core_clk latest; skew at ss (ns, own check) |
 |---|---|---|---|---|---|---|
-| Power at tt over the workload (estimate) | 132.0 mW | 131.97 mW | 138.24 mW | 138.26 mW | 104.92 mW | 104.94 mW |
-| Setup; hold, every mode and corner | met | +0.598; +0.068 ns | +0.442; +0.089 ns | +0.247; +0.089 ns | +0.250; +0.087 ns | +0.250; +0.087 ns |
-| Clock insertion latest, core_clk at ss (own check) | 3.5 ns | 3.355 ns | 3.139 ns | 3.143 ns | 2.956 ns | 2.958 ns |
-| Clock skew, core_clk at ss (own check) | 0.6 ns | 0.395 ns | 0.472 ns | 0.470 ns | 0.350 ns | 0.340 ns |
-| Decaps | derived | 6.9 nF | 3.0 nF | 3.0 nF less 7.55 pF | 3.0 nF | 3.0 nF less 72 decaps (0.09%) |
-| Droop bound Q / C | | 133 mV | 305 mV | 305 mV | 243 mV | 243 mV |
+| `prx` | 1.8 (1.1's function) | SIGNOFF PASS | 131.59 | 0.4610 | 0.0383 | 3.477; 0.397 |
+| `prx_eco` | 1.8 (1.1's function) | SIGNOFF PASS | 131.60 | 0.4610 | 0.0383 | 3.477; 0.397 |
+| `prx_m1` | 1.8 (1.2's function) | SIGNOFF PASS | 132.67 | 0.3282 | 0.0731 | 3.298; 0.466 |
+| `prx_eco_m1` | 1.8 (1.2's function) | SIGNOFF FAIL | 132.68 | -0.0103 | 0.0731 | 3.298; 0.466 |
+| `prx_compact` | 1.8 (1.6's) | SIGNOFF PASS | 105.14 | 0.3665 | 0.0892 | 2.996; 0.432 |
+| `prx_compact_east` | 1.8 (1.6's) | SIGNOFF PASS | 105.16 | 0.3626 | 0.0892 | 3.001; 0.433 |
+| `prx_fast` | 1.8 (1.5's) | SIGNOFF PASS | 116.44 | 0.3425 | 0.0796 | 2.906; 0.408 |
+| `prx_fast_east` | 1.8 (1.5's) | SIGNOFF PASS | 116.42 | 0.2364 | 0.0795 | 2.906; 0.408 |
 
-Base figures are from run R4 (power from R8), release 1.3's from run R9 and
-record D2 (clock), release 1.6's from run R10. Release 1.3's droop bound
-counted the base's charge per cycle; release 1.6's counts the compact's own at
-104.9 mW. The release notes give the full account.
+The sign-off state is that of runs R15 and R16 (records R15 and R16). Power (mW at tt over the
+workload, an estimate) and slacks (ns, every mode and corner) are sign-off's
+figures in `runs/signoff.csv`. Release 1.8 is not signed off in full: seven levels end `SIGNOFF PASS`, and
+`prx_eco_m1` fails sign-off's slack item in run R16 by 10 ps at ss
+(`m_axis_tready` to `u_payload.m_axis_tdata[0]`, 3 of 20,969 endpoints), a
+miss that is open. Every project check passes on all eight levels. The integration notes' section
+Layout figures gives every level's clock, power, IR drop, decap, spare and
+east-change figures from the same run (`make handoff-figures`).
+
+Weaknesses that the runs show:
+
+- The metal revisions place their own pins within their pin forms' edges:
+  171 of `prx_m1`'s 187 pins and 120 of `prx_eco_m1`'s stand elsewhere than
+  in `prx` and `prx_eco` (run R16), so a top routes to each level's own
+  abstract. With `prx`'s pins, `prx_m1`'s tree reached 3.843 ns against the
+  3.5 ns target (run R15).
+- `prx`'s latest `core_clk` insertion is 3.477 ns, 23 ps inside the 3.5 ns
+  target (run R15).
+- The routed repair sizes drivers up and routes their nets again without
+  judging them a second time; sign-off's electrical item is the judge, and
+  passed on every level.
+- Power, IR drop and the SRAM timing rest on the macros' typical-only views.
+
+Release 1.7 (commit 20e689e, run R13), 1.6 (6c7ed8d, run R10), 1.5 (91e7c48),
+1.2 (13cd397), 1.1 (181067d) and 1.0 (657d689) can still be rebuilt with
+`make signoff` from their commits.
 
 ## Building and testing
 
@@ -153,7 +145,7 @@ shift simulations.
 `make signoff` builds all eight levels from a clean checkout, with the
 project's own checks on each final layout, the whole sign-off command on each
 level and the hand-off views of all eight. Each sign-off run records its
-figures in `runs/signoff.csv`. Run R13 took 91 minutes (R10, 117); make records every job's time and peak memory in
+figures in `runs/signoff.csv`. Run R15 took 73 minutes; make records every job's time and peak memory in
 `build/jobs.csv`, and `make job-table` tables them. `make views` writes
 and reads back the hand-off views of the built levels (integration notes,
 section Hand-off views). The integration notes' section Make targets describes
