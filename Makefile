@@ -31,7 +31,7 @@ JOB_RECORD = python3 scripts/job_record.py $(JOB_LOG) $@ --
 include tools/tools.mk
 include tools/sim.mk
 
-FLOW_COMMON = flow/setup.tcl constraints/func.sdc
+FLOW_COMMON = flow/setup.tcl $(LAYOUT_HOOKS) constraints/func.sdc
 
 # the SRAM macros' clock gates (section Speed grade power: Macro clock gates), which the speed
 # grade's and the compact's RTL copies both take
@@ -74,7 +74,7 @@ $(RESULTS_DIR)/3_cts.odb: $(RESULTS_DIR)/2_place.odb $(FLOW_COMMON) constraints/
 	$(LAYOUT_RUN) -log $(LOG_DIR)/3_cts.log flow/cts.tcl
 
 route: $(RESULTS_DIR)/4_route.odb
-$(RESULTS_DIR)/4_route.odb: $(RESULTS_DIR)/3_cts.odb $(FLOW_COMMON) flow/route.tcl flow/routed_repair.tcl flow/decap.tcl flow/payload.tcl
+$(RESULTS_DIR)/4_route.odb: $(RESULTS_DIR)/3_cts.odb $(FLOW_COMMON) flow/route.tcl flow/routed_repair.tcl flow/routed_timing.tcl flow/decap.tcl flow/payload.tcl
 	$(LAYOUT_RUN) -log $(LOG_DIR)/4_route.log flow/route.tcl
 
 gds: $(RESULTS_DIR)/5_final.gds

@@ -14,7 +14,7 @@ $(ECO_DIR)/5_final.odb $(ECO_DIR)/5_final.def $(ECO_DIR)/5_final.v: $(ECO_DIR)/5
 	test -f $@
 
 eco-route: $(ECO_DIR)/4_route.odb
-$(ECO_DIR)/4_route.odb: $(BASE_DIR)/5_final.gds eco/payload_east.tcl flow/payload.tcl flow/routed_repair.tcl flow/setup.tcl $(ECO_SDC) $(ECO_SHIFT_SDC) $(SRAM_LIBS) $(SRAM_LEFS)
+$(ECO_DIR)/4_route.odb: $(BASE_DIR)/5_final.gds eco/payload_east.tcl flow/payload.tcl flow/routed_repair.tcl flow/routed_timing.tcl flow/setup.tcl $(LAYOUT_HOOKS) $(ECO_SDC) $(ECO_SHIFT_SDC) $(SRAM_LIBS) $(SRAM_LEFS)
 	mkdir -p $(ECO_DIR)/logs
 	BASE_DIR=$(BASE_DIR) $(ECO_LAYOUT) -log $(ECO_DIR)/logs/4_route.log eco/payload_east.tcl
 

@@ -189,12 +189,12 @@ set eco_setup_margin 0.15
 # The change keeps the logic of the base (sign-off's frozen item), so no timing repair of this
 # stage rebuilds a cone of logic; one rebuilt cone before u_payload's registers failed that item
 # on the compact's east form in run R14.
-set eco_keep_logic -skip_remap
+set eco_keep_logic [keep_logic_options]
 global_route -start_incremental
 repair_design
 estimate_parasitics -global_routing
 if {[info exists ::env(ECO_REPAIR_MARGINS)] && ![info exists ::env(DECAP_ROOM_DISTANCE)]} {
-  repair_timing -setup -setup_margin $eco_setup_margin $eco_keep_logic
+  repair_timing -setup -setup_margin $eco_setup_margin {*}$eco_keep_logic
 } else {
   repair_timing -setup -setup_margin 0.0 -skip_pin_swap -skip_last_gasp
 }
@@ -211,7 +211,7 @@ detailed_placement
 if {[info exists ::env(DECAP_ROOM_DISTANCE)]} {
   keep_cells_near $::env(DECAP_ROOM_DISTANCE)
   estimate_parasitics -global_routing
-  repair_timing -setup -setup_margin $eco_setup_margin $eco_keep_logic
+  repair_timing -setup -setup_margin $eco_setup_margin {*}$eco_keep_logic
   # with the compact's tree stage's margins, since routing adds to the long payload nets
   repair_design -slew_margin 30 -cap_margin 15
   detailed_placement
@@ -315,6 +315,9 @@ proc route_with_antennas {} {
 }
 source flow/routed_repair.tcl
 repair_routed_limits $reports_dir/eco.routed_limits.rpt $eco_setup_margin 30 route_with_antennas 0.425 0.5 $eco_keep_logic
+source flow/routed_timing.tcl
+repair_routed_setup $reports_dir/eco.routed_setup.rpt 0.1 30 route_with_antennas \
+  [list -bottom_routing_layer met1 -top_routing_layer met4 -output_drc $reports_dir/eco.drc.rpt]
 
 # the change against the base, with the router's antenna cells
 set changes [changes_since_base]

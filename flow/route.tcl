@@ -95,4 +95,7 @@ route_detail
 
 source flow/routed_repair.tcl
 repair_routed_limits $reports_dir/4_route.routed_limits.rpt 0.15 20 route_detail 0.425 0.5
+source flow/routed_timing.tcl
+repair_routed_setup $reports_dir/4_route.routed_setup.rpt 0.1 20 route_detail \
+  [list -bottom_routing_layer met1 -top_routing_layer met4 -output_drc $reports_dir/4_route.drc.rpt]
 write_stage 4_route

@@ -47,7 +47,7 @@ proc repair_routed_limits {report setup_margin move_limit route_command judged_s
   if {![llength $cases]} {
     error "routed repair: $::env(SDC) has no set_case_analysis, so the test inputs' nets would be judged as the constraints leave them"
   }
-  extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+  extract_for_timing $platform/rcx_patterns.rules
   free_case_analysis $cases
   puts "routed repair: nets judged with [expr {[llength $cases] / 2}] case analyses of $::env(SDC) taken off"
   set_max_transition $judged_slew [current_design]

@@ -50,6 +50,28 @@ set tie_cell {sky130_fd_sc_hd__conb_1}
 # conb_1 and and2_0 beside buf_1, o21ai_0 or and3_1 break the kit's npc.2 rule, so every
 # legalization keeps a free site on either side of them
 set padded_masters {sky130_fd_sc_hd__conb_1 sky130_fd_sc_hd__and2_0}
+# Steps that the layout tool may do its own way. These are OpenROAD's forms; the file that
+# LAYOUT_HOOKS names, where it is set, gives the layout tool's in their place (tools/).
+# extract_for_timing extracts the routed wires with the rules given and hands them to the timer;
+# keep_logic_options are the options by which a timing repair rebuilds no cone of logic;
+# routed_setup_options are those of the setup repair on routed wires (flow/routed_timing.tcl).
+proc extract_for_timing {rules} {
+  global results_dir
+  extract_parasitics -ext_model_file $rules
+  write_spef $results_dir/extract_for_timing.spef
+  read_spef $results_dir/extract_for_timing.spef
+  file delete $results_dir/extract_for_timing.spef
+}
+proc keep_logic_options {} {
+  return {}
+}
+proc routed_setup_options {} {
+  return {}
+}
+if {[info exists ::env(LAYOUT_HOOKS)] && $::env(LAYOUT_HOOKS) ne ""} {
+  source $::env(LAYOUT_HOOKS)
+}
+
 set results_dir $::env(RESULTS_DIR)
 set reports_dir $::env(REPORTS_DIR)
 file mkdir $results_dir $reports_dir

@@ -131,7 +131,8 @@ folder:
   legalization, and the 20 um stop ended the stage. The stop now applies to
   the legalization's moves alone; the repair's own farthest move is printed
   with the cell.
-* The east stage's timing repairs run with ``-skip_remap``. On the compact's
+* The east stage's timing repairs run with the option that rebuilds no cone
+  of logic (``keep_logic_options``, ``tools/layout_hooks.tcl``). On the compact's
   east form the routed repair then found seven payload nets over 0.425 ns,
   and buffering them for slew chained buffers along ``m_axis_tdata[16]``'s
   far loads: the stage's own slack fell from +0.227 to -5.82 ns and

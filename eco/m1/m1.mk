@@ -50,7 +50,7 @@ $(M1_BASE_DIR)/2_place.odb: $(M1_BASE_DIR)/1_floorplan.odb $(FLOW_COMMON) flow/p
 $(M1_BASE_DIR)/3_cts.odb: $(M1_BASE_DIR)/2_place.odb $(FLOW_COMMON) constraints/shift.sdc flow/cts.tcl
 	$(M1_LAYOUT) -log $(M1_BASE_DIR)/logs/3_cts.log flow/cts.tcl
 
-$(M1_BASE_DIR)/4_route.odb: $(M1_BASE_DIR)/3_cts.odb $(FLOW_COMMON) flow/route.tcl flow/routed_repair.tcl flow/decap.tcl flow/payload.tcl
+$(M1_BASE_DIR)/4_route.odb: $(M1_BASE_DIR)/3_cts.odb $(FLOW_COMMON) flow/route.tcl flow/routed_repair.tcl flow/routed_timing.tcl flow/decap.tcl flow/payload.tcl
 	$(M1_LAYOUT) -log $(M1_BASE_DIR)/logs/4_route.log flow/route.tcl
 
 $(M1_BASE_DIR)/5_final.gds: $(M1_BASE_DIR)/4_route.odb $(FLOW_COMMON) flow/finish.tcl $(SRAM_LEFS)
@@ -60,7 +60,7 @@ $(M1_BASE_DIR)/5_final.odb $(M1_BASE_DIR)/5_final.def $(M1_BASE_DIR)/5_final.v: 
 	test -f $@
 
 # the payload-east form, as the base's payload-east revision is made
-$(M1_EAST_DIR)/4_route.odb: $(M1_BASE_DIR)/5_final.gds eco/payload_east.tcl flow/payload.tcl flow/routed_repair.tcl flow/setup.tcl \
+$(M1_EAST_DIR)/4_route.odb: $(M1_BASE_DIR)/5_final.gds eco/payload_east.tcl flow/payload.tcl flow/routed_repair.tcl flow/routed_timing.tcl flow/setup.tcl $(LAYOUT_HOOKS) \
   $(ECO_SDC) $(ECO_SHIFT_SDC) $(SRAM_LIBS) $(SRAM_LEFS)
 	mkdir -p $(M1_EAST_DIR)/logs
 	BASE_DIR=$(M1_BASE_DIR) $(M1_EAST_LAYOUT) -log $(M1_EAST_DIR)/logs/4_route.log eco/payload_east.tcl

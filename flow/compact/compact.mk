@@ -71,7 +71,7 @@ $(COMPACT_DIR)/2_place.odb: $(COMPACT_DIR)/1_floorplan.odb $(FLOW_COMMON) flow/p
 $(COMPACT_DIR)/3_cts.odb: $(COMPACT_DIR)/2_place.odb $(FLOW_COMMON) constraints/shift.sdc flow/compact/cts.tcl flow/clock_trunk.tcl
 	$(COMPACT_LAYOUT) -log $(COMPACT_DIR)/logs/3_cts.log flow/compact/cts.tcl
 
-$(COMPACT_DIR)/4_route.odb: $(COMPACT_DIR)/3_cts.odb $(FLOW_COMMON) flow/route.tcl flow/routed_repair.tcl flow/decap.tcl flow/payload.tcl
+$(COMPACT_DIR)/4_route.odb: $(COMPACT_DIR)/3_cts.odb $(FLOW_COMMON) flow/route.tcl flow/routed_repair.tcl flow/routed_timing.tcl flow/decap.tcl flow/payload.tcl
 	$(COMPACT_LAYOUT) -log $(COMPACT_DIR)/logs/4_route.log flow/route.tcl
 
 $(COMPACT_DIR)/5_final.gds: $(COMPACT_DIR)/4_route.odb $(FLOW_COMMON) flow/finish.tcl $(SRAM_LEFS)
@@ -150,7 +150,7 @@ COMPACT_EAST_LAYOUT = RESULTS_DIR=$(COMPACT_EAST_DIR) REPORTS_DIR=$(COMPACT_EAST
 
 compact-east: $(COMPACT_EAST_DIR)/5_final.gds
 
-$(COMPACT_EAST_DIR)/4_route.odb: $(COMPACT_DIR)/5_final.gds eco/payload_east.tcl eco/decap_room.tcl flow/payload.tcl flow/routed_repair.tcl flow/setup.tcl $(ECO_SDC) $(ECO_SHIFT_SDC) $(SRAM_LIBS) $(SRAM_LEFS)
+$(COMPACT_EAST_DIR)/4_route.odb: $(COMPACT_DIR)/5_final.gds eco/payload_east.tcl eco/decap_room.tcl flow/payload.tcl flow/routed_repair.tcl flow/routed_timing.tcl flow/setup.tcl $(LAYOUT_HOOKS) $(ECO_SDC) $(ECO_SHIFT_SDC) $(SRAM_LIBS) $(SRAM_LEFS)
 	mkdir -p $(COMPACT_EAST_DIR)/logs
 	BASE_DIR=$(COMPACT_DIR) $(COMPACT_EAST_LAYOUT) -log $(COMPACT_EAST_DIR)/logs/4_route.log eco/payload_east.tcl
 

@@ -75,21 +75,21 @@ $(FAST_DIR)/base_pins.tcl: $(RESULTS_DIR)/2_place.odb scripts/base_pins.py
 	mkdir -p $(FAST_DIR)
 	python3 scripts/base_pins.py tcl $(RESULTS_DIR)/2_place.def $@
 
-$(FAST_DIR)/1_floorplan.odb: $(FAST_NETLIST) $(SRAM_LEFS) constraints/prx_fast/func.sdc flow/setup.tcl flow/floorplan.tcl flow/pdn.tcl flow/pins.tcl flow/scan.tcl
+$(FAST_DIR)/1_floorplan.odb: $(FAST_NETLIST) $(SRAM_LEFS) constraints/prx_fast/func.sdc flow/setup.tcl $(LAYOUT_HOOKS) flow/floorplan.tcl flow/pdn.tcl flow/pins.tcl flow/scan.tcl
 	mkdir -p $(FAST_DIR)/logs
 	$(FAST_LAYOUT) -log $(FAST_DIR)/logs/1_floorplan.log flow/floorplan.tcl
 
-$(FAST_DIR)/2_place.odb: $(FAST_DIR)/1_floorplan.odb $(FAST_DIR)/base_pins.tcl $(FAST_SDC) flow/setup.tcl flow/place.tcl flow/pins.tcl flow/scan.tcl flow/spares.tcl flow/payload_region.tcl flow/payload.tcl
+$(FAST_DIR)/2_place.odb: $(FAST_DIR)/1_floorplan.odb $(FAST_DIR)/base_pins.tcl $(FAST_SDC) flow/setup.tcl $(LAYOUT_HOOKS) flow/place.tcl flow/pins.tcl flow/scan.tcl flow/spares.tcl flow/payload_region.tcl flow/payload.tcl
 	$(FAST_LAYOUT) -log $(FAST_DIR)/logs/2_place.log flow/place.tcl
 
 # the clock trunk of the compact derivative (flow/clock_trunk.tcl)
-$(FAST_DIR)/3_cts.odb: $(FAST_DIR)/2_place.odb $(FAST_SDC) $(FAST_SHIFT_SDC) flow/setup.tcl flow/compact/cts.tcl flow/clock_trunk.tcl
+$(FAST_DIR)/3_cts.odb: $(FAST_DIR)/2_place.odb $(FAST_SDC) $(FAST_SHIFT_SDC) flow/setup.tcl $(LAYOUT_HOOKS) flow/compact/cts.tcl flow/clock_trunk.tcl
 	$(FAST_LAYOUT) -log $(FAST_DIR)/logs/3_cts.log flow/compact/cts.tcl
 
-$(FAST_DIR)/4_route.odb: $(FAST_DIR)/3_cts.odb $(FAST_SDC) flow/setup.tcl flow/route.tcl flow/routed_repair.tcl flow/decap.tcl flow/payload.tcl
+$(FAST_DIR)/4_route.odb: $(FAST_DIR)/3_cts.odb $(FAST_SDC) flow/setup.tcl $(LAYOUT_HOOKS) flow/route.tcl flow/routed_repair.tcl flow/routed_timing.tcl flow/decap.tcl flow/payload.tcl
 	$(FAST_LAYOUT) -log $(FAST_DIR)/logs/4_route.log flow/route.tcl
 
-$(FAST_DIR)/5_final.gds: $(FAST_DIR)/4_route.odb $(FAST_SDC) flow/setup.tcl flow/finish.tcl $(SRAM_LEFS)
+$(FAST_DIR)/5_final.gds: $(FAST_DIR)/4_route.odb $(FAST_SDC) flow/setup.tcl $(LAYOUT_HOOKS) flow/finish.tcl $(SRAM_LEFS)
 	$(FAST_LAYOUT) -log $(FAST_DIR)/logs/5_final.log flow/finish.tcl
 
 $(FAST_DIR)/5_final.odb $(FAST_DIR)/5_final.def $(FAST_DIR)/5_final.v: $(FAST_DIR)/5_final.gds
@@ -198,7 +198,7 @@ FAST_EAST_LAYOUT = RESULTS_DIR=$(FAST_EAST_DIR) REPORTS_DIR=$(FAST_EAST_DIR)/rep
 
 fast-east: $(FAST_EAST_DIR)/5_final.gds
 
-$(FAST_EAST_DIR)/4_route.odb: $(FAST_DIR)/5_final.gds eco/payload_east.tcl eco/decap_room.tcl flow/payload.tcl flow/routed_repair.tcl flow/setup.tcl $(FAST_EAST_SDC) $(FAST_EAST_SHIFT_SDC) $(SRAM_LIBS) $(SRAM_LEFS)
+$(FAST_EAST_DIR)/4_route.odb: $(FAST_DIR)/5_final.gds eco/payload_east.tcl eco/decap_room.tcl flow/payload.tcl flow/routed_repair.tcl flow/routed_timing.tcl flow/setup.tcl $(LAYOUT_HOOKS) $(FAST_EAST_SDC) $(FAST_EAST_SHIFT_SDC) $(SRAM_LIBS) $(SRAM_LEFS)
 	mkdir -p $(FAST_EAST_DIR)/logs
 	BASE_DIR=$(FAST_DIR) $(FAST_EAST_LAYOUT) -log $(FAST_EAST_DIR)/logs/4_route.log eco/payload_east.tcl
 
