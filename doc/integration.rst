@@ -61,7 +61,7 @@ of its own, and its only clock cells are the clock gates of its units.
 The block's tree starts at the ``core_clk`` pin near the middle of the south
 edge. The top's port budgets assume an insertion delay of at most 3.5 ns and
 a skew of at most 0.6 ns to every register and macro clock pin. In the release
-run R15 the base measured 3.262 ns mean and 3.477 ns latest insertion at
+run R17 the base measured 3.262 ns mean and 3.477 ns latest insertion at
 ss_100C_1v60, with 0.397 ns of skew, and the east-pin revision 3.263 ns,
 3.477 ns and 0.397 ns, since its change leaves the tree alone. Port budgets
 are counted from the mean arrival. At tt_025C_1v80 the latest register is at
@@ -143,14 +143,14 @@ activity. The drop in the chip's grid up to the block's pins adds to that, so
 the top budgets its share of the chip's IR limit separately.
 
 The base draws 131.6 mW and the east-pin revision 131.6 mW at tt_025C_1v80 over
-the workload run (run R15): 92.6 mW in the macros, 14.0 mW in the clock tree and
+the workload run (run R17): 92.6 mW in the macros, 14.0 mW in the clock tree and
 the rest in the logic. The macros' figure comes from their typical view, so
 the total is an estimate. The static drop in both revisions is 0.081% on
 ``VDD`` and 0.085% on ``VSS`` (1.5 mV at most), with the supply fed over every
 met5 strap, the sign-off command's default.
 
 The block carries 6.9 nF of decap cells (177,368 cells over 2.09 mm2 in run
-R15), placed outside the east band, which the Powellite-RX specification
+R17), placed outside the east band, which the Powellite-RX specification
 derives in section Decoupling from the charge that the workload switches in
 each core_clk cycle. Taken alone, with no charge from the grid within the
 cycle, they hold the droop to 132 mV. The decaps of the chip's own grid
@@ -169,7 +169,7 @@ and every input of a group is tied to the low output of the group's tie cell
 (``spare_NN_tie``, net ``spare_NN_low``). A change that takes a spare cuts its
 inputs from that net, and one that takes a spare flop also stitches it into a
 scan chain of its clock domain. The table gives the centre of each group in
-um from the die's lower left corner, and its cells, in run R15's layout
+um from the die's lower left corner, and its cells, in run R17's layout
 (``make spare-table``). The payload-east revision uses no spare and moves
 none. Each metal revision, laid out in full, carries spare groups of its own
 placement (section Layout figures).
@@ -207,13 +207,13 @@ the base's routed database (``eco/``), so both revisions share every cell
 except the ones that the change added, removed, resized or moved: 404 of 63,666 (0.63%)
 of the base's placed standard cells by the script's own count, which leaves
 the spare cells out, and a share of 0.0072 by the sign-off command's count, against
-at most 3% (run R15). The change uses no spare cell and no decap. Record E1
+at most 3% (run R17). The change uses no spare cell and no decap. Record E1
 describes the change.
 
 Each payload pin stands as follows in the two revisions. A pin on the north
 edge is given by its x coordinate and one on the east edge by its y
 coordinate, both at the pin's centre and in um from the die's lower left
-corner, in run R15's layouts (``make payload-pin-table``). The north edge's
+corner, in run R17's layouts (``make payload-pin-table``). The north edge's
 payload pins are placed by the layout from the placement, so their x
 coordinates follow the base's layout. Every other pin is at the same place in
 both.
@@ -226,18 +226,15 @@ timing models, gate netlist, SPEF and SDC, as the next section describes.
 Layout figures
 ==============
 
-The figures of every level's final layout in run R15 (``make signoff`` on a
-clean clone, record R15), and of the metal revisions in run R16 (record
-R16), from sign-off's reports, the project's clock check
+The figures of every level's final layout in run R17 (``make signoff`` on a
+clean clone, record R17), from sign-off's reports, the project's clock check
 (``core_clk`` over its registers and macro clock pins, ``pclk`` over its
 registers), the route stage's decap report and the placement check. Power is
 at tt_025C_1v80 over the workload run; setup, hold, power and IR drop rest on
 the SRAMs' typical-only views, so they are estimates. The droop bound is the
 specification's (section Decoupling). An east form's decaps are counted in
 its final DEF at its base level's capacitance per cell.
-``make handoff-figures`` writes the table from the builds
-(``FIGURES_RUN="R15 and R16"`` and ``FIGURES_LEVELS`` naming R16's folder for
-the two metal revisions).
+``make handoff-figures FIGURES_RUN=R17`` writes the table from the build.
 
 .. include:: handoff_figures.inc
 
@@ -253,11 +250,11 @@ on it. The mends of release 1.7 change the base layers of every level, so no
 taped-out base layers remain for a metal-only change to keep, and every mask
 of both levels is new. Each places its own pins within its pin form's edges
 and regions, so the positions differ from ``prx``'s and ``prx_eco``'s (in
-run R16, 171 of ``prx_m1``'s 187 pins and 120 of ``prx_eco_m1``'s; the east
+run R17, 171 of ``prx_m1``'s 187 pins and 120 of ``prx_eco_m1``'s; the east
 payload pins stand where the interface manual tables them), and a top that
 places a metal revision routes to its own abstract. Taking ``prx``'s pins
 made ``prx_m1``'s ``core_clk`` tree 0.38 ns later, 3.843 ns at the latest
-against the 3.5 ns target (record R15). Their clock tree is their own: in run R16 ``prx_m1``
+against the 3.5 ns target (record R15). Their clock tree is their own: in run R17 ``prx_m1``
 measured 3.117 ns mean and 3.298 ns latest ``core_clk`` insertion at ss with
 0.466 ns of skew, and ``pclk`` 1.258 ns at the latest, so a top that places a metal
 revision balances to its figures (section Layout figures).
@@ -313,7 +310,7 @@ Release 1.6 gates each SRAM macro's clock pins in both compact forms, so
 that a compact instance draws less than a base one; pins, die, port budgets
 and function are unchanged. The top balances its clock to the block's
 insertion and budgets the ports as for the base. Section Layout figures gives
-both forms' figures of run R15 beside the base's. Setup, hold, power and IR
+both forms' figures of run R17 beside the base's. Setup, hold, power and IR
 drop rest on the SRAMs' typical-only views, so they are estimates.
 
 The compact's die is 2,673.06 x 1,909.44 um against the base's 3,065.44 x
@@ -323,7 +320,7 @@ its own power against the base's 132 mV: the chip's grid and package decoupling
 must make up the difference at each compact instance. Its ``core_clk``
 insertion at ss is 2.996 ns at the latest and 2.714 ns mean, against the base's
 3.477 ns and 3.262 ns, so a top that mixes compact and base instances balances
-each to its own figure. In R15 the east form changed 0.0086 of the compact's
+each to its own figure. In R17 the east form changed 0.0086 of the compact's
 standard cells by sign-off's count, among them 81 decaps removed to make room
 for grown cells (specification, section Compact derivative: East form).
 
@@ -365,7 +362,7 @@ port keeps the same time and the grade keeps less of the 10 ns period inside:
 link-layer block must drive ``m_axis_tready`` and take the payload as for the
 base, from and into registers with little logic.
 
-Section Layout figures gives both forms' figures of run R15 beside the
+Section Layout figures gives both forms' figures of run R17 beside the
 base's. Setup, hold, power and IR drop rest on the SRAMs' typical-only views,
 so they are estimates. The grade draws 116.4 mW at tt over the workload
 (116.4 mW on the east form), within the base's 131.6 mW, so the chip's supply and
@@ -448,7 +445,7 @@ the date line. The table gives the total wire capacitance (the sum of the
 ``*D_NET`` totals) and the worst slacks in sta on each revision's views, with
 the netlist ``REV.v`` and ``REV_func.sdc``, against run R1's sign-off. The
 table was made on release 1.0's layouts, and its other columns were not
-repeated since. On run R15's layouts every level's SPEF at all three corners
+repeated since. On run R17's layouts every level's SPEF at all three corners
 equals sign-off's but for the date line.
 
 ===========  =========================  ============  ============  =============
@@ -506,23 +503,23 @@ after measurement.
      - 3,065.44 x 2,189.60 um, frozen at commit bb7bff2
    * - utilization over the core rectangle
      - 46%
-     - 46.02% at the floorplan (run R15)
+     - 46.02% at the floorplan (run R17)
    * - clock insertion, skew
      - at most 3.5 ns, 0.6 ns
-     - 3.477 ns latest and 0.397 ns at ss (run R15)
+     - 3.477 ns latest and 0.397 ns at ss (run R17)
    * - worst burst
      - 65,123 cycles planned, limit 72,000
      - 64,213 cycles (run B2)
    * - static IR drop
      - at most 2.5% per rail
-     - 0.081% on ``VDD``, 0.085% on ``VSS`` (run R15)
+     - 0.081% on ``VDD``, 0.085% on ``VSS`` (run R17)
    * - power
      - 54 mW for the macros, logic from the workload's activity
-     - 131.6 mW in all at tt (run R15), an estimate since the SRAM views are
+     - 131.6 mW in all at tt (run R17), an estimate since the SRAM views are
        typical only
    * - cells changed by the east-pin revision
      - at most 3% (about 1,140)
-     - 404 of 63,666 (0.63%) placed cells, sign-off share 0.0072 (run R15)
+     - 404 of 63,666 (0.63%) placed cells, sign-off share 0.0072 (run R17)
 
 Make targets
 ============
@@ -559,7 +556,7 @@ command on each level, which takes most of the run. The layouts go two jobs
 at a time (``SIGNOFF_LAYOUT_JOBS``); the sign-off runs then go two at a time
 (``SIGNOFF_PARALLEL``), longest first, beside the views and the checks,
 since three at once took 46 of the machine's 47 GB in run R8 and the kernel
-ended one of them. Run R15 took 73 minutes, at most 34 GB in use. Each
+ended one of them. Run R17 took 131 minutes, at most 37.5 GB in use, sharing the machine with a CI run and table builds for part of that time; run R15, alone, took 73 minutes. Each
 sign-off run records its figures in ``runs/signoff.csv``.
 
 The other targets are these.

@@ -28,43 +28,47 @@ ports, budgets, clocks, floorplans and IDs are release 1.7's.
   stands within its bound of ``make compact-macro-gates`` on both forms.
 * **East stages keep the logic.** Their timing repairs rebuild no cone of
   logic, which sign-off's frozen item forbids.
+* **Setup on routed wires.** Every route stage and east stage ends by timing
+  its extracted routed wires and, where an endpoint lies under 0.1 ns,
+  repairing those paths as an ECO on the routed layout that keeps the logic
+  and the clock tree, moves only the cells that it changes and routes their
+  nets again (``flow/routed_timing.tcl``). On ``prx_eco_m1`` it added 2
+  buffers and sized 21 cells on the TREADY paths, and took sign-off's setup
+  from -0.010 to +0.038 ns; on the seven other levels no endpoint lay under
+  the margin, and it changed nothing.
 * **Metal revisions' pins.** Laid out in full since release 1.7, both metal
   revisions place their own pins within their pin forms' edges, so the
   positions differ from ``prx``'s and ``prx_eco``'s (171 and 120 of 187 pins in
-  run R16). Taking ``prx``'s placed pins made ``prx_m1``'s ``core_clk``
+  run R17). Taking ``prx``'s placed pins made ``prx_m1``'s ``core_clk``
   tree 3.843 ns at the latest against the 3.5 ns target in run R15, so that
-  was taken back, and both metal revisions were laid out and signed off again
-  in run R16.
+  was taken back.
 * **Hand-off figures.** The integration notes give every level's figures of
-  run R15 in one generated table (``make handoff-figures``), and the payload
+  run R17 in one generated table (``make handoff-figures``), and the payload
   pin and spare group tables from the same run.
 
-Run R15 is ``make signoff`` on a clean clone of commit f44f8c7: 73
-minutes, exit 2, at most 34 GB of the machine's 47 GB in use (record R15).
-All eight sign-off runs passed; the exit came from the metal revisions' clock
-checks, whose trees reached 3.843 ns with ``prx``'s pins. Commit 0f82737
-takes that pin change back, and run R16 lays out and signs off both metal
-revisions again from it (record R16). The eight levels end, the metal
-revisions in R16:
+Run R17 is ``make signoff`` on a clean clone of commit c863dc8: 131
+minutes, exit 0, at most 37.5 GB of the machine's 47 GB in use (record R17).
+The eight levels end:
 
 .. code-block:: text
 
     SIGNOFF PASS prx: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
     SIGNOFF PASS prx_eco: 30 passed; not applicable: rebuilt, levels, faults, record
     SIGNOFF PASS prx_m1: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
-    SIGNOFF FAIL prx_eco_m1 (not signed off): 29 passed; failed: slack; not applicable: rebuilt, levels, faults, record
+    SIGNOFF PASS prx_eco_m1: 30 passed; not applicable: rebuilt, levels, faults, record
     SIGNOFF PASS prx_compact: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
     SIGNOFF PASS prx_compact_east: 30 passed; not applicable: rebuilt, levels, faults, record
     SIGNOFF PASS prx_fast: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
     SIGNOFF PASS prx_fast_east: 30 passed; not applicable: rebuilt, levels, faults, record
 
-Release 1.8 is not signed off in full. Seven levels end ``SIGNOFF PASS``;
-both metal revisions pass the electrical item, and the compact's gate check
-passes on both compact forms. ``prx_eco_m1`` fails sign-off's slack item in
-run R16 by 10 ps at ss: ``fail setup/func/ss_100C_1v60: -0.010309 ns (at
-least 0), m_axis_tready to u_payload.m_axis_tdata[0]$_DFFE_PP0P_/D; 3 of
-20969 endpoints miss``, on its own layout with its own pins. This miss is
-open. Every project check passed on all eight levels.
+Release 1.8 is signed off in full: all eight levels end ``SIGNOFF PASS``.
+Both metal revisions pass the electrical item, the compact's gate check
+passes on both compact forms (every gate 4.4 to 397.3 um from its pin, within
+its bound), and ``prx_eco_m1`` meets setup by 38 ps at ss after the setup
+repair on its routed wires. Every project check passed on all eight levels.
+The seven levels that the repair left alone have the sign-off figures of
+runs R15 and R16 in every column. Records R15 and R16 give the earlier runs
+of this release.
 
 .. list-table::
    :header-rows: 1
@@ -95,10 +99,10 @@ open. Every project check passed on all eight levels.
      - n/a
    * - ``prx_eco_m1``
      - 132.68
-     - -0.010; +0.073
+     - +0.038; +0.073
      - 3.298; 0.466
      - 0.081%; 0.085%
-     - 0.0088
+     - 0.0089
    * - ``prx_compact``
      - 105.14
      - +0.366; +0.089
@@ -124,7 +128,7 @@ open. Every project check passed on all eight levels.
      - 0.066%; 0.062%
      - 0.0105
 
-All figures are from run R15: sign-off's reports and the project's clock
+All figures are from run R17: sign-off's reports and the project's clock
 check. Power, IR drop and the SRAM paths rest on the macros' typical-only
 views and are estimates. The base's latest clock insertion is 23 ps inside its
 3.5 ns target.

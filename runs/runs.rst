@@ -703,3 +703,13 @@ taps and macros.
      - 0
      - n/a
      - 64 minutes in all with 40 waiting for R15; prx_m1 SIGNOFF PASS; prx_eco_m1 SIGNOFF FAIL on setup by 10 ps (m_axis_tready to u_payload.m_axis_tdata[0]), open; see record R16
+   * - R17
+     - c863dc8
+     - release 1.8: ``make signoff`` on a clean clone, all eight levels, with the setup repair on routed wires
+     - +0.4610 (base)
+     - 0
+     - +0.0383 (base)
+     - 0
+     - 0
+     - 676,047 (base)
+     - 131 minutes, exit 0, at most 37.5 GB; all eight levels SIGNOFF PASS; prx_eco_m1 setup +0.0381 ns after the routed setup repair (2 buffers added, 21 cells sized); the seven other levels unchanged from R15 and R16; see record R17

@@ -63,20 +63,20 @@ prx_eco,timed_endpoints,47872
 prx_eco,wire_length_um,2.94168e+06
 prx_eco_m1,bench_burst_cycles,64213
 prx_eco_m1,bench_cycles,307193
-prx_eco_m1,cell_area_um2,679803
-prx_eco_m1,changed_cells_share,0.00875148
+prx_eco_m1,cell_area_um2,679847
+prx_eco_m1,changed_cells_share,0.00892246
 prx_eco_m1,core_area_um2,6.65869e+06
 prx_eco_m1,die_area_um2,6.71209e+06
 prx_eco_m1,excepted_endpoints,512
 prx_eco_m1,exceptions,14
-prx_eco_m1,hold_slack_ns,0.073086
+prx_eco_m1,hold_slack_ns,0.073032
 prx_eco_m1,max_delays_ns,52.5
 prx_eco_m1,period_ns,12.5
 prx_eco_m1,power_mw,132.679
-prx_eco_m1,setup_slack_ns,-0.010309
+prx_eco_m1,setup_slack_ns,0.038108
 prx_eco_m1,synth_cells,44761
 prx_eco_m1,timed_endpoints,47886
-prx_eco_m1,wire_length_um,2.94627e+06
+prx_eco_m1,wire_length_um,2.94653e+06
 prx_fast,bench_burst_cycles,64213
 prx_fast,bench_cycles,307229
 prx_fast,cell_area_um2,713878

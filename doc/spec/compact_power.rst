@@ -67,13 +67,13 @@ stand away from their pins. The table below gives, for
 each of the 18 pins, the nearest gate place that the floorplan's rows allow
 and its distance from the pin, the bound that the gate check takes (that
 distance and 10 um for legalization), and where the gate stands on the routed
-compact of run R15, with the gated net's routed length, its slew at ss on
+compact of run R17, with the gated net's routed length, its slew at ss on
 the final stage's extraction and the buffer that the tree puts on it.
 ``make compact-gate-table`` writes it (``doc/spec/compact_gates.tsv``), and
 ``make compact-macro-gates`` checks every gate against its bound on both
 forms.
 
-.. csv-table:: Macro clock gates of the compact (run R15)
+.. csv-table:: Macro clock gates of the compact (run R17)
    :file: compact_gates.tsv
    :delim: tab
    :header-rows: 1
@@ -100,7 +100,7 @@ again by the same stages (``make compact-r13``, ``make compact-classes``):
 .. include:: ../../runs/g_classes.inc
 
 Clock insertion at ss stays at most 3.5 ns and skew at most 0.6 ns (section
-Clock tree); the project's clock check gives the gated compact of run R15
+Clock tree); the project's clock check gives the gated compact of run R17
 2.996 ns latest and 0.432 ns of skew, against 3.139 ns and 0.472 ns in
 release 1.3 (record D2). Hold is repaired with the tree stage's margin, and
 the macros keep their clock pins' 0.106 ns margin (section SRAM corners).

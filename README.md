@@ -6,12 +6,12 @@ clock. It takes 10-bit I/Q samples from timing recovery, estimates the channel
 per 16-symbol segment, equalizes, decodes the rate-1/2 turbo code with one
 sliding-window max-log-MAP SISO and re-estimates from soft symbols over up to
 four passes. Payload leaves on a 32-bit AXI4-Stream port and control is APB4.
-The block holds nine SRAM macros and 44,538 synthesized standard cells (run R15). The
+The block holds nine SRAM macros and 44,538 synthesized standard cells (run R17). The
 chip places two copies, one per receive antenna.
 
 ![Routed layout](doc/images/prx_layout.png)
 
-The picture is the routed base block of run R15 (`make readme-picture
+The picture is the routed base block of run R17 (`make readme-picture
 README_STAGE=5_final`): the sample-buffer column on the west edge, the segment
 memory beside it, the decoder's four memories in the south-east, the SISO in
 the cross between them and the process-monitor keep-out in the north-east
@@ -41,7 +41,10 @@ names) stays in the tree outside the build and runs at commit 6c7ed8d.
 Release 1.8 mends two checks that the new layouts of release 1.7 broke: every
 route stage and east stage now judges and repairs slew on every net that
 sign-off judges, the test inputs' trees included, and the compact's tree stage
-holds each SRAM macro's clock gate beside its pin.
+holds each SRAM macro's clock gate beside its pin. Every route stage and east
+stage then ends with a setup repair on its extracted routed wires wherever an
+endpoint lies under 0.1 ns, which closed the payload-east form of metal
+revision 1.
 
 Each release's account, with its run and its figures against the targets, is
 in the [release notes](doc/release_notes.rst), newest first. The
@@ -80,7 +83,7 @@ The base `prx` against its targets:
 | DRC and LVS | clean | 0 violations, LVS passes |
 | Hand-off views | GDS, LEF, Liberty at ss, tt, ff, netlists, SPEF, SDC | built and read back |
 
-Every figure is from run R15 (commit f44f8c7), `make signoff` on a clean
+Every figure is from run R17 (commit c863dc8), `make signoff` on a clean
 clone: sign-off's report and timing tables, and the project's clock,
 floorplan, spare and decap checks. The worst SRAM figures are the macro input
 pins' worst checks in sign-off's timing tables. Setup and hold figures, the
@@ -90,23 +93,21 @@ notes give the figures of every release's run.
 
 ## Levels
 
-| Level | Release | Sign-off in run R15 (commit f44f8c7), the metal revisions in run R16 (commit 0f82737) | `power_mw` | `setup_slack_ns` | `hold_slack_ns` | core_clk latest; skew at ss (ns, own check) |
+| Level | Release | Sign-off in run R17 (commit c863dc8) | `power_mw` | `setup_slack_ns` | `hold_slack_ns` | core_clk latest; skew at ss (ns, own check) |
 |---|---|---|---|---|---|---|
 | `prx` | 1.8 (1.1's function) | SIGNOFF PASS | 131.59 | 0.4610 | 0.0383 | 3.477; 0.397 |
 | `prx_eco` | 1.8 (1.1's function) | SIGNOFF PASS | 131.60 | 0.4610 | 0.0383 | 3.477; 0.397 |
 | `prx_m1` | 1.8 (1.2's function) | SIGNOFF PASS | 132.67 | 0.3282 | 0.0731 | 3.298; 0.466 |
-| `prx_eco_m1` | 1.8 (1.2's function) | SIGNOFF FAIL | 132.68 | -0.0103 | 0.0731 | 3.298; 0.466 |
+| `prx_eco_m1` | 1.8 (1.2's function) | SIGNOFF PASS | 132.68 | 0.0381 | 0.0730 | 3.298; 0.466 |
 | `prx_compact` | 1.8 (1.6's) | SIGNOFF PASS | 105.14 | 0.3665 | 0.0892 | 2.996; 0.432 |
 | `prx_compact_east` | 1.8 (1.6's) | SIGNOFF PASS | 105.16 | 0.3626 | 0.0892 | 3.001; 0.433 |
 | `prx_fast` | 1.8 (1.5's) | SIGNOFF PASS | 116.44 | 0.3425 | 0.0796 | 2.906; 0.408 |
 | `prx_fast_east` | 1.8 (1.5's) | SIGNOFF PASS | 116.42 | 0.2364 | 0.0795 | 2.906; 0.408 |
 
-The sign-off state is that of runs R15 and R16 (records R15 and R16). Power (mW at tt over the
+The sign-off state is that of run R17 (record R17). Power (mW at tt over the
 workload, an estimate) and slacks (ns, every mode and corner) are sign-off's
-figures in `runs/signoff.csv`. Release 1.8 is not signed off in full: seven levels end `SIGNOFF PASS`, and
-`prx_eco_m1` fails sign-off's slack item in run R16 by 10 ps at ss
-(`m_axis_tready` to `u_payload.m_axis_tdata[0]`, 3 of 20,969 endpoints), a
-miss that is open. Every project check passes on all eight levels. The integration notes' section
+figures in `runs/signoff.csv`. All eight levels end `SIGNOFF PASS`, and every
+project check passes on all eight. The integration notes' section
 Layout figures gives every level's clock, power, IR drop, decap, spare and
 east-change figures from the same run (`make handoff-figures`).
 
@@ -114,11 +115,18 @@ Weaknesses that the runs show:
 
 - The metal revisions place their own pins within their pin forms' edges:
   171 of `prx_m1`'s 187 pins and 120 of `prx_eco_m1`'s stand elsewhere than
-  in `prx` and `prx_eco` (run R16), so a top routes to each level's own
+  in `prx` and `prx_eco` (run R17), so a top routes to each level's own
   abstract. With `prx`'s pins, `prx_m1`'s tree reached 3.843 ns against the
   3.5 ns target (run R15).
 - `prx`'s latest `core_clk` insertion is 3.477 ns, 23 ps inside the 3.5 ns
-  target (run R15).
+  target (run R17).
+- `prx_eco_m1` meets setup by 38 ps at ss (`m_axis_tready` to
+  `u_payload.m_axis_tdata[27]`, run R17), where the layout's own timing
+  reads +0.104 ns: sign-off's extraction gives the TREADY input buffer's net
+  103 fF against the layout's 84 fF, and its data path arrives 136 ps later
+  and its capture clock 67 ps later. The setup repair on routed wires works
+  to a 0.1 ns margin for that reason; the difference in the extractions was
+  not traced further.
 - The routed repair sizes drivers up and routes their nets again without
   judging them a second time; sign-off's electrical item is the judge, and
   passed on every level.
@@ -145,7 +153,7 @@ shift simulations.
 `make signoff` builds all eight levels from a clean checkout, with the
 project's own checks on each final layout, the whole sign-off command on each
 level and the hand-off views of all eight. Each sign-off run records its
-figures in `runs/signoff.csv`. Run R15 took 73 minutes; make records every job's time and peak memory in
+figures in `runs/signoff.csv`. Run R17 took 131 minutes, sharing the machine with a CI run and table builds for part of that time (run R15, alone, took 73); make records every job's time and peak memory in
 `build/jobs.csv`, and `make job-table` tables them. `make views` writes
 and reads back the hand-off views of the built levels (integration notes,
 section Hand-off views). The integration notes' section Make targets describes
