@@ -126,7 +126,7 @@ signoff-ci-m1: m1-src
 unit-benches:
 	tests/units/control/run.sh
 
-ci: model-test unit-benches sram-derate-check signoff-ci signoff-ci-m1 ci-flow compact-ci-flow fast-ci-flow fast-equiv fourstate scan-shift
+ci: model-test unit-benches estimator-reset sram-derate-check signoff-ci signoff-ci-m1 ci-flow compact-ci-flow fast-ci-flow fast-equiv fourstate scan-shift
 
 # Every level from a clean checkout: both release 1.1 revisions (the base and the payload-east
 # revision), their metal revisions, both forms of the compact derivative and both forms of the
@@ -143,7 +143,7 @@ SIGNOFF_CORES ?= 5
 SIGNOFF_PARALLEL ?= 2
 SIGNOFF_LAYOUT_JOBS ?= 2
 SIGNOFF_LEVELS = prx_m1 prx_eco_m1 prx prx_eco prx_fast prx_fast_east prx_compact prx_compact_east
-SIGNOFF_CHECKS = unit-benches sram-derate-check check-clock check-floorplan fourstate scan-shift-final eco-check m1-check compact-check compact-east-check \
+SIGNOFF_CHECKS = unit-benches estimator-reset sram-derate-check check-clock check-floorplan fourstate scan-shift-final eco-check m1-check compact-check compact-east-check \
   fast-check fast-east-check
 SIGNOFF_RUN = $(JOB_RECORD) signoff run -j $(SIGNOFF_CORES) --record
 

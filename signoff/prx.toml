@@ -27,6 +27,16 @@ lef = "build/flow/lef/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
 lef = "build/flow/lef/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
 
+[[extra_bench]]
+top = "prx_estimator_reset_tb"
+files = ["tests/reset/prx_estimator_reset_tb.sv"]
+plusargs = ["+case=estimator_reset"]
+
+[[fault]]
+patch = "tests/faults/estimator_valid4_reset.patch"
+command = "make estimator-reset"
+says = "BENCH FAIL"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -376,6 +376,17 @@ def workload_case():
     ])
 
 
+def estimator_reset_case():
+    return Case("estimator_reset", 40, [
+        Burst(seed=241, snr_db=None, gain=1.0, phase=0.5, expect="model",
+              snrs=(5.0, 4.5, 4.0, 3.5, 3.0), wanted=runs_every_pass,
+              note="runs every pass, so its decisions follow the pooled noise variance"),
+        Burst(seed=242, snr_db=-10.0, gain=1.0, phase=-0.4, expect="model",
+              note="noise ten times the signal, so each residual of a known symbol far "
+                   "exceeds burst 0's"),
+    ])
+
+
 def all_cases():
     return [
         workload_case(),
@@ -395,6 +406,7 @@ def all_cases():
         overrun_case(),
         malformed_case(),
         back_to_back_case(),
+        estimator_reset_case(),
     ]
 
 
