@@ -25,11 +25,14 @@ set_timing_derate -late 2.03 -cell_check [get_lib_cells */sky130_sram_*]
 # uncertainty of 0.05 ns plus 0.056 ns. A pin's uncertainty replaces its clock's in the timer.
 set sram_clock_pins [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ sky130_sram_*" *] -filter "is_register_clock == 1"]
 # the 0.106 ns hold margin on those pins (clk0 and clk1 of every macro), in place of an early
-# factor on the checks, which would make them only 21 ps stricter
+# factor on the checks, which would make them only 21 ps stricter. The kit's rule is that an
+# uncertainty on pins gives -setup beside -hold. A pin's uncertainty stands for every clock that
+# reaches the pin, so its setup side is the largest clock setup uncertainty here, pclk's 0.6 ns.
+set_clock_uncertainty -setup 0.6 $sram_clock_pins
 set_clock_uncertainty -hold 0.106 $sram_clock_pins
-# Sign-off's timer drops a clock's setup uncertainty from the checks at a pin that has an
-# uncertainty of its own, so core_clk's is given again from core_clk to core_clk, which every
-# timer takes ahead of a pin's.
+# Every timer takes an uncertainty from clock to clock ahead of a pin's, so core_clk's setup
+# uncertainty is given again from core_clk to core_clk, and the setup checks into the macros,
+# all clocked by core_clk, keep it.
 set_clock_uncertainty -setup 0.375 -from [get_clocks core_clk] -to [get_clocks core_clk]
 
 # the macro tables end at 0.04 ns, which no cell drives over a wire. Every net is held to 0.5 ns

@@ -425,10 +425,12 @@ them at every corner with the SDC's corner derate on the macros, 0.63 early
 and 2.03 late on their delays and 2.03 on their setup checks. Their hold
 checks take no derate: the macros' clock pins carry a hold uncertainty of
 0.106 ns, which takes the views' -0.056 ns hold constraint as zero on top of
-the clocks' 0.05 ns, and each mode's SDC names those pins. Their setup checks
-keep ``core_clk``'s setup uncertainty, which each SDC gives again from
-``core_clk`` to ``core_clk``, since a pin's uncertainty would otherwise take
-its place there. The factors come
+the clocks' 0.05 ns, and each mode's SDC names those pins. The pins also
+carry a setup uncertainty, since an uncertainty on pins gives both sides: the
+largest clock setup uncertainty of the SDC (0.6 ns in the functional modes,
+1.2 ns in shift). Their setup checks keep ``core_clk``'s setup uncertainty,
+which each SDC gives again from ``core_clk`` to ``core_clk`` and the timer
+takes ahead of a pin's. The factors come
 from an older kit macro and the standard cells, as the Powellite-RX
 specification derives them in section SRAM corners, so the timing models and
 all timing through the macros remain an estimate, and each model says so in

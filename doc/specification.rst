@@ -583,7 +583,8 @@ Clocks
 The two clocks are asynchronous to each other. Setup uncertainty is 3% of
 each period (0.375 ns on core_clk, 0.6 ns on pclk, 1.2 ns in shift) and hold
 uncertainty is 50 ps, and 106 ps on the SRAM macros' clock pins, whose
-setup checks keep the clock's setup uncertainty. Derates are
+setup checks keep the clock's setup uncertainty; the pins' own setup
+uncertainty is the largest clock's. Derates are
 5% early and late on cells and nets. The SRAM macros, whose only timing view
 is typical, take corner derates of their own on their delays and setup
 checks, and the larger hold uncertainty in place of a derate on their hold

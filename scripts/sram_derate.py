@@ -14,6 +14,12 @@ factor would ease, and on an SDC whose clocks' hold uncertainties differ, whose 
 uncertainty on the macros' clock pins is not the derived margin, or which does not give
 core_clk's setup uncertainty again from core_clk to core_clk, since sign-off's timer drops the
 clock's own from the setup checks at a pin with an uncertainty of its own.
+
+It also stops on a set_clock_uncertainty that it cannot read, and on clocks or pins that are
+given a hold uncertainty without a setup uncertainty or the other way round: the kit's rule is
+that an uncertainty on a clock or on pins gives both. The setup uncertainty on the macros' clock
+pins must be at least every clock's setup uncertainty in that SDC, since a pin's uncertainty
+stands for every clock that reaches the pin.
 """
 
 import bisect
@@ -34,7 +40,9 @@ CHECKED_PINS = [("csb0", "clk0"), ("web0", "clk0"), ("addr0", "clk0"), ("din0", 
                 ("csb1", "clk1"), ("addr1", "clk1")]
 CLOCK_HOLD_UNCERTAINTY = re.compile(r"^set_clock_uncertainty\s+-hold\s+(\S+)\s+\[get_clocks\s+(\S+)\]\s*$")
 PIN_HOLD_UNCERTAINTY = re.compile(r"^set_clock_uncertainty\s+-hold\s+(\S+)\s+\$sram_clock_pins\s*$")
-MACRO_CLOCK_SETUP_UNCERTAINTY = re.compile(r"^set_clock_uncertainty\s+-setup\s+(\S+)\s+\[get_clocks\s+core_clk\]\s*$")
+PIN_SETUP_UNCERTAINTY = re.compile(r"^set_clock_uncertainty\s+-setup\s+(\S+)\s+\$sram_clock_pins\s*$")
+CLOCK_SETUP_UNCERTAINTY = re.compile(r"^set_clock_uncertainty\s+-setup\s+(\S+)\s+\[get_clocks\s+(\S+)\]\s*$")
+ANY_UNCERTAINTY = re.compile(r"^\s*set_clock_uncertainty\b")
 INTER_CLOCK_SETUP_UNCERTAINTY = re.compile(
     r"^set_clock_uncertainty\s+-setup\s+(\S+)\s+-from\s+\[get_clocks\s+core_clk\]\s+-to\s+\[get_clocks\s+core_clk\]\s*$")
 
@@ -319,15 +327,35 @@ def main():
         if not os.path.isfile(sdc):
             fail(f"no file {sdc}")
         clocks, pins, clock_setup, inter_setup = {}, [], [], []
-        for line in open(sdc):
+        clocks_setup, pins_setup = {}, []
+        for number, line in enumerate(open(sdc), 1):
             if match := CLOCK_HOLD_UNCERTAINTY.match(line):
                 clocks[match.group(2)] = float(match.group(1))
             elif match := PIN_HOLD_UNCERTAINTY.match(line):
                 pins.append(float(match.group(1)))
-            elif match := MACRO_CLOCK_SETUP_UNCERTAINTY.match(line):
-                clock_setup.append(float(match.group(1)))
+            elif match := PIN_SETUP_UNCERTAINTY.match(line):
+                pins_setup.append(float(match.group(1)))
             elif match := INTER_CLOCK_SETUP_UNCERTAINTY.match(line):
                 inter_setup.append(float(match.group(1)))
+            elif match := CLOCK_SETUP_UNCERTAINTY.match(line):
+                clocks_setup[match.group(2)] = float(match.group(1))
+                if match.group(2) == "core_clk":
+                    clock_setup.append(float(match.group(1)))
+            elif ANY_UNCERTAINTY.match(line):
+                fail(f"{sdc}:{number}: a set_clock_uncertainty of a form this check does not read: {line.strip()}")
+        # the kit's rule: an uncertainty on a clock or on pins gives both -setup and -hold
+        for name in sorted(set(clocks) ^ set(clocks_setup)):
+            given = "-hold" if name in clocks else "-setup"
+            fail(f"{sdc}: clock {name} has a set_clock_uncertainty with {given} alone: give both -setup and -hold")
+        if bool(pins) != bool(pins_setup):
+            given = "-hold" if pins else "-setup"
+            fail(f"{sdc}: the macros' clock pins have a set_clock_uncertainty with {given} alone: "
+                 "give both -setup and -hold")
+        if len(pins_setup) > 1:
+            fail(f"{sdc}: setup uncertainty on the macros' clock pins given {len(pins_setup)} times")
+        if pins_setup and clocks_setup and pins_setup[0] < max(clocks_setup.values()):
+            fail(f"{sdc}: setup uncertainty on the macros' clock pins {pins_setup[0]:g}, below the "
+                 f"{max(clocks_setup.values()):g} of a clock that the pins stand for")
         if len(clock_setup) != 1:
             fail(f"{sdc}: core_clk's setup uncertainty is {clock_setup or 'not set'}, not one value")
         if inter_setup != clock_setup:

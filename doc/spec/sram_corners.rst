@@ -78,16 +78,22 @@ constraint lies below zero. In the timer, an uncertainty on a pin replaces the
 clock's at that pin rather than adding to it, as the report of the worst macro
 hold check in run record R4 shows, so the margin includes the clock's own
 0.05 ns. Each check into a macro is then 56 ps stricter than the
-view, against 21 ps with the factor. In sign-off's timer the pin's
-uncertainty also takes the place of the clock's setup uncertainty on the
-setup checks at that pin, so every SDC gives ``core_clk``'s setup uncertainty
-again from ``core_clk`` to ``core_clk``, which the timer takes ahead of a
-pin's. Setup checks into the macros thus keep 0.375 ns (0.30 ns in the speed
-grade's functional mode, 1.2 ns in shift). The tables of constraints and of the
-margin above are written by ``scripts/sram_derate.py`` from the kit's views.
-It stops on a negative setup constraint, which the late factor would ease, and
-on an SDC whose margin on the macros' clock pins differs from the derived one
-or which lacks that setup uncertainty at ``core_clk``'s value;
+view, against 21 ps with the factor. The kit's rule is that an uncertainty on
+pins gives a setup side beside its hold side, so the pins also carry a setup
+uncertainty. A pin's uncertainty stands for every clock that reaches the pin,
+so its setup side is the largest clock setup uncertainty of the SDC: 0.6 ns,
+``pclk``'s, in the functional mode of every level, and 1.2 ns in shift.
+Every SDC gives ``core_clk``'s setup uncertainty again from ``core_clk`` to
+``core_clk``, which the timer takes ahead of a pin's, so the setup checks
+into the macros, all clocked by ``core_clk``, keep 0.375 ns (0.30 ns in the
+speed grade's functional mode, 1.2 ns in shift). The tables of constraints
+and of the margin above are written by ``scripts/sram_derate.py`` from the
+kit's views. It stops on a negative setup constraint, which the late factor
+would ease; on an SDC whose margin on the macros' clock pins differs from the
+derived one, or which lacks that setup uncertainty at ``core_clk``'s value;
+on a clock or on pins given a hold uncertainty without a setup uncertainty, or
+the other way round; on a setup uncertainty on the pins below a clock's; and
+on a ``set_clock_uncertainty`` of a form it does not read.
 ``make sram-derate-check`` runs it in CI against every SDC of every level.
 
 Timing through the macros still rests on their typical view, the older
