@@ -61,7 +61,7 @@ $(2)/README: $(3)/5_final.odb $(4)/func.sdc flow/views.mk
 	  echo "corner scaled by the derate of $(4)/func.sdc below, and with the hold margin on their" ; \
 	  echo "clock pins below in place of a derate on their hold checks: the timing models and all" ; \
 	  echo "timing through the macros are an estimate." ; \
-	  grep '^set_timing_derate.*sky130_sram\|^set_clock_uncertainty -hold .*sram_clock_pins' $(4)/func.sdc | sed 's/^/  /' ; \
+	  grep '^set_timing_derate.*sky130_sram\|^set_clock_uncertainty -\(setup\|hold\) .*sram_clock_pins' $(4)/func.sdc | sed 's/^/  /' ; \
 	  echo ; \
 	  echo "$(1).gds  the final GDS, a copy of 5_final.gds" ; \
 	  echo "$(1).lef  the abstract: signal pins on met1 to met4, supplies VDD and VSS on met5; every layer" ; \
