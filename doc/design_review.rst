@@ -17,7 +17,8 @@ R44 are faults found in the plan of release 1.4, the 100 MHz speed grade,
 whose sign-off is run R8. Rows R45 to R47 are faults found in the plan of
 release 1.5, the grade's power recovery, whose sign-off is run R9, and rows
 R48 to R51 belong to release 1.6, the compact's power recovery, whose
-sign-off is run R10. Bench runs are named by their plusarg (``test=...``) and read cases from
+sign-off is run R10. Rows R52 and R53 are faults found in release 1.8 after
+its sign-off and mended in release 1.9, whose sign-off is run R18. Bench runs are named by their plusarg (``test=...``) and read cases from
 ``tests/cases``.
 
 .. list-table::
@@ -613,3 +614,27 @@ sign-off is run R10. Bench runs are named by their plusarg (``test=...``) and re
      - the route stage's decap report on both compact forms and its trial at
        a 6,000 pF target (record G1, run R10); the droop bound of the specification,
        section Compact derivative power: Decaps and droop
+   * - R52
+     - Every SDC gave the SRAM macros' clock pins a hold uncertainty alone.
+       The kit's rule is that an uncertainty on pins gives both sides; a pin
+       with a hold side alone loses its clock's setup uncertainty in the
+       timer, which only the separate line from ``core_clk`` to ``core_clk``
+       made up for, and sign-off's constraint item did not report it.
+     - low
+     - The pins carry a setup uncertainty too, at the largest clock setup
+       uncertainty of each SDC (0.6 ns in the functional modes, 1.2 ns in
+       shift), since a pin's uncertainty stands for every clock at the pin;
+       the line from ``core_clk`` to ``core_clk`` still sets the setup checks
+       into the macros. The SRAM derate check stops on one side given alone.
+     - ``make sram-derate-check`` in CI on every SDC, seen to fail on the
+       SDCs of release 1.8; run R18
+   * - R53
+     - A core reset while the estimator's residual pipeline is busy must
+       leave nothing of the cut burst in the next burst's pooled variance.
+       No run reset the core at such a cycle, so the lost reset of one of
+       the pipeline's valid flags passed every test.
+     - medium
+     - None needed in the RTL, whose flags all reset; the test was missing.
+     - ``make estimator-reset`` (case ``estimator_reset``, 21 resets in the
+       estimator's work on burst 1, each followed by a burst that runs every
+       pass), also sign-off's extra bench and fault entry; record M5

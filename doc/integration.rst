@@ -535,7 +535,8 @@ equivalence of the placed netlist to the RTL, the early sign-off run on the
 placed design, the same placement with its floorplan check and early sign-off
 run for the compact derivative (from its own gated copy's netlist), the speed
 grade's synthesis, placement, floorplan check and early sign-off run with its
-payload unit's equality to release 1.2's, a four-state reset simulation and a
+payload unit's equality to release 1.2's, a four-state reset simulation, the
+bench of core resets while the estimator works (``make estimator-reset``) and a
 scan shift simulation through all eight chains. On a clean clone of commit
 c339c6a (release 1.6) with an empty HOME it passed in 10 minutes on this
 machine, beside no other run; on commit 79812a5 it had taken 20 minutes, and
@@ -553,7 +554,8 @@ hand-off views of all eight. It runs the project's own checks on each final
 layout (clock insertion and skew, floorplan and scan targets or the
 revision's pins and limits, the metal revisions' and the grade's pins, the
 grade's TREADY cone and unit equality, the compact's macro clock gates,
-four-state reset, scan shift through every chain) and the whole sign-off
+four-state reset, core resets while the estimator works, scan shift through
+every chain) and the whole sign-off
 command on each level, which takes most of the run. The layouts go two jobs
 at a time (``SIGNOFF_LAYOUT_JOBS``); the sign-off runs then go two at a time
 (``SIGNOFF_PARALLEL``), longest first, beside the views and the checks,
@@ -582,6 +584,9 @@ The other targets are these.
    * - ``unit-benches``
      - the control unit's and the payload unit's benches and the bench of the
        reset-domain crossings
+   * - ``estimator-reset``
+     - core resets while the estimator takes a burst, each followed by a
+       burst whose decisions follow the pooled noise variance (record M5)
    * - ``compact``, ``compact-east``, ``compact-place``, ``compact-check``,
        ``compact-east-check``, ``compact-early``, ``compact-picture``,
        ``compact-readme-picture``

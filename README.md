@@ -131,6 +131,15 @@ Weaknesses that the runs show:
   judging them a second time; sign-off's electrical item is the judge, and
   passed on every level.
 - Power, IR drop and the SRAM timing rest on the macros' typical-only views.
+- The kit's SRAM model reports a write and a read of one address in the same
+  cycle, which the macro answers with undefined data: 324 times in the
+  testbench's `small_k` run and 3,312 times in the estimator reset bench,
+  never at K = 3,072 (record M5). The expected beats still match; the unit and
+  memory were not traced.
+- A lost reset of the estimator's last residual valid flag
+  (`residual_valid5`) changes no output in the estimator reset bench; by the
+  RTL as read, `start` clears the pool at the edge at which the flag clears,
+  which was not proved (record M5).
 
 Release 1.7 (commit 20e689e, run R13), 1.6 (6c7ed8d, run R10), 1.5 (91e7c48),
 1.2 (13cd397), 1.1 (181067d) and 1.0 (657d689) can still be rebuilt with
@@ -143,7 +152,8 @@ The test command, which CI runs through `.ci/run`:
     make ci
 
 It runs the model self-tests, the unit benches (among them the bench of the
-reset-domain crossings), the testbench with coverage and mutants, the
+reset-domain crossings), the bench of core resets while the estimator works
+(`make estimator-reset`, record M5), the testbench with coverage and mutants, the
 testbench of metal revision 1 on its patched RTL, the placement, floorplan
 check and early sign-off run of the base, the compact derivative and the speed
 grade, equivalence of the base's placed netlist to the RTL, the equality of
