@@ -6,6 +6,56 @@ The release notes of the Powellite-RX hard block give, for each release and
 newest first, what the release changes, the run that signed it off and that
 run's figures against the targets.
 
+Release 1.9
+===========
+
+Release 1.9 mends the constraints of the SRAM macros' clock pins and adds the
+test of core resets while the estimator works. RTL, function, ports,
+budgets, clocks, floorplans, layouts' scripts and IDs are release 1.8's.
+
+* **Both sides of the pins' uncertainty.** Every SDC of every level gave the
+  macros' clock pins a hold uncertainty alone, where the kit's rule asks an
+  uncertainty on pins to give both sides. The pins now also carry a setup
+  uncertainty at the largest clock setup uncertainty of the SDC (0.6 ns in
+  the functional modes, 1.2 ns in shift), since a pin's uncertainty stands for
+  every clock at the pin. The line from ``core_clk`` to ``core_clk`` still
+  sets the setup checks into the macros, which keep 0.375 ns (0.30 ns in the
+  speed grade's functional mode). Synthesis gives a byte-identical netlist,
+  and the open timer reports the same uncertainties on a macro's address pin
+  with either SDC. ``make sram-derate-check`` now stops on one side given
+  alone, on a pin setup uncertainty below a clock's and on a form it does not
+  read, and fails on release 1.8's SDCs.
+* **Core resets in the estimator's work.** A lost reset of one of the
+  estimator's residual valid flags passed every test, since no run reset the
+  core while the flag was set. The new bench (``make estimator-reset``, in CI
+  and ``make signoff``) resets the core 21 times while the estimator takes a
+  burst, each time followed by a burst whose decisions follow the pooled
+  noise variance; it fails on that fault, which stands as ``prx``'s fault
+  entry in sign-off, and sign-off also takes it as an extra bench for
+  coverage and mutants (record M5).
+
+Run R18 is ``make signoff`` on a clean clone of commit de021a6: 231
+minutes, exit 0, at most 37 GB of the machine's 47 GB in use (record R18).
+The eight levels end:
+
+.. code-block:: text
+
+    SIGNOFF PASS prx: 30 passed; not applicable: frozen, rebuilt, levels, record
+    SIGNOFF PASS prx_eco: 30 passed; not applicable: rebuilt, levels, faults, record
+    SIGNOFF PASS prx_m1: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS prx_eco_m1: 30 passed; not applicable: rebuilt, levels, faults, record
+    SIGNOFF PASS prx_compact: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS prx_compact_east: 30 passed; not applicable: rebuilt, levels, faults, record
+    SIGNOFF PASS prx_fast: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS prx_fast_east: 30 passed; not applicable: rebuilt, levels, faults, record
+
+Release 1.9 is signed off in full: all eight levels end ``SIGNOFF PASS``,
+and every project check passed on all eight. Sign-off's constraint item
+passed 21 of 21 on every level, ``prx``'s new fault entry passed, and the
+figures that sign-off records equal run R17's in every row of
+``runs/signoff.csv``, as does the project's clock check, so release 1.8's
+table of figures below stands for release 1.9 too.
+
 Release 1.8
 ===========
 

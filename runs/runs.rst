@@ -713,3 +713,23 @@ taps and macros.
      - 0
      - 676,047 (base)
      - 131 minutes, exit 0, at most 37.5 GB; all eight levels SIGNOFF PASS; prx_eco_m1 setup +0.0381 ns after the routed setup repair (2 buffers added, 21 cells sized); the seven other levels unchanged from R15 and R16; see record R17
+   * - M5
+     - b9bed6f
+     - the estimator reset bench and the lost reset of ``residual_valid4``
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - the bench fails on the fault (6 of 21 replays, 7 errors) and passes on the RTL; mutant draw unchanged at 26 of 30 and 18 of 20; see record M5
+   * - R18
+     - de021a6
+     - release 1.9: ``make signoff`` on a clean clone, all eight levels, with the macro pins' setup uncertainty and the estimator reset bench
+     - +0.4610 (base)
+     - 0
+     - +0.0383 (base)
+     - 0
+     - 0
+     - 676,047 (base)
+     - 231 minutes, exit 0, at most 37 GB; all eight levels SIGNOFF PASS; every sign-off figure equal to R17's; ``prx``'s fault entry passes; see record R18

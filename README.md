@@ -44,7 +44,10 @@ sign-off judges, the test inputs' trees included, and the compact's tree stage
 holds each SRAM macro's clock gate beside its pin. Every route stage and east
 stage then ends with a setup repair on its extracted routed wires wherever an
 endpoint lies under 0.1 ns, which closed the payload-east form of metal
-revision 1.
+revision 1. Release 1.9 gives the SRAM macros' clock pins a setup
+uncertainty beside their hold margin in every SDC, as the kit's rule asks,
+and adds a bench of core resets while the estimator works; the layouts'
+sign-off figures are release 1.8's.
 
 Each release's account, with its run and its figures against the targets, is
 in the [release notes](doc/release_notes.rst), newest first. The
@@ -84,7 +87,8 @@ The base `prx` against its targets:
 | Hand-off views | GDS, LEF, Liberty at ss, tt, ff, netlists, SPEF, SDC | built and read back |
 
 Every figure is from run R17 (commit c863dc8), `make signoff` on a clean
-clone: sign-off's report and timing tables, and the project's clock,
+clone; run R18 (release 1.9) gave the same sign-off figures and clock check
+on every level, and made no new tables or pictures. Run R17's figures come from sign-off's report and timing tables, and the project's clock,
 floorplan, spare and decap checks. The worst SRAM figures are the macro input
 pins' worst checks in sign-off's timing tables. Setup and hold figures, the
 SRAM figures and the power rest on the SRAMs' typical-only timing views with
@@ -93,21 +97,23 @@ notes give the figures of every release's run.
 
 ## Levels
 
-| Level | Release | Sign-off in run R17 (commit c863dc8) | `power_mw` | `setup_slack_ns` | `hold_slack_ns` | core_clk latest; skew at ss (ns, own check) |
+| Level | Release | Sign-off in run R18 (commit de021a6) | `power_mw` | `setup_slack_ns` | `hold_slack_ns` | core_clk latest; skew at ss (ns, own check) |
 |---|---|---|---|---|---|---|
-| `prx` | 1.8 (1.1's function) | SIGNOFF PASS | 131.59 | 0.4610 | 0.0383 | 3.477; 0.397 |
-| `prx_eco` | 1.8 (1.1's function) | SIGNOFF PASS | 131.60 | 0.4610 | 0.0383 | 3.477; 0.397 |
-| `prx_m1` | 1.8 (1.2's function) | SIGNOFF PASS | 132.67 | 0.3282 | 0.0731 | 3.298; 0.466 |
-| `prx_eco_m1` | 1.8 (1.2's function) | SIGNOFF PASS | 132.68 | 0.0381 | 0.0730 | 3.298; 0.466 |
-| `prx_compact` | 1.8 (1.6's) | SIGNOFF PASS | 105.14 | 0.3665 | 0.0892 | 2.996; 0.432 |
-| `prx_compact_east` | 1.8 (1.6's) | SIGNOFF PASS | 105.16 | 0.3626 | 0.0892 | 3.001; 0.433 |
-| `prx_fast` | 1.8 (1.5's) | SIGNOFF PASS | 116.44 | 0.3425 | 0.0796 | 2.906; 0.408 |
-| `prx_fast_east` | 1.8 (1.5's) | SIGNOFF PASS | 116.42 | 0.2364 | 0.0795 | 2.906; 0.408 |
+| `prx` | 1.9 (1.1's function) | SIGNOFF PASS | 131.59 | 0.4610 | 0.0383 | 3.477; 0.397 |
+| `prx_eco` | 1.9 (1.1's function) | SIGNOFF PASS | 131.60 | 0.4610 | 0.0383 | 3.477; 0.397 |
+| `prx_m1` | 1.9 (1.2's function) | SIGNOFF PASS | 132.67 | 0.3282 | 0.0731 | 3.298; 0.466 |
+| `prx_eco_m1` | 1.9 (1.2's function) | SIGNOFF PASS | 132.68 | 0.0381 | 0.0730 | 3.298; 0.466 |
+| `prx_compact` | 1.9 (1.6's) | SIGNOFF PASS | 105.14 | 0.3665 | 0.0892 | 2.996; 0.432 |
+| `prx_compact_east` | 1.9 (1.6's) | SIGNOFF PASS | 105.16 | 0.3626 | 0.0892 | 3.001; 0.433 |
+| `prx_fast` | 1.9 (1.5's) | SIGNOFF PASS | 116.44 | 0.3425 | 0.0796 | 2.906; 0.408 |
+| `prx_fast_east` | 1.9 (1.5's) | SIGNOFF PASS | 116.42 | 0.2364 | 0.0795 | 2.906; 0.408 |
 
-The sign-off state is that of run R17 (record R17). Power (mW at tt over the
+The sign-off state is that of run R18 (record R18). Power (mW at tt over the
 workload, an estimate) and slacks (ns, every mode and corner) are sign-off's
-figures in `runs/signoff.csv`. All eight levels end `SIGNOFF PASS`, and every
-project check passes on all eight. The integration notes' section
+figures in `runs/signoff.csv`, which run R18 wrote equal to run R17's in
+every row; the clock figures are the project's own check in run R18, equal
+to run R17's. All eight levels end `SIGNOFF PASS`, and every project check passes
+on all eight. The integration notes' section
 Layout figures gives every level's clock, power, IR drop, decap, spare and
 east-change figures from the same run (`make handoff-figures`).
 
@@ -163,7 +169,7 @@ shift simulations.
 `make signoff` builds all eight levels from a clean checkout, with the
 project's own checks on each final layout, the whole sign-off command on each
 level and the hand-off views of all eight. Each sign-off run records its
-figures in `runs/signoff.csv`. Run R17 took 131 minutes, sharing the machine with a CI run and table builds for part of that time (run R15, alone, took 73); make records every job's time and peak memory in
+figures in `runs/signoff.csv`. Run R18 took 231 minutes, beside a CI run for part of it (record R18), and run R17 took 131 minutes, sharing the machine with a CI run and table builds for part of that time (run R15, alone, took 73); make records every job's time and peak memory in
 `build/jobs.csv`, and `make job-table` tables them. `make views` writes
 and reads back the hand-off views of the built levels (integration notes,
 section Hand-off views). The integration notes' section Make targets describes
